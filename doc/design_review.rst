@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - A lane that exits, or has no candidate in a partial round, is clock-gated while the next round's strip 0 and references are broadcast, and then runs its next candidate on stale samples with a wrong buffer half.
+     - high
+     - Each lane has a receive gate apart from its compute gate, takes every broadcast beat, and keeps no half state: the block controller names the half with every beat and every strip start.
+     - Testbench run ``partial`` (1, 3, 5 and 7 candidates, forced exits), bit-exact
+   * - DR2
+     - The engine parks while a result drains, a region loads or a commit waits, and the root or lane gate stops the work.
+     - high
+     - Idle means no job queued or running, no region loading, no result pending or draining and no commit pending. Each lane store has its own gate, open while a drain from it is pending. An idle engine applies a commit at once.
+     - Testbench run ``park``
+   * - DR3
+     - At power-up the root and lane gates are closed, so the flip-flops behind them never see the synchronous reset.
+     - high
+     - Every hand-placed gate's enable is ORed with the synchronized reset and ``scan_en``, and its enable register resets to open. The shortest reset pulse is given in the interface document.
+     - Four-state simulation after reset (``isp_xcheck_tb``)
+   * - DR4
+     - An APB reset during a pending commit clears the request and the shadow table while the core may be copying, so the core loads a zero or torn table.
+     - high
+     - The shadow table has no reset and is held stable while a commit is pending. The copy is a single core cycle. STATUS.TABLE_GEN tells software whether a pending commit completed.
+     - Testbench run ``apb_reset``; sign-off crossing check
+   * - DR5
+     - A short core reset alone clears the active rate table, the APB side misses the pulse, and the next jobs run with every rate at 0.
+     - high
+     - TABLE_VALID is cleared by the core reset and set by a completed copy, shown in STATUS as a level. ``job_ready`` stays low until it is set.
+     - Testbench run ``core_reset``
+   * - DR6
+     - Port budgets taken from the clock pin would leave only 260 to 330 ps of insertion delay for the port registers.
+     - medium
+     - Not a fault as stated: budgets count from the mean clock arrival. The real constraint was added: port registers arrive within 30 ps of the mean, and every port connects straight to a flip-flop.
+     - Sign-off ``clocks`` and ``sdc`` checks; own skew script (planned, first full pass)
+   * - DR7
+     - A lane's two 64x256 macros cannot both sit at the east end of a band facing west.
+     - high
+     - Each lane store is a facing pair with a 14 um channel. With two lanes the stores sit in the north-east and south-east corners, channels opening toward the packer.
+     - Macro placement script, floorplan check and placement picture
+   * - DR8
+     - The sample store's 12 um channels are rows shorter than 14 um and get no taps, and two pairs do not fit the west third.
+     - high
+     - Channels of 16 um. The store spans about 99 um of the width in the north-west and lane logic extends under it.
+     - Tap rule in ``signoff run --early``; floorplan check
+   * - DR9
+     - With banks split only by column group, a block's 32 left references and a column strip come from one single-port macro.
+     - medium
+     - The bank of a word is (column group + row) mod 2.
+     - Testbench run ``workload`` (block_cycles figure)
+   * - DR10
+     - If two lanes synthesize above about 110,000 cells, the rule "nearest 80,000 within 2 to 5" returns a count that sign-off cannot run.
+     - medium
+     - The lane count is the one nearest 80,000 cells whose netlist fits, going to 1 if two do not fit, and it is checked again at RTL freeze.
+     - First synthesis cell count in the run records
+   * - DR11
+     - The loop table had quantization start after the inverse vertical pass needed it.
+     - low
+     - Corrected to c16, the loop stays at 39 cycles.
+     - Loop latency of every strip shape measured in simulation
+   * - R1
+     - With a toggle handshake, a reset of one domain alone after an odd number of commits makes request and acknowledge differ, and the core copies a table nobody requested.
+     - high
+     - The commit uses a four-phase level handshake that rests low on both sides, so either reset alone returns it to rest.
+     - Testbench runs ``apb_reset`` and ``core_reset``, each after an odd number of commits
+   * - R2
+     - A core reset alone while upstream holds the second beat of a job (or beat 200 of a region) leaves the beats misframed for good, because they carry no framing bits.
+     - high
+     - The interface requires ``rst_n`` to be asserted together with the resets of the sample, job and result neighbours, which restart at a first beat.
+     - Testbench run ``core_reset`` (drivers restart at a first beat)
+   * - S1
+     - Outer references broadcast at every round start (as first planned) cost nine bus beats a round.
+     - low
+     - The references never change within a block and every receive gate is open for the whole block, so they are broadcast once per block.
+     - Testbench runs ``partial`` and ``sizes``

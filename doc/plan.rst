@@ -1,0 +1,276 @@
+Cacoxenite-ISP specification
+============================
+
+Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. Rough mode decision upstream sends it one job per luma block, with up to eight candidates. A candidate is a prediction mode (planar, DC or angular 2 to 66) paired with a split direction. For each candidate the engine splits the block into two or four strips and works through them in order. Each strip is predicted from the previous strip's reconstruction, transformed, quantized, dequantized, inverse-transformed and reconstructed, and a cost unit sums the squared error and the lambda-weighted rate. The engine returns the winning candidate with its cost, its levels and its reconstruction.
+
+The block is a flat ASAP7 implementation at 1.35 GHz, with the SRAM macros described below. Ports, beat layouts and registers are in the *Cacoxenite-ISP interface* document, and the prediction process in the *Cacoxenite-ISP prediction rules* document.
+
+Operation
+---------
+
+Samples
+~~~~~~~
+
+The original samples of two 64 x 64 regions are held in four ``fakeram_256x128`` macros, two per region. Upstream fills the regions alternately over the ``smp_`` port, and a job names the region its block lies in. A region is released by the last job that uses it (the job's release flag), and only a released region is filled again.
+
+A region word holds eight samples of one row (a column group ``g = x >> 3``). The word for row ``y`` and group ``g`` of region ``r`` lies in bank ``2r + ((g + y) & 1)`` at address ``4y + (g >> 1)``. Alternating the bank with the row means that the 32 reads of a left reference column, and the reads of a column strip, split evenly between the two banks of a region, which can each be read once a cycle.
+
+Jobs, rounds and strips
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A block is 4x8, 8x4, 8x8, 8x16, 16x8 or 16x16 (width x height). The 32-sample blocks split into two strips and the others into four. A horizontal split gives strips of the full width stacked top to bottom, and a vertical split gives strips of the full height from left to right.
+
+.. list-table:: Strip shapes (Ws x Hs)
+   :header-rows: 1
+
+   * - Block
+     - Horizontal split
+     - Vertical split
+   * - 4x8
+     - 4x4
+     - 2x8
+   * - 8x4
+     - 8x2
+     - 4x4
+   * - 8x8
+     - 8x2
+     - 2x8
+   * - 8x16
+     - 8x4
+     - 2x16
+   * - 16x8
+     - 16x2
+     - 4x8
+   * - 16x16
+     - 16x4
+     - 4x16
+
+The engine has ``LANES`` identical lanes (``isp_pkg``). A block runs in rounds. In round ``r``, lane ``i`` evaluates candidate ``r * LANES + i`` if it exists, so a block of N candidates takes ``ceil(N / LANES)`` rounds. All lanes start each strip on the same cycle, ``STRIP_PERIOD`` = 44 cycles apart.
+
+Before round 0 the block controller has the sample store gather the block's outer references (the row above with its above-right extension, the column to the left with its below-left extension) and strip 0, and broadcasts them on one 128-bit bus to every lane. While strip ``k`` runs, it broadcasts strip ``k+1``. During the last strip of a round it broadcasts strip 0 again for the next round. Every strip broadcast carries both the strip's row band (for a horizontal split) and its column band (for a vertical split), because a round can mix split directions. A lane takes every broadcast beat, whether or not it has a candidate, and the controller names the strip-buffer half with every beat and every strip start. An idle or exited lane therefore always holds the right samples when its next candidate starts.
+
+The outer references are broadcast once per block. They never change during a block, and every lane's receive clock is open for the whole block, so a second copy per round would only cost bus cycles.
+
+Selection
+~~~~~~~~~
+
+A round ends when every lane with a candidate has finished its last strip or has exited. Selection then takes three cycles. Among the lanes that finished without exiting, and the best so far, the lowest cost wins, and a tie goes to the lower candidate index. A best from an earlier round always has the lower index. The winning lane then swaps its working and best lane-store macros in one cycle, and every lane registers the new best cost one cycle later.
+
+A lane exits when its running cost is strictly greater than its copy of the best cost. Costs only grow, so a lane that exits would have lost anyway, and an exit never changes the result.
+
+After the last round the result packer drains the winner's best macro to the ``res_`` port, and the next block can start at once. A round that would have a lane write a macro that is still being drained stalls at its start until the drain has read it.
+
+Numeric rules
+-------------
+
+Results are bit-exact against the reference model, which follows ITU-T H.266 for 10-bit luma with flat scaling and no secondary transform, transform skip or dependent quantization. In the formulas, ``>>`` is an arithmetic shift, ``clip16(v)`` limits ``v`` to -32768..32767 and ``Clip1(v)`` limits it to 0..1023.
+
+Prediction
+~~~~~~~~~~
+
+Prediction follows the *Cacoxenite-ISP prediction rules* document. The outer references come from the original samples in the region buffer. This is the usual mode-decision approximation, and it removes any dependency on the final reconstruction of neighbouring blocks. A reference is available when it lies inside the region, except where the coding order within the block makes it unavailable for strips after the first. Strips narrower than four samples are predicted in pairs at width four.
+
+Transforms
+~~~~~~~~~~
+
+The transform type follows the standard's implicit rule for ISP. Horizontally it is DST-VII where ``4 <= Ws <= 16`` and DCT-II where ``Ws = 2``, and vertically the same rule applies to ``Hs``. The matrices are the standard's DST-VII of 4, 8 and 16 points and DCT-II of 2 points, held in ``isp_tables_pkg`` as ``M[k][n]`` (basis ``k``, sample ``n``). The residual is ``r = orig - pred``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Pass
+     - Output
+     - Shift
+   * - Forward horizontal (rows)
+     - ``t[k] = clip16((sum M[k][n] * r[n] + (1 << (s1 - 1))) >> s1)``
+     - ``s1 = log2(Ws) + 1``
+   * - Forward vertical (columns)
+     - ``c[k] = clip16((sum M[k][n] * t[n] + (1 << (s2 - 1))) >> s2)``
+     - ``s2 = log2(Hs) + 6``
+   * - Inverse vertical (columns)
+     - ``e[n] = clip16((sum M[k][n] * d[k] + 64) >> 7)``
+     - 7
+   * - Inverse horizontal (rows)
+     - ``res[n] = clip16((sum M[k][n] * e[k] + 512) >> 10)``
+     - 10
+
+The clip after each forward pass bounds the datapath at 16 bits. It only acts on residuals that no real block produces. The clip after the inverse horizontal pass never changes a reconstructed sample, because the prediction lies within 0..1023.
+
+Quantization and dequantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``qP = QpY + 12``, ``per = qP / 6``, ``rem = qP % 6``, ``A = log2(Ws) + log2(Hs)`` and ``odd = A & 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Rule
+   * - Quantization scale
+     - ``{26214, 23302, 20560, 18396, 16384, 14564}[rem]``, or ``{18396, 16384, 14564, 13107, 11651, 10280}[rem]`` when ``odd``
+   * - Quantization shift
+     - ``qbits = 19 + per - ((A + 1) >> 1)``
+   * - Level
+     - ``sign(c) * ((abs(c) * scale + (171 << (qbits - 9))) >> qbits)``, then ``clip16``
+   * - Dequantization scale
+     - ``ls = {40, 45, 51, 57, 64, 72}[rem]``, or ``{57, 64, 72, 80, 90, 102}[rem]`` when ``odd``
+   * - Dequantization shift
+     - ``bd = 5 + odd + (A >> 1)``
+   * - Dequantized coefficient
+     - ``d = clip16((((level * 16 * ls) << per) + (1 << (bd - 1))) >> bd)``, computed exactly before the clip
+
+The rounding offset is 171/512 of a step, the standard's choice for intra. Strip areas of 32 samples (``odd`` = 1) use the scales for a half-integer log2 size, so that their levels land on the same step size as square strips.
+
+Reconstruction is ``rec = Clip1(pred + res)``.
+
+Cost
+~~~~
+
+The rate of a level is looked up in the 64-entry, 12-bit rate table (in 1/16 bit), which software loads over APB. The entry index is ``class * 16 + min(abs(level), 15)``. The position class depends on the coefficient's column ``x`` and row ``y`` in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Positions
+   * - 0
+     - ``x + y = 0`` (DC)
+   * - 1
+     - ``x + y <= 2``
+   * - 2
+     - ``x + y <= 5``
+   * - 3
+     - the rest
+
+Magnitudes of 15 and above add an escape term ``E = 16 * (2 * floor(log2(abs(level) - 14)) + 1)``, the length of an order-0 Exp-Golomb code of ``abs(level) - 15``. For example, a level of -20 at position (1, 0) costs ``table[31] + 16 * (2 * 2 + 1) = table[31] + 80``.
+
+The rate is weighted per line of levels, where a line is one level beat of 16 values. Grouping and rounding are therefore fixed by the data and not by timing:
+
+``weighted = (line_rate * lambda + 2048) >> 12``
+
+with lambda from the job descriptor in Q8. The squared error of a reconstruction beat is the sum of ``(orig - rec)^2`` over its 16 samples. The cost of a candidate is the sum of every weighted line rate and every squared error of all its strips, saturated at 2^32 - 1. Saturating addition of non-negative terms gives the same total in any order.
+
+Each lane's cost unit accumulates in a loop that closes in one cycle. The accumulator adds the registered increment with saturation, compares the sum with the lane's registered copy of the best cost and sets the exit flag, all in the same cycle.
+
+Pipeline and timing
+-------------------
+
+The lane's strip loop runs from a strip's first prediction to the reference set-up for the next strip. It must close within ``STRIP_PERIOD`` = 44 cycles for every strip shape, because the next strip is predicted from this strip's reconstruction. The worst strip is 16x4.
+
+.. list-table:: Loop budget for a 16x4 strip
+   :header-rows: 1
+
+   * - Step
+     - Engine and rate
+     - First input
+     - Last output
+   * - Prediction
+     - one beat of 16 a cycle
+     - c0
+     - c6
+   * - Residual and forward horizontal
+     - long engine
+     - c3
+     - c13
+   * - Forward vertical
+     - short engine
+     - c14
+     - c19
+   * - Quantization and dequantization
+     - 16 a cycle
+     - c16
+     - c22
+   * - Inverse vertical
+     - short engine
+     - c19
+     - c24
+   * - Inverse horizontal
+     - long engine
+     - c25
+     - c35
+   * - Reconstruction and boundary line
+     - 16 a cycle
+     - c30
+     - c36
+   * - Reference set-up for the next strip
+     -
+     - c37
+     - c38
+
+That is 39 cycles against 44, a margin of five cycles. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
+
+A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0 (not hidden behind the previous block), three cycles of selection and one of swap. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At the lane count chosen below, two lanes, eight 16x16 candidates take ``4 * 176 + 48 = 752`` cycles between consecutive results.
+
+Lane count and size
+-------------------
+
+``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells. The plan's estimate of 43,000 cells a lane gives two lanes. The first synthesis figures and the decision are recorded in the run records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Traffic
+   * - ``fakeram_256x128`` (16.72 x 84 um)
+     - 4
+     - Original samples of two regions, ping-pong
+     - One ``smp_`` beat a cycle in, two reads a cycle out
+   * - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 2 per lane
+     - Levels and reconstruction of the lane's working and best candidate, 16 values a word
+     - Up to 16 level writes and 16 reconstruction writes per candidate, 32 drain reads per block
+
+In a lane store, the level beat ``b`` of strip ``k`` goes to word ``k * B + b`` and its reconstruction beat to word ``16 + k * B + b``, where ``B`` is the number of beats per strip. A 16x16 block uses 32 of the 64 words.
+
+Read data is valid only in the cycle after the read, with 0.24 ns clock-to-output at the slow corner including the 10% derate for a typical-only view, so it is registered next to the macro. The transposition arrays and every register file are flip-flops. Only the wrappers ``isp_sram_256x128`` and ``isp_sram_64x256`` instantiate the macros.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (740.7 ps) and ``pclk`` (10 ns) are asynchronous. The APB side holds the control registers and the shadow rate table. A commit copies the shadow table into the core's active table through a four-phase level handshake, described in the interface document. The shadow table crosses as held data, qualified by the synchronized request, and status returns through two-flop synchronizers as levels.
+
+Each reset is asynchronous at its port and goes through a two-flop synchronizer into its own domain, then through two pipeline stages. Every flip-flop uses it synchronously. In test, ``scan_mode`` bypasses the synchronizers.
+
+Clock gating is hierarchical, because gating only at the leaf banks cannot meet the 15% idle limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Gate
+     - Open while
+   * - Root (``clk_core``)
+     - A job is queued or running, a region is loading, a result is pending or draining, or a commit is pending
+   * - Lane receive
+     - A block is active or a broadcast is under way (strip buffer, references, best copy)
+   * - Lane compute
+     - The lane has a candidate and has not exited (predictor, engines, transposition array, quantizer, reconstruction, cost)
+   * - Lane store
+     - The lane writes its store or a drain from it is pending
+   * - Leaf
+     - Inferred by synthesis for register banks with an enable
+
+Only the interface front ends stay on the free-running ``clk``: the port registers and their buffers, the reset synchronizers, the core side of the commit handshake and the idle detector. Every hand-placed gate's enable is ORed with the synchronized reset, its test pin is ``scan_en``, and its enable register resets to open, so that a reset reaches every flip-flop. A gate passes the edge at the end of cycle ``n+1`` when its enable was high in cycle ``n``.
+
+Port budgets count from the mean clock arrival at the registers, so the tree's insertion delay cancels. The port registers must arrive within 30 ps of that mean, so the front-end branch is balanced against the gated branches and not left short.
+
+Scan has 16 chains. Chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``pclk`` registers. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle (width to height) at 62% starting utilization: standard-cell area after synthesis and scan insertion, plus macro area, over core area. It is computed from the first synthesis and fixed at RTL freeze. Data flows from west to east.
+
+- The sample store sits in the north-west as two facing pairs of 256x128 macros flush with the north edge. One macro of each pair is mirrored, and each pair faces across a 16 um channel that opens to the south. The pairs abut back to back, so the store spans about 99 um of the width and 84 um of the height. The read registers sit in the channels.
+- Each lane store is a facing pair of 64x256 macros with a 14 um channel, 80.5 x 46.8 um. With two lanes, lane 1's store is flush with the north-east corner and lane 0's with the south-east corner, so that both channels open toward the middle of the east edge. The result packer and selector sit there, with the ``res_`` pins on the middle of the east edge.
+- Lane 1's logic fills the north half between the sample store and its lane store, and lane 0's the south half, extending under the sample store. The broadcast bus leaves the store channels eastward with a register stage before each lane.
+- No macro is rotated by 90 degrees, so their pins stay on M4 along a vertical edge. A macro is flush with a core edge, abuts another, or has rows of at least 14 um beside it, because shorter rows get no taps.
+- Signals use M1 to M7. The grid uses M1 and M2 followpins, straps on M5 and M6 that also cross the macros, and a mesh on M8 and M9. The static IR-drop limit is 3% on each rail, with 3 mW assumed in each SRAM macro.
+- ``clk`` enters on the west edge at mid-height, and the root gate sits next to it. Inputs are on the west edge, results on the east edge, and APB and scan on the south edge.
