@@ -1,0 +1,80 @@
+// Reset synchronizers for both domains and the root clock gate of the core
+
+module isp_clock_reset import isp_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic scan_mode,
+  input  logic scan_en,
+  input  logic engine_busy,
+  output logic core_rst,
+  output logic apb_rst,
+  output logic clk_core,
+  output logic core_clock_on
+);
+
+  logic core_reset_released;
+  logic core_reset_pipe;
+  logic apb_reset_released;
+  logic apb_reset_pipe;
+  logic busy_q;
+  logic root_open_q;
+
+  // Core reset
+  isp_sync u_core_reset_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(rst_n),
+    .q(core_reset_released)
+  );
+
+  always_ff @(posedge clk) begin
+    core_reset_pipe <= ~core_reset_released;
+  end
+
+  assign core_rst = scan_mode ? ~rst_n : core_reset_pipe;
+
+  // APB reset
+  isp_sync u_apb_reset_sync (
+    .clk(pclk),
+    .rst(1'b0),
+    .d(presetn),
+    .q(apb_reset_released)
+  );
+
+  always_ff @(posedge pclk) begin
+    apb_reset_pipe <= ~apb_reset_released;
+  end
+
+  assign apb_rst = scan_mode ? ~presetn : apb_reset_pipe;
+
+  // Root gate
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      busy_q <= 1'b1;
+    end else begin
+      busy_q <= engine_busy;
+    end
+  end
+
+  isp_clock_gate u_root_gate (
+    .clk(clk),
+    .rst(core_rst),
+    .enable(busy_q),
+    .scan_en(scan_en),
+    .gclk(clk_core)
+  );
+
+  // This copy of the gate's enable register tells the front end which edges reach clk_core.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      root_open_q <= 1'b1;
+    end else begin
+      root_open_q <= busy_q;
+    end
+  end
+
+  assign core_clock_on = root_open_q | core_rst | scan_en;
+
+endmodule
