@@ -1,0 +1,21 @@
+# Tools behind the project's steps (included by the top Makefile)
+
+# Synthesis: gatesyn runs tools/synth.tcl on the output folder, the SDC and
+# the sources, and its closing note (cells, area, slack) is echoed.
+define synthesize
+gatesyn $(CURDIR)/tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# Floorplan, placement and routing: the ORFS make flow on laypnr, which takes
+# OpenROAD's commands. laypnr cannot read its own .odb back in openroad, so
+# every stage runs in laypnr and layouts leave the flow as DEF.
+LAYOUT_EXE = $(shell command -v laypnr)
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# A laypnr session on a saved database, for the DEF export and the checks
+LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck
