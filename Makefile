@@ -1,0 +1,87 @@
+# Cacoxenite-ISP: synthesis, layout flow and its checks
+
+include tools/tools.mk
+
+BUILD ?= $(CURDIR)/build
+FLOW_THREADS ?= 4
+SYNTH_DIR = $(BUILD)/synth
+NETLIST ?= $(SYNTH_DIR)/isp_top.v
+LAYOUT_DIR = $(BUILD)/layout
+RESULTS = $(LAYOUT_DIR)/results/asap7/isp_top/base
+SIGNOFF_CONFIG ?= signoff/isp_top.toml
+
+RTL_PACKAGES = rtl/isp_pkg.sv $(filter-out rtl/isp_pkg.sv,$(wildcard rtl/*_pkg.sv))
+RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+
+.PHONY: synth floorplan place early check-floorplan test-check-floorplan picture
+
+# Synthesis
+synth: $(SYNTH_DIR)/isp_top.v
+
+$(SYNTH_DIR)/isp_top.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(CURDIR)/constraints/func.sdc,$(RTL_FILES))
+
+# Layout flow
+# The platform sets its own list of barred cells, so ours goes on the command
+# line: no DFFHQx4 or other flop without a scan twin, and no latches.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base \
+	NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' \
+	$(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl
+
+# The netlist enters the flow as its synthesis result. A new netlist, or a
+# changed script of a stage, clears that stage and all after it, so that the
+# flow restarts there.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/func.sdc
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[1-6]_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[2-6]_*
+	touch $@
+
+$(LAYOUT_DIR)/place.inputs: $(PLACE_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[3-6]_*
+	touch $@
+
+floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
+	$(ORFS) floorplan
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$(LAYOUT_DIR)/floorplan.def $(LAYOUT_SHELL) flow/write_def.tcl
+
+place: floorplan $(LAYOUT_DIR)/place.inputs
+	$(ORFS) place
+	ODB=$(RESULTS)/3_place.odb DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_SHELL) flow/write_def.tcl
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff_early
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+
+# The check must reject a layout that breaks the targets, and say why
+BAD_FLOORPLAN = tests/cases/floorplan_bad
+test-check-floorplan:
+	mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --config $(BAD_FLOORPLAN)/config.mk \
+		--floorplan $(BAD_FLOORPLAN)/placed.def $(BAD_FLOORPLAN)/placed.def > $(BUILD)/check_bad.txt; \
+		test $$? -eq 1
+	grep -q "turned by 90 degrees" $(BUILD)/check_bad.txt
+	grep -q "on the west side, planned east" $(BUILD)/check_bad.txt
+	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
+	@echo "floorplan check rejects the bad case"
+
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
+		openroad -exit -no_init scripts/picture.tcl

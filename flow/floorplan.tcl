@@ -1,0 +1,61 @@
+# Outline from the synthesized netlist, before the floorplan is initialized
+#
+# The core is a 3:2 rectangle (width:height) at 62% starting utilization:
+#   core area = (standard cells + scan growth + macros) / 0.62
+#   height = sqrt(core area / 1.5), width = 1.5 x height
+# Scan growth is what every flop gains when the flow swaps it for its SDFH
+# twin after the floorplan (DFFHQNx1 0.292 um2 to SDFHx1 0.365 um2).
+# For example, the first synthesis at two lanes gave 37,541 um2 of cells,
+# 2,544 um2 of scan growth on 34,900 flops and 11,842 um2 of macros:
+#   core area = 51,927 / 0.62 = 83,753 um2, height 236.3 um, width 354.4 um.
+#
+# The height is rounded to whole rows (0.27 um) and the width to sites
+# (0.054 um), so the utilization lands within a few tenths of 62%. The margin
+# between die and core is 2.16 um, a whole number of rows, sites and M4 tracks,
+# so that macros flush with the core edges keep their pins on M4 tracks.
+
+set target_utilization 0.62
+set aspect 1.5
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set db [ord::get_db]
+
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regsub {^DFFHQN(x[0-9]+)_} [$master getName] {SDFH\1_} twin_name]} {
+        set twin [$db findMaster $twin_name]
+        set scan_growth [expr {$scan_growth + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+        incr flops
+    }
+}
+
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($aspect * $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2 on %d flops, macros %.1f um2" \
+    $cell_area $scan_growth $flops $macro_area]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows, %d sites), utilization %.2f%%" \
+    $core_width $core_height $rows $sites [expr {100.0 * $utilization}]]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
+    [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
