@@ -72,7 +72,7 @@ module isp_block_ctrl import isp_pkg::*; (
 
   // Lane done and exit flags of the last round stay up until the lanes have seen the new
   // round start, so we ignore them for this many cycles after strip 0 of a round.
-  localparam int DONE_BLANK = 8;
+  localparam int DONE_BLANK = 12;
 
   // The outer references of the next job may overwrite the lanes' copy this many cycles after
   // the last strip start of a block, once that strip's prediction has read them.

@@ -1,0 +1,171 @@
+// Flat-scaling quantizer, 16 coefficients a cycle. The coefficients are taken into an input
+// register already recoded into radix-4 digits of their magnitude, so that the first stage only
+// selects multiples of the scale and adds them with the rounding offset of 171/512; the second
+// stage shifts by qbits and restores the sign. It also registers the level magnitude times the
+// level scale, with the rounding of a right shift, because the dequantizer and the array write
+// that follow it have only one cycle.
+
+module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  logic [3:0] qp_per,
+  input  logic [2:0] qp_rem,
+  input  logic [3:0] log2_area,           // log2 Ws + log2 Hs
+  input  logic [15:0] coefficient_load,   // lanes of the input register to load
+  input  logic [255:0] coefficient,
+  input  logic coefficient_valid,         // the input register holds a whole beat
+  input  logic [1:0] coefficient_beat,
+  output logic level_valid,
+  output logic [1:0] level_beat,
+  output logic [255:0] level,
+  output logic [351:0] scaled_level,      // 22 bits a lane: sign and |level| * ls + rounding
+  output logic [3:0] left_shift,          // dequantizer shifts of the strip
+  output logic [1:0] right_shift
+);
+
+  localparam int PRODUCT_BITS = 31;
+
+  // Settings of the strip, in two register steps: the shape and QP are steady from c0, long
+  // before the first coefficient arrives
+  logic [3:0] per_q;
+  logic [2:0] remainder_q;
+  logic [3:0] area_q;
+  logic [14:0] scale;
+  logic [11:0] qbits;                     // one-hot, 18 to 29
+  logic [PRODUCT_BITS-1:0] offset;
+  logic [6:0] level_scale;
+  logic [1:0] positive_rounding;
+  logic [1:0] negative_rounding;
+  logic [4:0] depth;
+
+  assign depth = 5'd5 + 5'(area_q[0]) + 5'(area_q[3:1]);
+
+  always_ff @(posedge clk) begin
+    per_q <= qp_per;
+    remainder_q <= qp_rem;
+    area_q <= log2_area;
+
+    if (area_q[0]) begin
+      scale <= QUANT_SCALE_ODD[remainder_q];
+      level_scale <= LEVEL_SCALE_ODD[remainder_q];
+    end else begin
+      scale <= QUANT_SCALE_EVEN[remainder_q];
+      level_scale <= LEVEL_SCALE_EVEN[remainder_q];
+    end
+
+    qbits <= 12'd1 << (5'd1 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
+    offset <= PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
+
+    // dequantization shifts by 4 + per - bd; a right shift rounds half up, which on the
+    // magnitude m of a negative level is (m * ls + 2^(k-1) - 1) >> k
+    if (depth <= 5'd4 + 5'(per_q)) begin
+      left_shift <= 4'(5'd4 + 5'(per_q) - depth);
+      right_shift <= 2'd0;
+      positive_rounding <= 2'd0;
+      negative_rounding <= 2'd0;
+    end else if (depth == 5'd5 + 5'(per_q)) begin
+      left_shift <= 4'd0;
+      right_shift <= 2'd1;
+      positive_rounding <= 2'd1;
+      negative_rounding <= 2'd0;
+    end else begin
+      left_shift <= 4'd0;
+      right_shift <= 2'd2;
+      positive_rounding <= 2'd2;
+      negative_rounding <= 2'd1;
+    end
+  end
+
+  // Input register: sign, and radix-4 digits of the magnitude less the sign, |c| - s, which is
+  // ~c for a negative c; the missing s * scale is added back as a row of the first stage.
+  localparam int DIGITS = 8;
+
+  logic [15:0] negative_q;
+  logic [DIGITS-1:0] digit_negative [16];
+  logic [DIGITS-1:0] digit_one [16];
+  logic [DIGITS-1:0] digit_two [16];
+
+  for (genvar i = 0; i < 16; i++) begin : g_digit
+    logic negative;
+    logic [16:0] extended;
+
+    assign negative = coefficient[16*i+15];
+    assign extended = {1'b0, negative ? ~coefficient[16*i +: 15] : coefficient[16*i +: 15], 1'b0};
+
+    always_ff @(posedge clk) begin
+      if (coefficient_load[i]) begin
+        negative_q[i] <= negative;
+        for (int d = 0; d < DIGITS; d++) begin
+          digit_negative[i][d] <= extended[2*d+2] && !(extended[2*d+1] && extended[2*d]);
+          digit_one[i][d] <= extended[2*d+1] ^ extended[2*d];
+          digit_two[i][d] <= extended[2*d+2] ? !extended[2*d+1] && !extended[2*d] : extended[2*d+1] && extended[2*d];
+        end
+      end
+    end
+  end
+
+  // Stage one: the digits times the scale, plus the sign row and the offset
+  logic [PRODUCT_BITS-1:0] product_q [16];
+  logic [15:0] sign_q;
+  logic stage_valid;
+  logic [1:0] stage_beat;
+
+  for (genvar i = 0; i < 16; i++) begin : g_product
+    logic signed [PRODUCT_BITS:0] product;
+
+    always_comb begin
+      product = signed'({1'b0, offset}) + (negative_q[i] ? signed'((PRODUCT_BITS + 1)'(scale)) : '0);
+      for (int d = 0; d < DIGITS; d++) begin
+        logic signed [17:0] multiple;
+        multiple = digit_two[i][d] ? 18'(scale) << 1 : (digit_one[i][d] ? 18'(scale) : '0);
+        if (digit_negative[i][d]) begin
+          multiple = ~multiple;
+        end
+        product = product + ((PRODUCT_BITS + 1)'(multiple) <<< (2 * d)) + ((PRODUCT_BITS + 1)'(digit_negative[i][d]) << (2 * d));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      product_q[i] <= product[PRODUCT_BITS-1:0];
+      sign_q[i] <= negative_q[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= coefficient_valid;
+    end
+    stage_beat <= coefficient_beat;
+  end
+
+  // Stage two: offset, shift and sign. Levels stay below 4096 in magnitude, so no clipping
+  // is needed.
+  for (genvar i = 0; i < 16; i++) begin : g_level
+    logic [12:0] magnitude;
+
+    always_comb begin
+      magnitude = '0;
+      for (int q = 0; q < 12; q++) begin
+        magnitude = magnitude | (13'(product_q[i] >> (18 + q)) & {13{qbits[q]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      level[16*i +: 16] <= sign_q[i] ? -16'(magnitude) : 16'(magnitude);
+      scaled_level[22*i +: 22] <= {sign_q[i], 21'(magnitude) * 21'(level_scale)
+                                   + 21'(sign_q[i] ? negative_rounding : positive_rounding)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_valid <= 1'b0;
+    end else begin
+      level_valid <= stage_valid;
+    end
+    level_beat <= stage_beat;
+  end
+
+endmodule

@@ -1,0 +1,539 @@
+// Long transform engine: eight outputs a cycle of a 16-point (two cycles a vector) or 8-point
+// (one cycle a vector) DST-VII, forward matrix only. An inverse pass feeds the coefficients in
+// the order that turns the forward product into the transposed one (see isp_transpose).
+// The 16-point matrix obeys M[r][k] + M[r][9-k] = M[r][11+k] on most rows, so each output is
+// built from ten constant multipliers on pairwise input sums plus one multiplier of 77; the
+// rows without that relation use the same multipliers on shared three-input sums, and the row
+// of 77s takes five more multipliers of 77. Which sum feeds which multiplier in each mode is
+// worked out from the tables at elaboration.
+
+module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
+  input  logic clk,
+  input  logic sixteen_point,             // 1: 16-point, 0: 8-point (lanes 0 to 7)
+  input  logic half,                      // 16-point: outputs 8 to 15 of the vector
+  input  logic [3:0] shift,               // rounding shift of the pass
+  input  logic [255:0] operand,           // issue cycle, 16-bit two's complement lanes
+  output logic [127:0] result             // registered three cycles after the issue cycle
+);
+
+  localparam int SLOTS = 16;
+  localparam int SOURCES = 29;
+  localparam int SUM_BITS = 28;
+  localparam int DIGITS = 8;
+  localparam int TREE_LEVELS = 6;         // 3:2 counter levels before the partial register
+  localparam int SCALES = 5;
+
+  // Source numbering
+  localparam int SOURCE_A = 0;            // x[k] + x[11+k]
+  localparam int SOURCE_B = 5;            // x[9-k] + x[11+k]
+  localparam int SOURCE_C = 10;           // x[k] - x[9-k]
+  localparam int SOURCE_D = 15;           // x[k] + x[9-k] - x[11+k]
+  localparam int SOURCE_X10 = 20;
+  localparam int SOURCE_X = 21;           // x[0] to x[7], 8-point mode
+  localparam int INVERTED = 64;
+  localparam int NO_TERM = -1;
+
+  // Table access
+  function automatic int m16(int k, int n);
+    return int'(DST7_16[k][n]);
+  endfunction
+
+  function automatic int m8(int k, int n);
+    return int'(DST7_8[k][n]);
+  endfunction
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Slot s multiplies by M16[0][s], so slots 0 to 9 hold 8 .. 73 and slots 10 to 15 hold 77
+  function automatic int slot_constant(int s);
+    return m16(0, s < 11 ? s : 10);
+  endfunction
+
+  function automatic int slot_of(int value);
+    for (int s = 0; s < 11; s++) begin
+      if (m16(0, s) == value) begin
+        return s;
+      end
+    end
+    return NO_TERM;
+  endfunction
+
+  // Slot carrying 8-point magnitude M8[0][i], chosen so the 8-point constants differ from the
+  // slot constants by few signed digits
+  function automatic int eight_slot(int i);
+    case (i)
+      0: return 1;
+      1: return 3;
+      2: return 5;
+      3: return 8;
+      4: return 9;
+      5: return 7;
+      6: return 10;
+      default: return 6;
+    endcase
+  endfunction
+
+  function automatic int slot_delta(int s);
+    for (int i = 0; i < 8; i++) begin
+      if (eight_slot(i) == s) begin
+        return m8(0, i) - slot_constant(s);
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int term(int coefficient, int source);
+    return coefficient < 0 ? source + INVERTED : source;
+  endfunction
+
+  // Term of slot s for output j: mode 0 and 1 are the 16-point halves, mode 2 is 8-point
+  function automatic int slot_term(int mode, int j, int s);
+    int row;
+    int found;
+    bit [SLOTS-1:0] used;
+    int value;
+    int slot;
+    int group;
+    int p;
+    int q;
+    int w;
+
+    found = NO_TERM;
+    used = '0;
+
+    // 8-point rows
+    if (mode == 2) begin
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (m8(0, i) == magnitude(m8(j, n)) && eight_slot(i) == s) begin
+            found = term(m8(j, n), SOURCE_X + n);
+          end
+        end
+      end
+      return found;
+    end
+
+    row = j + 8 * mode;
+
+    // rows with a zero at sample 10 take three-input sums
+    if (m16(row, 10) == 0) begin
+      for (int k = 0; k < 5; k++) begin
+        value = slot_of(magnitude(m16(row, k)));
+        if (value >= 0) begin
+          used[value] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 5; k++) begin
+        value = magnitude(m16(row, k));
+        if (slot_of(value) >= 0) begin
+          if (slot_of(value) == s) begin
+            found = term(m16(row, k), SOURCE_D + k);
+          end
+        end else begin
+          for (int pair = 0; pair < 5; pair++) begin
+            if (m16(0, pair) + m16(0, 9 - pair) == value && !used[pair] && !used[9-pair]) begin
+              used[pair] = 1'b1;
+              used[9-pair] = 1'b1;
+              if (s == pair || s == 9 - pair) begin
+                found = term(m16(row, k), SOURCE_D + k);
+              end
+              break;
+            end
+          end
+        end
+      end
+      return found;
+    end
+
+    // other rows: sample 10, then two products per group on the two smaller coefficients;
+    // a second 77 takes the next free slot from 11 on
+    for (int t = 0; t < 11; t++) begin
+      if (t == 0) begin
+        p = m16(row, 10);
+        value = SOURCE_X10;
+      end else begin
+        group = (t - 1) / 2;
+        p = m16(row, group);
+        q = m16(row, 9 - group);
+        w = m16(row, 11 + group);
+        if (magnitude(w) >= magnitude(p) && magnitude(w) >= magnitude(q)) begin
+          value = t % 2 == 1 ? SOURCE_A + group : SOURCE_B + group;
+          p = t % 2 == 1 ? p : q;
+        end else if (magnitude(p) >= magnitude(q)) begin
+          value = t % 2 == 1 ? SOURCE_A + group : SOURCE_C + group;
+          p = t % 2 == 1 ? w : -q;
+        end else begin
+          value = t % 2 == 1 ? SOURCE_C + group : SOURCE_B + group;
+          p = t % 2 == 1 ? p : w;
+        end
+      end
+      if (p != 0) begin
+        slot = slot_of(magnitude(p));
+        if (used[slot]) begin
+          slot = 11;
+          while (used[slot]) begin
+            slot++;
+          end
+        end
+        used[slot] = 1'b1;
+        if (slot == s) begin
+          found = term(p, value);
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // Inverted sources are multiplied as ~v = -v - 1, so each output adds back its constants
+  function automatic int correction(int mode, int j);
+    int total;
+    total = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_term(mode, j, s) >= INVERTED) begin
+        total = total + slot_constant(s) + (mode == 2 ? slot_delta(s) : 0);
+      end
+    end
+    return total;
+  endfunction
+
+  // Canonical signed digit at a bit position: -1, 0 or 1
+  function automatic int csd_digit(int value, int position);
+    int rest;
+    int digit;
+    rest = magnitude(value);
+    digit = 0;
+    for (int p = 0; p <= position; p++) begin
+      digit = 0;
+      if (rest % 2 != 0) begin
+        digit = rest % 4 == 1 ? 1 : -1;
+        rest = rest - digit;
+      end
+      rest = rest / 2;
+    end
+    return value < 0 ? -digit : digit;
+  endfunction
+
+  // Significant bits of each source, and of a slot over its modes
+  function automatic int source_width(int index);
+    if (index >= SOURCE_D && index < SOURCE_D + 5) begin
+      return 18;
+    end
+    if (index < SOURCE_D) begin
+      return 17;
+    end
+    return 16;
+  endfunction
+
+  function automatic int slot_width(int j, int s);
+    int width;
+    int found;
+    width = 16;
+    for (int mode = 0; mode < 3; mode++) begin
+      found = slot_term(mode, j, s);
+      if (found != NO_TERM && source_width(found % INVERTED) > width) begin
+        width = source_width(found % INVERTED);
+      end
+    end
+    return width;
+  endfunction
+
+  // Partial product rows of output j, packed: row r at bits [ROW_BITS*r +: ROW_BITS] is
+  // delta * 1024 + negative * 512 + slot * 16 + bit, the row count and the constant of the
+  // rows sit above them. A negative digit row is ~v << p, which is -(v << p) - 2^p. A row keeps
+  // only the significant bits of its slot, with the sign bit inverted, which takes away
+  // 2^(width - 1 + p) and saves the counters on the sign extension.
+  localparam int ROW_BITS = 11;
+  localparam int MAX_ROWS = 64;
+  localparam int TABLE_BITS = ROW_BITS * MAX_ROWS + 40;
+
+  function automatic logic [TABLE_BITS-1:0] row_table(int j);
+    logic [TABLE_BITS-1:0] table_value;
+    bit [SLOTS-1:0] used;
+    int count;
+    int constant;
+    int digit;
+    table_value = '0;
+    count = 0;
+    constant = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      used[s] = slot_term(0, j, s) != NO_TERM || slot_term(1, j, s) != NO_TERM || slot_term(2, j, s) != NO_TERM;
+    end
+    for (int delta = 0; delta < 2; delta++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int p = 0; p < DIGITS; p++) begin
+          digit = csd_digit(delta == 1 ? slot_delta(s) : slot_constant(s), p);
+          if (used[s] && digit != 0) begin
+            table_value[ROW_BITS*count +: ROW_BITS] = ROW_BITS'(1024 * delta + (digit < 0 ? 512 : 0) + 16 * s + p);
+            if (digit < 0) begin
+              constant = constant + (1 << p);
+            end
+            constant = constant - (1 << (slot_width(j, s) - 1 + p));
+            count++;
+          end
+        end
+      end
+    end
+    table_value[ROW_BITS*MAX_ROWS +: 8] = 8'(count);
+    table_value[ROW_BITS*MAX_ROWS+8 +: 32] = 32'(constant);
+    return table_value;
+  endfunction
+
+  // Rows left after some levels of 3:2 counters
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // Rounding shifts of the passes: forward 8 and 16 points horizontal, inverse vertical,
+  // forward 8 and 16 points vertical (inverse horizontal shares 10)
+  function automatic int scale_of(int t);
+    case (t)
+      0: return 4;
+      1: return 5;
+      2: return 7;
+      3: return 9;
+      default: return 10;
+    endcase
+  endfunction
+
+  // Input sums, registered
+  logic signed [15:0] x [16];
+  logic signed [SUM_BITS-1:0] source_next [SOURCES];
+  logic signed [SUM_BITS-1:0] source [SOURCES];
+  logic low_q;
+  logic high_q;
+  logic eight_q;
+  logic [SCALES-1:0] scale_next;
+  logic [SCALES-1:0] shift_q;
+
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    assign x[i] = signed'(operand[16*i +: 16]);
+  end
+
+  for (genvar t = 0; t < SCALES; t++) begin : g_scale
+    assign scale_next[t] = shift == 4'(scale_of(t));
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_group
+    assign source_next[SOURCE_A+k] = SUM_BITS'(x[k]) + SUM_BITS'(x[11+k]);
+    assign source_next[SOURCE_B+k] = SUM_BITS'(x[9-k]) + SUM_BITS'(x[11+k]);
+    assign source_next[SOURCE_C+k] = SUM_BITS'(x[k]) - SUM_BITS'(x[9-k]);
+    assign source_next[SOURCE_D+k] = SUM_BITS'(x[k]) + SUM_BITS'(x[9-k]) - SUM_BITS'(x[11+k]);
+  end
+
+  assign source_next[SOURCE_X10] = SUM_BITS'(x[10]);
+
+  for (genvar n = 0; n < 8; n++) begin : g_eight
+    assign source_next[SOURCE_X+n] = SUM_BITS'(x[n]);
+  end
+
+  always_ff @(posedge clk) begin
+    source <= source_next;
+    low_q <= sixteen_point && !half;
+    high_q <= sixteen_point && half;
+    eight_q <= !sixteen_point;
+    shift_q <= scale_next;
+  end
+
+  // Rounding offset of the pass
+  logic [SUM_BITS-1:0] rounding;
+
+  always_comb begin
+    rounding = '0;
+    for (int t = 0; t < SCALES; t++) begin
+      if (shift_q[t]) begin
+        rounding = SUM_BITS'(1) << (scale_of(t) - 1);
+      end
+    end
+  end
+
+  // Outputs: operand selection, partial products and six levels of 3:2 counters, then the
+  // final sum of the rows left, scaling and clipping into the output register
+  logic [SCALES-1:0] scale_q;
+
+  always_ff @(posedge clk) begin
+    scale_q <= shift_q;
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_output
+    localparam logic [TABLE_BITS-1:0] ROW_TABLE = row_table(j);
+    localparam int ROWS = int'(ROW_TABLE[ROW_BITS*MAX_ROWS +: 8]) + 1;
+    localparam int LEVELS = TREE_LEVELS;
+    localparam int KEEP = rows_after(ROWS, LEVELS);
+    localparam int ROW_CONSTANT = int'(ROW_TABLE[ROW_BITS*MAX_ROWS+8 +: 32]);
+    localparam int OFFSET_LOW = correction(0, j) + ROW_CONSTANT;
+    localparam int OFFSET_HIGH = correction(1, j) + ROW_CONSTANT;
+    localparam int OFFSET_EIGHT = correction(2, j) + ROW_CONSTANT;
+
+    logic signed [SUM_BITS-1:0] slot_operand [SLOTS];
+    logic [SUM_BITS-1:0] offset;
+    logic [SUM_BITS-1:0] row [ROWS];
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      localparam int TERM_LOW = slot_term(0, j, s);
+      localparam int TERM_HIGH = slot_term(1, j, s);
+      localparam int TERM_EIGHT = slot_term(2, j, s);
+      localparam int INDEX_LOW = TERM_LOW < 0 ? 0 : TERM_LOW % INVERTED;
+      localparam int INDEX_HIGH = TERM_HIGH < 0 ? 0 : TERM_HIGH % INVERTED;
+      localparam int INDEX_EIGHT = TERM_EIGHT < 0 ? 0 : TERM_EIGHT % INVERTED;
+
+      logic signed [SUM_BITS-1:0] operand_low;
+      logic signed [SUM_BITS-1:0] operand_high;
+      logic signed [SUM_BITS-1:0] operand_eight;
+
+      if (TERM_LOW >= INVERTED) begin : g_low_inverted
+        assign operand_low = ~source[INDEX_LOW];
+      end else if (TERM_LOW >= 0) begin : g_low
+        assign operand_low = source[INDEX_LOW];
+      end else begin : g_low_none
+        assign operand_low = '0;
+      end
+
+      if (TERM_HIGH >= INVERTED) begin : g_high_inverted
+        assign operand_high = ~source[INDEX_HIGH];
+      end else if (TERM_HIGH >= 0) begin : g_high
+        assign operand_high = source[INDEX_HIGH];
+      end else begin : g_high_none
+        assign operand_high = '0;
+      end
+
+      if (TERM_EIGHT >= INVERTED) begin : g_eight_inverted
+        assign operand_eight = ~source[INDEX_EIGHT];
+      end else if (TERM_EIGHT >= 0) begin : g_eight
+        assign operand_eight = source[INDEX_EIGHT];
+      end else begin : g_eight_none
+        assign operand_eight = '0;
+      end
+
+      assign slot_operand[s] = ({SUM_BITS{low_q}} & operand_low) | ({SUM_BITS{high_q}} & operand_high)
+                             | ({SUM_BITS{eight_q}} & operand_eight);
+    end
+
+    // partial product rows
+    for (genvar r = 0; r < ROWS - 1; r++) begin : g_row
+      localparam int INFO = int'(ROW_TABLE[ROW_BITS*r +: ROW_BITS]);
+      localparam int SLOT = (INFO / 16) % 32;
+      localparam int POSITION = INFO % 16;
+      localparam bit NEGATIVE = (INFO / 512) % 2 == 1;
+      localparam bit DELTA = INFO >= 1024;
+      localparam int WIDTH = slot_width(j, SLOT);
+
+      logic [SUM_BITS-1:0] gated;
+      logic [WIDTH-1:0] value;
+
+      if (DELTA) begin : g_delta
+        assign gated = eight_q ? slot_operand[SLOT] : '0;
+      end else begin : g_constant
+        assign gated = slot_operand[SLOT];
+      end
+
+      if (NEGATIVE) begin : g_negative
+        assign value = ~gated[WIDTH-1:0];
+      end else begin : g_positive
+        assign value = gated[WIDTH-1:0];
+      end
+
+      assign row[r] = SUM_BITS'({~value[WIDTH-1], value[WIDTH-2:0]}) << POSITION;
+    end
+
+    always_comb begin
+      if (low_q) begin
+        offset = rounding + SUM_BITS'(OFFSET_LOW);
+      end else if (high_q) begin
+        offset = rounding + SUM_BITS'(OFFSET_HIGH);
+      end else begin
+        offset = rounding + SUM_BITS'(OFFSET_EIGHT);
+      end
+    end
+
+    assign row[ROWS-1] = offset;
+
+    // 3:2 counters
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(ROWS, level > 0 ? level - 1 : 0);
+      localparam int GROUPS = COUNT / 3;
+
+      logic [SUM_BITS-1:0] value [ROWS];
+
+      if (level == 0) begin : g_first
+        assign value = row;
+      end else begin : g_counters
+        for (genvar g = 0; g < GROUPS; g++) begin : g_counter
+          logic [SUM_BITS-1:0] a;
+          logic [SUM_BITS-1:0] b;
+          logic [SUM_BITS-1:0] c;
+
+          assign a = g_level[level-1].value[3*g];
+          assign b = g_level[level-1].value[3*g+1];
+          assign c = g_level[level-1].value[3*g+2];
+          assign value[2*g] = a ^ b ^ c;
+          assign value[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 2 * GROUPS; r < ROWS; r++) begin : g_pass
+          if (r < 2 * GROUPS + COUNT % 3) begin : g_keep
+            assign value[r] = g_level[level-1].value[r+GROUPS];
+          end else begin : g_unused
+            assign value[r] = '0;
+          end
+        end
+      end
+    end
+
+    logic [SUM_BITS-1:0] partial_q [KEEP];
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < KEEP; r++) begin
+        partial_q[r] <= g_level[LEVELS].value[r];
+      end
+    end
+
+    // Final sum, scaling and clipping. The overflow of each shift is found from the sum
+    // itself, beside the shift, to keep the selects off the clipping path.
+    logic signed [SUM_BITS-1:0] sum;
+    logic [15:0] shifted [SCALES];
+    logic [SCALES-1:0] shift_overflow;
+    logic [15:0] scaled;
+    logic overflow;
+
+    always_comb begin
+      sum = '0;
+      for (int r = 0; r < KEEP; r++) begin
+        sum = sum + signed'(partial_q[r]);
+      end
+    end
+
+    for (genvar t = 0; t < SCALES; t++) begin : g_shift
+      localparam int SCALE = scale_of(t);
+
+      assign shifted[t] = 16'(sum >>> SCALE);
+      assign shift_overflow[t] = sum[SUM_BITS-1:15+SCALE] != {(SUM_BITS - 15 - SCALE){sum[SUM_BITS-1]}};
+    end
+
+    always_comb begin
+      scaled = '0;
+      for (int t = 0; t < SCALES; t++) begin
+        scaled = scaled | (shifted[t] & {16{scale_q[t]}});
+      end
+    end
+
+    assign overflow = |(shift_overflow & scale_q);
+
+    always_ff @(posedge clk) begin
+      if (!overflow) begin
+        result[16*j +: 16] <= scaled;
+      end else if (sum[SUM_BITS-1]) begin
+        result[16*j +: 16] <= 16'h8000;
+      end else begin
+        result[16*j +: 16] <= 16'h7fff;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,325 @@
+// Transform path of a lane: residual, forward DST-VII or DCT-II by rows and columns,
+// quantization, dequantization and the inverse by columns and rows, on one long engine (8 and
+// 16 points), one short engine (2 and 4 points) and one transposition array shared by both
+// directions. isp_xform_ctrl runs the passes on a fixed schedule from the first prediction
+// beat; the last inverse residual beat leaves at most 32 cycles after it.
+
+module isp_xform_path import isp_pkg::*; (
+  input  logic clk,                       // compute-gated
+  input  logic rst,
+  input  logic [2:0] strip_log2_width,    // Ws, stable from c0 to the end of the strip
+  input  logic [2:0] strip_log2_height,   // Hs
+  input  logic [3:0] qp_per,              // (QpY + 12) / 6
+  input  logic [2:0] qp_rem,              // (QpY + 12) % 6
+  input  logic pred_valid,
+  input  logic [1:0] pred_beat,
+  input  logic [159:0] pred_sample,
+  input  logic [159:0] orig_sample,
+  output logic lvl_valid,                 // column-major beats
+  output logic [1:0] lvl_beat,
+  output logic [255:0] lvl_value,
+  output logic inv_valid,                 // raster beats
+  output logic [1:0] inv_beat,
+  output logic [255:0] inv_residual
+);
+
+  // Inverse transform order of 2k + 1 folded into 1 .. N, less one
+  function automatic int order(int points, int k);
+    int odd;
+    odd = 2 * k + 1;
+    return (odd <= points ? odd : 2 * points + 1 - odd) - 1;
+  endfunction
+
+  function automatic int order_inverse(int points, int n);
+    for (int k = 0; k < points; k++) begin
+      if (order(points, k) == n) begin
+        return k;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Strip shape for the static lane orders, registered ahead of the first result
+  logic [3:0] log2_area;
+  logic four_wide;
+  logic eight_wide;
+  logic sixteen_wide;
+  logic four_tall;
+
+  assign log2_area = 4'(strip_log2_width) + 4'(strip_log2_height);
+
+  always_ff @(posedge clk) begin
+    four_wide <= strip_log2_width == 3'd2;
+    eight_wide <= strip_log2_width == 3'd3;
+    sixteen_wide <= strip_log2_width == 3'd4;
+    four_tall <= strip_log2_height == 3'd2;
+  end
+
+  // Sequencer
+  logic residual_live;
+  logic [3:0] residual_beat;
+  logic residual_upper;
+  logic long_residual;
+  logic long_sixteen;
+  logic long_half;
+  logic [3:0] long_shift;
+  logic short_residual;
+  logic short_four;
+  logic [3:0] short_shift;
+  logic read_short_forward;
+  logic read_short_inverse;
+  logic read_short_raster;
+  logic read_long_forward;
+  logic read_long_inverse;
+  logic read_long_row;
+  logic [1:0] read_item;
+  logic write_long_row;
+  logic write_long_column;
+  logic write_short_raster;
+  logic write_short_column;
+  logic [1:0] write_item;
+  logic write_half;
+  logic coefficient_load_short;
+  logic coefficient_load_low;
+  logic coefficient_load_high;
+  logic coefficient_valid;
+  logic [1:0] coefficient_beat;
+  logic inverse_load_short;
+  logic inverse_load_long;
+  logic inverse_load_part;
+
+  isp_xform_ctrl u_ctrl (
+    .clk(clk),
+    .rst(rst),
+    .strip_log2_width(strip_log2_width),
+    .strip_log2_height(strip_log2_height),
+    .pred_valid(pred_valid),
+    .pred_beat(pred_beat),
+    .residual_live(residual_live),
+    .residual_beat(residual_beat),
+    .residual_upper(residual_upper),
+    .long_residual(long_residual),
+    .long_sixteen(long_sixteen),
+    .long_half(long_half),
+    .long_shift(long_shift),
+    .short_residual(short_residual),
+    .short_four(short_four),
+    .short_shift(short_shift),
+    .read_short_forward(read_short_forward),
+    .read_short_inverse(read_short_inverse),
+    .read_short_raster(read_short_raster),
+    .read_long_forward(read_long_forward),
+    .read_long_inverse(read_long_inverse),
+    .read_long_row(read_long_row),
+    .read_item(read_item),
+    .write_long_row(write_long_row),
+    .write_long_column(write_long_column),
+    .write_short_raster(write_short_raster),
+    .write_short_column(write_short_column),
+    .write_item(write_item),
+    .write_half(write_half),
+    .coefficient_load_short(coefficient_load_short),
+    .coefficient_load_low(coefficient_load_low),
+    .coefficient_load_high(coefficient_load_high),
+    .coefficient_valid(coefficient_valid),
+    .coefficient_beat(coefficient_beat),
+    .inverse_load_short(inverse_load_short),
+    .inverse_load_long(inverse_load_long),
+    .inverse_load_part(inverse_load_part),
+    .inverse_valid(inv_valid),
+    .inverse_beat(inv_beat)
+  );
+
+  // Residual of the arriving beat and of the beats before it
+  logic signed [10:0] live [16];
+  logic signed [10:0] residual_q [4][16];
+
+  for (genvar j = 0; j < 16; j++) begin : g_residual
+    assign live[j] = signed'({1'b0, orig_sample[10*j +: 10]}) - signed'({1'b0, pred_sample[10*j +: 10]});
+  end
+
+  always_ff @(posedge clk) begin
+    if (pred_valid) begin
+      residual_q[pred_beat] <= live;
+    end
+  end
+
+  // The first rows are taken from the beat as it arrives
+  logic signed [10:0] residual [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      residual[j] = live[j] & {11{residual_live}};
+      for (int b = 0; b < 4; b++) begin
+        residual[j] = residual[j] | (residual_q[b][j] & {11{residual_beat[b] && !residual_live}});
+      end
+    end
+  end
+
+  // Engine operands
+  logic [255:0] read_data;
+  logic [255:0] long_operand;
+  logic [255:0] short_operand;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_operand
+    always_comb begin
+      if (!long_residual) begin
+        long_operand[16*lane +: 16] = read_data[16*lane +: 16];
+      end else if (lane < 8 && residual_upper) begin
+        long_operand[16*lane +: 16] = 16'(residual[lane+8]);
+      end else begin
+        long_operand[16*lane +: 16] = 16'(residual[lane]);
+      end
+    end
+
+    // raster lane 4r + k (2r + k) feeds element k of vector r: lane 4k + r (8k + r)
+    always_comb begin
+      if (!short_residual) begin
+        short_operand[16*lane +: 16] = read_data[16*lane +: 16];
+      end else if (short_four) begin
+        short_operand[16*lane +: 16] = 16'(residual[4*(lane%4)+lane/4]);
+      end else begin
+        short_operand[16*lane +: 16] = 16'(residual[2*(lane%8)+lane/8]);
+      end
+    end
+  end
+
+  // Engines
+  logic [127:0] long_result;
+  logic [255:0] short_result;
+
+  isp_xform_long u_long (
+    .clk(clk),
+    .sixteen_point(long_sixteen),
+    .half(long_half),
+    .shift(long_shift),
+    .operand(long_operand),
+    .result(long_result)
+  );
+
+  isp_xform_short u_short (
+    .clk(clk),
+    .four_point(short_four),
+    .shift(short_shift),
+    .operand(short_operand),
+    .result(short_result)
+  );
+
+  // Transposition array and dequantizer
+  logic [351:0] scaled_level;
+  logic [3:0] left_shift;
+  logic [1:0] right_shift;
+  logic [255:0] dequantized;
+
+  isp_transpose u_transpose (
+    .clk(clk),
+    .log2_width(strip_log2_width),
+    .log2_height(strip_log2_height),
+    .write_long_row(write_long_row),
+    .write_long_column(write_long_column),
+    .write_short_raster(write_short_raster),
+    .write_short_column(write_short_column),
+    .write_item(write_item),
+    .write_half(write_half),
+    .long_result(long_result),
+    .short_result(short_result),
+    .dequant_valid(lvl_valid),
+    .dequant_beat(lvl_beat),
+    .dequant_value(dequantized),
+    .read_short_forward(read_short_forward),
+    .read_short_inverse(read_short_inverse),
+    .read_short_raster(read_short_raster),
+    .read_long_forward(read_long_forward),
+    .read_long_inverse(read_long_inverse),
+    .read_long_row(read_long_row),
+    .read_item(read_item),
+    .read_data(read_data)
+  );
+
+  isp_dequant u_dequant (
+    .left_shift(left_shift),
+    .right_shift(right_shift),
+    .level(scaled_level),
+    .coefficient(dequantized)
+  );
+
+  // Coefficient beats in column-major order: the short engine returns row k of column c of
+  // the beat on lane 4k + c (8k + c), the long engine a column half or an 8-point column
+  logic [15:0] coefficient_load;
+  logic [255:0] coefficient;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_coefficient
+    localparam int FOUR_SOURCE = 4 * (lane % 4) + lane / 4;
+    localparam int TWO_SOURCE = 8 * (lane % 2) + lane / 2;
+
+    always_comb begin
+      if (coefficient_load_short && four_tall) begin
+        coefficient[16*lane +: 16] = short_result[16*FOUR_SOURCE +: 16];
+      end else if (coefficient_load_short) begin
+        coefficient[16*lane +: 16] = short_result[16*TWO_SOURCE +: 16];
+      end else begin
+        coefficient[16*lane +: 16] = long_result[16*(lane%8) +: 16];
+      end
+    end
+
+    assign coefficient_load[lane] = coefficient_load_short || (lane < 8 ? coefficient_load_low : coefficient_load_high);
+  end
+
+  isp_quant u_quant (
+    .clk(clk),
+    .rst(rst),
+    .qp_per(qp_per),
+    .qp_rem(qp_rem),
+    .log2_area(log2_area),
+    .coefficient_load(coefficient_load),
+    .coefficient(coefficient),
+    .coefficient_valid(coefficient_valid),
+    .coefficient_beat(coefficient_beat),
+    .level_valid(lvl_valid),
+    .level_beat(lvl_beat),
+    .level(lvl_value),
+    .scaled_level(scaled_level),
+    .left_shift(left_shift),
+    .right_shift(right_shift)
+  );
+
+  // Inverse residual beats in raster order: output k of the engine is sample P(k) of its row.
+  // The lanes of the last long half come straight from the engine's result register.
+  logic [15:0] inverse_q [16];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_inverse
+    localparam int FOUR_SOURCE = 4 * order_inverse(4, lane % 4) + lane / 4;
+    localparam int TWO_SOURCE = 8 * (lane % 2) + lane / 2;
+    localparam int SIXTEEN_OUTPUT = order_inverse(16, lane);
+    localparam int EIGHT_OUTPUT = order_inverse(8, lane % 8);
+
+    always_ff @(posedge clk) begin
+      if (inverse_load_short) begin
+        if (four_wide) begin
+          inverse_q[lane] <= short_result[16*FOUR_SOURCE +: 16];
+        end else begin
+          inverse_q[lane] <= short_result[16*TWO_SOURCE +: 16];
+        end
+      end else if (inverse_load_long) begin
+        if (sixteen_wide) begin
+          if ((SIXTEEN_OUTPUT >= 8) == inverse_load_part) begin
+            inverse_q[lane] <= long_result[16*(SIXTEEN_OUTPUT%8) +: 16];
+          end
+        end else if ((lane >= 8) == inverse_load_part) begin
+          inverse_q[lane] <= long_result[16*EIGHT_OUTPUT +: 16];
+        end
+      end
+    end
+
+    always_comb begin
+      if (sixteen_wide && SIXTEEN_OUTPUT >= 8) begin
+        inv_residual[16*lane +: 16] = long_result[16*(SIXTEEN_OUTPUT%8) +: 16];
+      end else if (eight_wide && lane >= 8) begin
+        inv_residual[16*lane +: 16] = long_result[16*EIGHT_OUTPUT +: 16];
+      end else begin
+        inv_residual[16*lane +: 16] = inverse_q[lane];
+      end
+    end
+  end
+
+endmodule
