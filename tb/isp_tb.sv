@@ -1,0 +1,1613 @@
+// Self-checking testbench of isp_top, one run per +test=NAME
+`timescale 1ns / 1ps
+
+module isp_tb;
+  import isp_pkg::*;
+  import isp_model_pkg::*;
+  import isp_tb_pkg::*;
+
+  // design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [127:0] smp_data = '0;
+  logic job_valid = 1'b0;
+  logic job_ready;
+  logic [63:0] job_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [255:0] res_data;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  isp_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .job_valid(job_valid),
+    .job_ready(job_ready),
+    .job_data(job_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "random";
+  int unsigned seed = 1;
+  real clk_period = 0.7407;
+  real pclk_phase = 3.1;
+
+  // clocks
+  initial begin
+    real next_edge;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    next_edge = 0.0;
+    forever begin
+      next_edge += clk_period / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    pclk_phase = 1.0 + 0.37 * real'(seed % 19);
+    #(pclk_phase);
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // errors
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL at %0t, cycle %0d: %s", $realtime, cycle, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $fatal(1, "stopped after %0d errors", error_count);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("INFO %0t, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // Every stream has its own generator, so that the stimulus is the same in every simulator.
+  // The random helpers are kept out of line, because inlined at each of their calls they made
+  // the compiled bench five times larger and its build three times slower.
+  function automatic int unsigned step_random(inout int unsigned state);
+    /*verilator no_inline_task*/
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  int unsigned main_random = 32'h1357_9bdf;
+  int unsigned smp_random = 32'h2468_ace1;
+  int unsigned job_random = 32'h0f1e_2d3c;
+  int unsigned res_random = 32'h5a5a_1234;
+
+  function automatic int random_below(int limit);
+    /*verilator no_inline_task*/
+    return int'(step_random(main_random) % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    /*verilator no_inline_task*/
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // rate tables as software holds them
+  logic [11:0] shadow_table[64];
+  logic [11:0] active_table[64];
+  rate_table_t table_history[$];
+
+  // Each table that becomes active gets an entry, and jobs refer to it by index
+  function automatic void set_active(input logic [11:0] values[64]);
+    active_table = values;
+    table_history.push_back(values);
+  endfunction
+
+  // images, in the order they are queued for loading
+  int unsigned image_seed[$];
+  int image_kind[$];
+  bit image_region[$];
+  int load_count = 0;
+
+  // traffic shaping
+  int smp_gap_percent = 0;
+  int job_gap_percent = 0;
+  int res_ready_percent = 100;
+  bit res_hold_low = 1'b0;
+  bit job_ready_forbidden = 1'b1;
+  bit res_valid_forbidden = 1'b0;
+
+  // The sample, job and result neighbours share rst_n with the engine. On a core reset they drop
+  // what they hold and restart at a first beat: beat 0 of a region, beat 0 of a descriptor, a header.
+
+  // sample driver
+  int smp_image[$];
+  int smp_beat = 0;
+  bit smp_fire = 1'b0;
+  bit smp_reset_seen = 1'b0;
+  longint smp_beats_sent = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (!smp_reset_seen) begin
+        smp_image.delete();
+        smp_beat = 0;
+      end
+      smp_reset_seen = 1'b1;
+      smp_valid = 1'b0;
+      smp_fire = 1'b0;
+    end else begin
+      smp_reset_seen = 1'b0;
+      if (smp_fire) begin
+        smp_beats_sent++;
+        smp_beat++;
+        if (smp_beat == REGION_BEATS) begin
+          void'(smp_image.pop_front());
+          smp_beat = 0;
+        end
+      end
+      if (smp_valid && !smp_fire) begin
+        smp_valid = 1'b1;
+      end else if (smp_image.size() > 0 && step_random(smp_random) % 100 >= smp_gap_percent) begin
+        smp_valid = 1'b1;
+        smp_data = sample_beat(image_seed[smp_image[0]], image_kind[smp_image[0]], smp_beat);
+      end else begin
+        smp_valid = 1'b0;
+        smp_data = {4{step_random(smp_random)}};
+      end
+      smp_fire = smp_valid && smp_ready === 1'b1;
+    end
+  end
+
+  // job driver
+  typedef struct {
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+  } job_entry_t;
+
+  job_entry_t job_queue[$];
+  int job_beat = 0;
+  bit job_fire = 1'b0;
+  bit job_reset_seen = 1'b0;
+  int jobs_sent = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (!job_reset_seen) begin
+        job_queue.delete();
+        job_beat = 0;
+      end
+      job_reset_seen = 1'b1;
+      job_valid = 1'b0;
+      job_fire = 1'b0;
+    end else begin
+      job_reset_seen = 1'b0;
+      if (job_fire) begin
+        if (job_beat == 1) begin
+          void'(job_queue.pop_front());
+          jobs_sent++;
+          job_beat = 0;
+        end else begin
+          job_beat = 1;
+        end
+      end
+      if (job_valid && !job_fire) begin
+        job_valid = 1'b1;
+      end else if (job_queue.size() > 0 && step_random(job_random) % 100 >= job_gap_percent) begin
+        job_valid = 1'b1;
+        job_data = job_beat == 1 ? job_queue[0].beat1 : job_queue[0].beat0;
+      end else begin
+        job_valid = 1'b0;
+        job_data = {2{step_random(job_random)}};
+      end
+      if (job_ready_forbidden && job_ready !== 1'b0) begin
+        fail("job_ready is high while the active table cannot be valid");
+      end
+      job_fire = job_valid && job_ready === 1'b1;
+    end
+  end
+
+  // region contents for the model
+  logic [9:0] region_samples[64][64];
+  int region_image = -1;
+
+  function automatic void fill_region(input int image);
+    if (image == region_image) begin
+      return;
+    end
+    for (int y = 0; y < 64; y++) begin
+      for (int x = 0; x < 64; x++) begin
+        region_samples[y][x] = image_sample(image_seed[image], image_kind[image], x, y);
+      end
+    end
+    region_image = image;
+  endfunction
+
+  // Jobs given to the engine, in order. The model runs when a header arrives, with the image and
+  // the rate table that the job was queued with.
+  typedef struct {
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+    int image;
+    int table_index;
+  } expected_entry_t;
+
+  expected_entry_t expected_job[$];
+  rate_table_t job_table;
+  result_t current_result;
+  int res_beat = 0;
+  bit res_reset_seen = 1'b0;
+  bit res_offer_open = 1'b0;
+  logic [255:0] res_offer_data = '0;
+  int results_checked = 0;
+  int error_results = 0;
+  int winner_count[8] = '{default: 0};
+  longint header_cycle[$];
+
+  function automatic string job_name(expected_entry_t entry);
+    return $sformatf("job tag %0d (size %0d, x0 %0d, y0 %0d, QpY %0d, N %0d, region %0d)", entry.beat0[7:0],
+                     entry.beat0[20:18], 4 * entry.beat0[13:10], 4 * entry.beat0[17:14], entry.beat0[26:21],
+                     entry.beat0[30:27], entry.beat0[8]);
+  endfunction
+
+  // Header fields that follow from the descriptor alone, checked apart from the model
+  function automatic void check_header(logic [255:0] beat, expected_entry_t entry, int model_beats);
+    bit malformed;
+    int winner;
+    int count;
+    int payload;
+    malformed = descriptor_malformed(entry.beat0, entry.beat1);
+    if (beat[7:0] !== entry.beat0[7:0] || beat[22:20] !== entry.beat0[20:18] || beat[29:24] !== entry.beat0[26:21]) begin
+      fail($sformatf("%s: header tag, size or QpY differ from the descriptor: %h", job_name(entry), beat[63:0]));
+    end
+    if (beat[8] !== malformed) begin
+      fail($sformatf("%s: header error bit %b, descriptor malformed %b", job_name(entry), beat[8], malformed));
+    end
+    if (beat[23] !== 1'b0 || beat[31:30] !== 2'b00 || beat[255:64] !== '0) begin
+      fail($sformatf("%s: reserved header bits are not 0", job_name(entry)));
+    end
+    if (malformed) begin
+      error_results++;
+      if (beat[19:9] !== '0 || beat[63:32] !== 32'hffff_ffff) begin
+        fail($sformatf("%s: error header %h", job_name(entry), beat[63:0]));
+      end
+      if (model_beats != 1) begin
+        fail($sformatf("%s: the model gives %0d beats for a malformed job", job_name(entry), model_beats));
+      end
+      return;
+    end
+    winner = int'(beat[11:9]);
+    count = int'(entry.beat0[30:27]);
+    payload = block_width(entry.beat0[20:18]) * block_height(entry.beat0[20:18]) / 8;
+    if (model_beats != 1 + payload) begin
+      fail($sformatf("%s: the model gives %0d beats, expected %0d", job_name(entry), model_beats, 1 + payload));
+    end
+    if (winner >= count) begin
+      fail($sformatf("%s: winner %0d is not below the count", job_name(entry), winner));
+      return;
+    end
+    winner_count[winner]++;
+    if (beat[19:12] !== {entry.beat1[8 * winner + 7], entry.beat1[8 * winner +: 7]}) begin
+      fail($sformatf("%s: winner mode and split differ from candidate %0d", job_name(entry), winner));
+    end
+    for (int k = 0; k < winner; k++) begin
+      if (entry.beat1[8 * k +: 8] == entry.beat1[8 * winner +: 8]) begin
+        fail($sformatf("%s: candidate %0d won over the identical candidate %0d", job_name(entry), winner, k));
+      end
+    end
+  endfunction
+
+  function automatic void check_beat(logic [255:0] beat);
+    logic [255:0] model_beat;
+    int nw;
+    if (expected_job.size() == 0) begin
+      fail($sformatf("result beat with no job outstanding: %h", beat[63:0]));
+      return;
+    end
+    if (res_beat == 0) begin
+      fill_region(expected_job[0].image);
+      job_table = table_history[expected_job[0].table_index];
+      current_result = evaluate(decode_job(expected_job[0].beat0, expected_job[0].beat1), region_samples, job_table);
+      header_cycle.push_back(cycle);
+      check_header(beat, expected_job[0], current_result.beat.size());
+    end
+    model_beat = current_result.beat[res_beat];
+    if (beat !== model_beat) begin
+      nw = (current_result.beat.size() - 1) / 2;
+      if (res_beat == 0) begin
+        fail($sformatf("%s: header %h, model %h (descriptor %h %h, image seed %h kind %0d)", job_name(expected_job[0]),
+                       beat[63:0], model_beat[63:0], expected_job[0].beat0, expected_job[0].beat1,
+                       image_seed[expected_job[0].image], image_kind[expected_job[0].image]));
+      end else begin
+        for (int j = 0; j < 16; j++) begin
+          if (beat[16 * j +: 16] !== model_beat[16 * j +: 16]) begin
+            fail($sformatf("%s: %s beat %0d value %0d is %h, model %h", job_name(expected_job[0]),
+                           res_beat <= nw ? "level" : "reconstruction", res_beat <= nw ? res_beat - 1 : res_beat - 1 - nw,
+                           j, beat[16 * j +: 16], model_beat[16 * j +: 16]));
+            break;
+          end
+        end
+      end
+    end
+    res_beat++;
+    if (res_beat == current_result.beat.size()) begin
+      void'(expected_job.pop_front());
+      res_beat = 0;
+      results_checked++;
+    end
+  endfunction
+
+  // result sink and scoreboard
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (!res_reset_seen) begin
+        expected_job.delete();
+        res_beat = 0;
+      end
+      res_reset_seen = 1'b1;
+      res_offer_open = 1'b0;
+      res_ready = step_random(res_random) % 100 < res_ready_percent;
+    end else begin
+      res_reset_seen = 1'b0;
+      if (res_offer_open && (res_valid !== 1'b1 || res_data !== res_offer_data)) begin
+        fail("a result beat changed or was withdrawn before it was taken");
+      end
+      if (res_valid_forbidden && res_valid !== 1'b0) begin
+        fail("res_valid is high with no job given");
+      end
+      res_ready = !res_hold_low && step_random(res_random) % 100 < res_ready_percent;
+      if (res_valid === 1'b1 && res_ready) begin
+        check_beat(res_data);
+      end
+      res_offer_open = res_valid === 1'b1 && !res_ready;
+      res_offer_data = res_data;
+    end
+  end
+
+  // No port may take a transfer while its logic is in reset. The window leaves out the
+  // synchronizer and pipeline cycles at the start of the pulse and stops three cycles after it,
+  // or at once in test mode, where the synchronizers are bypassed.
+  int core_low_cycles = 0;
+  int core_high_cycles = 1000;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end else begin
+      core_high_cycles++;
+      if (core_high_cycles > 3) begin
+        core_low_cycles = 0;
+      end
+    end
+    if ((!rst_n && core_low_cycles >= 6) || (rst_n && !scan_mode && core_high_cycles <= 3 && core_low_cycles >= 6)) begin
+      if (smp_ready !== 1'b0 || job_ready !== 1'b0 || res_valid !== 1'b0) begin
+        fail($sformatf("port active during the core reset: smp_ready %b job_ready %b res_valid %b", smp_ready, job_ready,
+                       res_valid));
+      end
+    end
+  end
+
+  int apb_low_cycles = 0;
+  int apb_high_cycles = 1000;
+
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      apb_low_cycles++;
+      apb_high_cycles = 0;
+    end else begin
+      apb_high_cycles++;
+      if (apb_high_cycles > 3) begin
+        apb_low_cycles = 0;
+      end
+    end
+    if ((!presetn && apb_low_cycles >= 6) || (presetn && !scan_mode && apb_high_cycles <= 3 && apb_low_cycles >= 6)) begin
+      if (apb_pready !== 1'b0) begin
+        fail("apb_pready is high during the APB reset");
+      end
+    end
+  end
+
+  // watchdog
+  localparam int STALL_LIMIT = 30000;
+  localparam real TIME_LIMIT_NS = 2.0e6;
+  int stall_cycles = 0;
+
+  always @(negedge clk) begin
+    if (smp_fire || job_fire || (res_valid === 1'b1 && res_ready) || !rst_n || res_hold_low ||
+        (expected_job.size() == 0 && job_queue.size() == 0 && smp_image.size() == 0)) begin
+      stall_cycles = 0;
+    end else begin
+      stall_cycles++;
+    end
+    if (stall_cycles > STALL_LIMIT) begin
+      fail($sformatf("no transfer for %0d cycles with %0d results, %0d jobs and %0d regions outstanding", STALL_LIMIT,
+                     expected_job.size(), job_queue.size(), smp_image.size()));
+      foreach (expected_job[i]) begin
+        note($sformatf("outstanding: %s, candidates %h", job_name(expected_job[i]), expected_job[i].beat1));
+      end
+      $fatal(1, "stalled");
+    end
+    if ($realtime > TIME_LIMIT_NS) begin
+      fail("run time limit reached");
+      $fatal(1, "time limit");
+    end
+  end
+
+  // APB master, driving at the falling edge of pclk
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    @(negedge pclk);
+    if (!presetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : 32'(step_random(main_random));
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    while (apb_pready !== 1'b1) begin
+      @(negedge pclk);
+      if (!presetn) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!presetn) begin
+      aborted = 1'b1;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    bit aborted;
+    apb_transfer(1'b1, address, value, read_data, error, aborted);
+    if (aborted) begin
+      return;
+    end
+    if (error !== expect_error) begin
+      fail($sformatf("APB write of %h to %h: PSLVERR %b, expected %b", value, address, error, expect_error));
+    end
+    if (read_data !== '0) begin
+      fail($sformatf("APB write to %h: PRDATA %h, expected 0", address, read_data));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+    logic error;
+    bit aborted;
+    apb_transfer(1'b0, address, '0, value, error, aborted);
+    if (aborted) begin
+      return;
+    end
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %h: PSLVERR %b, expected %b", address, error, expect_error));
+    end
+    if ($isunknown(value) || (error === 1'b1 && value !== '0)) begin
+      fail($sformatf("APB read of %h: PRDATA %h", address, value));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] read_data;
+    apb_read(address, read_data);
+    if (read_data !== value) begin
+      fail($sformatf("APB read of %h gives %h, expected %h", address, read_data, value));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[31:5] !== '0) begin
+      fail($sformatf("STATUS reserved bits set: %h", status));
+    end
+  endtask
+
+  task automatic expect_status_bit(input int index, input bit value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[index] !== value) begin
+      fail($sformatf("STATUS %h: %s should be %b", status, what, value));
+    end
+  endtask
+
+  // Poll STATUS until the commit handshake is at rest
+  task automatic wait_commit_rest(output logic [31:0] status);
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_status(status);
+      if (!status[STATUS_COMMIT_PENDING]) begin
+        return;
+      end
+    end
+    fail("COMMIT_PENDING never fell");
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    load_count = 0;
+    set_active(shadow_table);
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // A pulse of exactly `cycles` rising edges of clk
+  task automatic core_reset_pulse(input int cycles, input bit commit_may_complete = 1'b0);
+    core_reset_assert();
+    repeat (cycles - 2) @(posedge clk);
+    job_ready_forbidden = !commit_may_complete;
+    core_reset_release();
+  endtask
+
+  task automatic apb_reset_pulse(input int cycles);
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b0;
+    repeat (cycles - 1) @(posedge pclk);
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+  endtask
+
+  task automatic start_up();
+    logic [31:0] status;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100.0;
+    fork
+      core_reset_release();
+      begin
+        @(posedge pclk);
+        #2.5;
+        presetn = 1'b1;
+      end
+    join
+    repeat (6) @(posedge pclk);
+    apb_expect(ADDRESS_CTRL, '0);
+    apb_expect(ADDRESS_ID, 32'h4953_5000 + LANES);
+    read_status(status);
+    if (status !== '0) begin
+      fail($sformatf("STATUS after reset is %h, expected 0", status));
+    end
+  endtask
+
+  // software view of the rate table
+  task automatic write_shadow(input logic [11:0] values[64]);
+    for (int i = 0; i < 64; i++) begin
+      apb_write(ADDRESS_RATE + 12'(4 * i), {20'(step_random(main_random)), values[i]});
+    end
+    shadow_table = values;
+  endtask
+
+  task automatic commit_and_wait();
+    logic [31:0] previous;
+    logic [31:0] current;
+    read_status(previous);
+    if (previous[STATUS_COMMIT_PENDING]) begin
+      fail("commit requested while one is pending");
+    end
+    job_ready_forbidden = 1'b0;
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_commit_rest(current);
+    if (!current[STATUS_TABLE_VALID] || current[STATUS_TABLE_GEN] == previous[STATUS_TABLE_GEN]) begin
+      fail($sformatf("commit did not complete: STATUS %h before, %h after", previous, current));
+    end
+    set_active(shadow_table);
+  endtask
+
+  task automatic load_table(input logic [11:0] values[64]);
+    write_shadow(values);
+    commit_and_wait();
+  endtask
+
+  function automatic void typical_table(output logic [11:0] values[64]);
+    for (int i = 0; i < 64; i++) begin
+      values[i] = typical_rate(i);
+    end
+  endfunction
+
+  function automatic void random_table(output logic [11:0] values[64]);
+    for (int i = 0; i < 64; i++) begin
+      values[i] = 12'(random_below(4096));
+    end
+  endfunction
+
+  // stimulus
+  int next_tag = 0;
+  bit reserved_noise = 1'b0;
+
+  function automatic int add_image(input int kind);
+    int id;
+    id = image_seed.size();
+    image_seed.push_back(step_random(main_random));
+    image_kind.push_back(kind);
+    image_region.push_back(load_count[0]);
+    load_count++;
+    smp_image.push_back(id);
+    return id;
+  endfunction
+
+
+  // Expected results use the table that software last committed, so a test changes it only between jobs
+  function automatic void add_job(input int image, input logic [63:0] beat0, input logic [63:0] beat1);
+    job_entry_t entry;
+    expected_entry_t expected_entry;
+    beat0[8] = image_region[image];
+    entry.beat0 = beat0;
+    entry.beat1 = beat1;
+    job_queue.push_back(entry);
+    expected_entry.beat0 = beat0;
+    expected_entry.beat1 = beat1;
+    expected_entry.image = image;
+    expected_entry.table_index = table_history.size() - 1;
+    expected_job.push_back(expected_entry);
+  endfunction
+
+  function automatic void add_block(input int image, input bit release_region, input int size, input int x0, input int y0,
+                                    input int qp, input int lambda, input int count, input logic [63:0] candidates);
+    int reserved;
+    reserved = reserved_noise ? random_below(512) : 0;
+    add_job(image, descriptor_beat0(next_tag, 1'b0, release_region, x0 / 4, y0 / 4, size, qp, count, lambda, reserved),
+            candidates);
+    next_tag = (next_tag + 1) % 256;
+  endfunction
+
+  // Slots from the count upwards hold junk, which the engine ignores
+  function automatic logic [63:0] random_candidates(input int count);
+    /*verilator no_inline_task*/
+    logic [63:0] beat;
+    int mode;
+    for (int k = 0; k < 8; k++) begin
+      if (k < count) begin
+        mode = random_below(67);
+        beat[8 * k +: 8] = candidate(mode, random_below(2));
+      end else begin
+        beat[8 * k +: 8] = 8'(random_below(256));
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic int random_x0(input int size);
+    /*verilator no_inline_task*/
+    return 4 * random_below((64 - block_width(3'(size))) / 4 + 1);
+  endfunction
+
+  function automatic int random_y0(input int size);
+    /*verilator no_inline_task*/
+    return 4 * random_below((64 - block_height(3'(size))) / 4 + 1);
+  endfunction
+
+  // Random calls go one to a statement, so that every simulator draws them in the same order
+  function automatic void add_positioned_block(input int image, input bit release_region, input int size, input int qp,
+                                               input int lambda, input int count, input logic [63:0] candidates);
+    int x0;
+    int y0;
+    x0 = random_x0(size);
+    y0 = random_y0(size);
+    add_block(image, release_region, size, x0, y0, qp, lambda, count, candidates);
+  endfunction
+
+  function automatic void add_random_block(input int image, input bit release_region, input int size, input int count);
+    int qp;
+    logic [63:0] candidates;
+    qp = random_range(18, 42);
+    candidates = random_candidates(count);
+    add_positioned_block(image, release_region, size, qp, lambda_for_qp(qp), count, candidates);
+  endfunction
+
+  function automatic void add_any_block(input int image, input bit release_region);
+    int size;
+    int count;
+    size = random_below(6);
+    count = random_range(1, 8);
+    add_random_block(image, release_region, size, count);
+  endfunction
+
+  task automatic wait_drained(input int limit = 1000000);
+    int waited;
+    waited = 0;
+    while (expected_job.size() != 0 || job_queue.size() != 0 || smp_image.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d results still outstanding", expected_job.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_accepted();
+    while (job_queue.size() != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A long block of eight identical 16x16 candidates runs all its rounds, since no lane exits on a tie
+  function automatic void add_long_block(input int image, input bit release_region);
+    logic [63:0] beat;
+    int mode;
+    int x0;
+    int y0;
+    mode = random_below(67);
+    for (int k = 0; k < 8; k++) begin
+      beat[8 * k +: 8] = candidate(mode, 1'b0);
+    end
+    x0 = 16 * random_below(4);
+    y0 = 16 * random_below(4);
+    add_block(image, release_region, SIZE_16X16, x0, y0, 30, lambda_for_qp(30), 8, beat);
+  endfunction
+
+  // sizes
+  task automatic run_sizes();
+    int kinds[6] = '{IMAGE_NATURAL, IMAGE_NOISE, IMAGE_DIAGONAL, IMAGE_EXTREME, IMAGE_NATURAL, IMAGE_ROWS};
+    int image;
+    int width;
+    int height;
+    int xs[6];
+    int ys[6];
+    int qp;
+    int mode;
+    logic [55:0] junk;
+    logic [63:0] beat;
+    res_ready_percent = 80;
+    for (int size = 0; size < 6; size++) begin
+      image = add_image(kinds[size]);
+      width = block_width(3'(size));
+      height = block_height(3'(size));
+      xs = '{0, 64 - width, 0, 64 - width, 0, 0};
+      ys = '{0, 0, 64 - height, 64 - height, 0, 0};
+      xs[4] = random_x0(size);
+      xs[5] = random_x0(size);
+      ys[5] = random_y0(size);
+      for (int position = 0; position < 6; position++) begin
+        for (int split = 0; split < 2; split++) begin
+          qp = random_range(20, 40);
+          junk = 56'(random_below(1 << 20));
+          mode = random_below(67);
+          add_block(image, 1'b0, size, xs[position], ys[position], qp, lambda_for_qp(qp), 1,
+                    {junk, candidate(mode, 1'(split))});
+        end
+      end
+      beat = random_candidates(2);
+      add_block(image, 1'b1, size, random_x0(size), 64 - height, 30, lambda_for_qp(30), 2, beat);
+    end
+    wait_drained();
+  endtask
+
+  // modes
+  task automatic run_modes();
+    int image;
+    int size;
+    int qp;
+    logic [63:0] beat;
+    res_ready_percent = 90;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int mode = 0; mode < 67; mode++) begin
+        if (mode % 23 == 0) begin
+          image = add_image(mode == 23 ? IMAGE_DIAGONAL : IMAGE_NATURAL);
+        end
+        size = (mode + pass) % 6;
+        qp = random_range(22, 37);
+        add_positioned_block(image, mode % 23 == 22 || mode == 66, size, qp, lambda_for_qp(qp), 1,
+                             {56'(0), candidate(mode, 1'((mode / 6 + pass) % 2))});
+      end
+    end
+    image = add_image(IMAGE_NATURAL);
+    for (int mode = 0; mode < 67; mode += 4) begin
+      size = (mode / 4) % 6;
+      beat = random_candidates(8);
+      for (int k = 0; k < 2; k++) begin
+        beat[8 * k +: 8] = candidate((mode + k) % 67, random_below(2));
+      end
+      add_positioned_block(image, mode + 4 >= 67, size, 30, lambda_for_qp(30), 2, beat);
+    end
+    wait_drained();
+  endtask
+
+  // Partial rounds and early exits. A column image is predicted exactly by the vertical mode 50,
+  // a row image by the horizontal mode 18, so a good candidate can be placed at any index.
+  function automatic logic [63:0] placed_candidates(input int count, input int good_index, input int good_mode,
+                                                    input bit split);
+    /*verilator no_inline_task*/
+    logic [63:0] beat;
+    int mode;
+    beat = random_candidates(count);
+    for (int k = 0; k < count; k++) begin
+      mode = random_range(2, 66);
+      if (mode > good_mode - 8 && mode < good_mode + 8) begin
+        mode = (mode + 24) % 65 + 2;
+      end
+      beat[8 * k +: 8] = candidate(mode, random_below(2));
+    end
+    beat[8 * good_index +: 8] = candidate(good_mode, split);
+    return beat;
+  endfunction
+
+  task automatic run_partial();
+    int counts[4] = '{1, 3, 5, 7};
+    int image;
+    int size;
+    int count;
+    int good_mode;
+    int good_index;
+    bit split;
+    logic [63:0] beat;
+    res_ready_percent = 85;
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 8; i++) begin
+      size = (i + 3) % 6;
+      add_random_block(image, i == 7, size, counts[i % 4]);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      image = add_image(pass == 0 ? IMAGE_COLUMNS : IMAGE_ROWS);
+      good_mode = pass == 0 ? 50 : 18;
+      for (int i = 0; i < 12; i++) begin
+        size = 5 - (i % 4);
+        count = i < 8 ? counts[i % 4] : 8 - (i % 2);
+        case (i % 3)
+          0: good_index = 0;
+          1: good_index = count - 1;
+          default: good_index = count / 2;
+        endcase
+        split = random_below(2);
+        beat = placed_candidates(count, good_index, good_mode, split);
+        add_positioned_block(image, i == 11, size, 27, lambda_for_qp(27), count, beat);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // park
+  task automatic run_park();
+    int image;
+    int size;
+    logic [11:0] values[64];
+
+    // last block of a stream with the result held
+    res_hold_low = 1'b1;
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b0, SIZE_8X8, 1);
+    add_random_block(image, 1'b0, SIZE_16X16, 2);
+    add_random_block(image, 1'b1, SIZE_16X8, 3);
+    wait_until_accepted();
+    wait_cycles(3000);
+    if (res_valid !== 1'b1) begin
+      fail("no result offered while res_ready is held low");
+    end
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY with a result pending");
+    res_hold_low = 1'b0;
+    wait_drained();
+    wait_cycles(100);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY once idle");
+
+    // result held in the middle of its payload across the point where the engine would park
+    image = add_image(IMAGE_DIAGONAL);
+    add_random_block(image, 1'b1, SIZE_16X16, 2);
+    while (res_beat < 5 && expected_job.size() != 0) begin
+      @(negedge clk);
+    end
+    res_hold_low = 1'b1;
+    wait_cycles(2500);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b1, "ENGINE_BUSY while a result drains");
+    res_hold_low = 1'b0;
+    wait_drained();
+
+    // region load while idle
+    wait_cycles(200);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY once idle");
+    image = add_image(IMAGE_NOISE);
+    wait_drained();
+    wait_cycles(200);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY with a loaded region and no job");
+
+    // commit while idle, then jobs on the region loaded while idle
+    random_table(values);
+    load_table(values);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY after a commit while idle");
+    for (int i = 0; i < 4; i++) begin
+      add_any_block(image, i == 3);
+    end
+
+    // several results queued behind a held sink, so that rounds meet drains
+    res_hold_low = 1'b1;
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 5; i++) begin
+      size = SIZE_8X8 + random_below(4);
+      add_random_block(image, i == 4, size, random_range(1, 3));
+    end
+    wait_cycles(4000);
+    res_hold_low = 1'b0;
+    wait_drained();
+  endtask
+
+  // core reset
+  task automatic run_core_reset();
+    int image;
+    logic [31:0] status;
+    logic [11:0] values[64];
+    int delay;
+
+    // mid-traffic, with a result draining, a region loading and a job half sent
+    res_ready_percent = 60;
+    job_gap_percent = 40;
+    smp_gap_percent = 20;
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b0, SIZE_8X8, 2);
+    add_random_block(image, 1'b1, SIZE_16X16, 3);
+    image = add_image(IMAGE_NOISE);
+    for (int i = 0; i < 3; i++) begin
+      add_random_block(image, i == 2, SIZE_16X8, 4);
+    end
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b1, SIZE_8X16, 2);
+    for (int waited = 0; waited < 20000; waited++) begin
+      @(negedge clk);
+      if (res_beat > 0 && smp_image.size() > 0 && smp_beat > 0 && job_queue.size() > 0) begin
+        break;
+      end
+    end
+    note($sformatf("core reset with result beat %0d, region beat %0d, job beat %0d outstanding", res_beat, smp_beat,
+                   job_beat));
+    core_reset_assert();
+
+    // a region and a job offered in the first cycle after the reset
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b0, SIZE_16X16, 5);
+    add_random_block(image, 1'b1, SIZE_4X8, 2);
+    repeat (4) @(posedge clk);
+    job_ready_forbidden = 1'b1;
+    core_reset_release();
+    wait_cycles(1200);
+    read_status(status);
+    if (status[STATUS_TABLE_VALID] || status[STATUS_TABLE_GEN] || status[STATUS_COMMIT_PENDING] ||
+        status[STATUS_CORE_IN_RESET]) begin
+      fail($sformatf("STATUS %h after a core reset with no commit pending", status));
+    end
+    if (smp_image.size() != 0) begin
+      fail("the region offered after the core reset was not loaded");
+    end
+    commit_and_wait();
+    wait_drained();
+
+    // a long pulse, with CORE_IN_RESET seen on the APB side, after an odd number of commits
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b0, SIZE_8X8, 3);
+    add_random_block(image, 1'b1, SIZE_16X16, 8);
+    wait_until_accepted();
+    wait_cycles(300);
+    core_reset_assert();
+    wait_cycles(60);
+    expect_status_bit(STATUS_CORE_IN_RESET, 1'b1, "CORE_IN_RESET during a core reset");
+    job_ready_forbidden = 1'b1;
+    core_reset_release();
+    image = add_image(IMAGE_ROWS);
+    add_random_block(image, 1'b1, SIZE_8X4, 4);
+    wait_cycles(800);
+    read_status(status);
+    if (status[2:0] !== 3'b000 || status[STATUS_CORE_IN_RESET]) begin
+      fail($sformatf("STATUS %h after a core reset that followed an odd number of commits", status));
+    end
+    commit_and_wait();
+    wait_drained();
+
+    // reset while a commit waits for a block boundary, so the request completes afterwards
+    random_table(values);
+    write_shadow(values);
+    image = add_image(IMAGE_NOISE);
+    wait_drained();
+    add_long_block(image, 1'b1);
+    wait_until_accepted();
+    wait_cycles(100);
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_cycles(50);
+    core_reset_pulse(8, 1'b1);
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b1, SIZE_16X16, 4);
+    wait_commit_rest(status);
+    if (status[2:0] !== 3'b110) begin
+      fail($sformatf("STATUS %h: the commit pending at the core reset did not complete once", status));
+    end
+    wait_drained();
+
+    // reset at several points of a commit on an idle engine, shortest pulse
+    for (int point = 0; point < 4; point++) begin
+      delay = point == 0 ? 0 : 10 + 18 * (point - 1);
+      job_ready_forbidden = 1'b0;
+      apb_write(ADDRESS_CTRL, 32'h1);
+      wait_cycles(delay);
+      core_reset_pulse(6, 1'b1);
+      wait_commit_rest(status);
+      wait_cycles(20);
+      read_status(status);
+      note($sformatf("core reset %0d cycles into a commit: STATUS %h", delay, status));
+      if (status[STATUS_TABLE_VALID] !== status[STATUS_TABLE_GEN]) begin
+        fail($sformatf("STATUS %h: more than one copy after the core reset", status));
+      end
+      if (!status[STATUS_TABLE_VALID]) begin
+        commit_and_wait();
+      end
+      image = add_image(IMAGE_NATURAL);
+      add_any_block(image, 1'b0);
+      add_any_block(image, 1'b1);
+      wait_drained();
+    end
+  endtask
+
+  // APB reset
+  task automatic run_apb_reset();
+    int image;
+    logic [31:0] status;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [11:0] table_a[64];
+    logic [11:0] table_b[64];
+    logic error;
+    bit aborted;
+    int delay;
+
+    // mid-traffic, with an access cut short and one in the first cycle after the reset
+    res_ready_percent = 70;
+    smp_gap_percent = 10;
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 4; i++) begin
+      add_any_block(image, i == 3);
+    end
+    image = add_image(IMAGE_DIAGONAL);
+    for (int i = 0; i < 3; i++) begin
+      add_any_block(image, i == 2);
+    end
+    wait_cycles(900);
+    read_status(previous);
+    fork
+      apb_transfer(1'b0, ADDRESS_ID, '0, value, error, aborted);
+      apb_reset_pulse(8);
+    join
+    apb_expect(ADDRESS_CTRL, '0);
+    read_status(status);
+    if (status[2:0] !== previous[2:0]) begin
+      fail($sformatf("STATUS %h after an APB reset alone, %h before", status, previous));
+    end
+    for (int i = 0; i < 64; i += 9) begin
+      apb_expect(ADDRESS_RATE + 12'(4 * i), {20'h0, shadow_table[i]});
+    end
+    wait_drained();
+
+    // APB reset during a long block, before the core copies, with no copy afterwards
+    table_a = active_table;
+    random_table(table_b);
+    write_shadow(table_b);
+    image = add_image(IMAGE_NOISE);
+    wait_drained();
+    for (int point = 0; point < 3; point++) begin
+      add_long_block(image, 1'b0);
+      wait_until_accepted();
+      wait_cycles(60);
+      read_status(previous);
+      apb_write(ADDRESS_CTRL, 32'h1);
+      repeat (point) @(posedge pclk);
+      apb_reset_pulse(6 + point);
+      apb_expect(ADDRESS_CTRL, '0);
+      wait_drained();
+      wait_cycles(400);
+      read_status(status);
+      if (status[2:0] !== previous[2:0]) begin
+        fail($sformatf("STATUS %h: a copy followed an APB reset during a block, %h before", status, previous));
+      end
+    end
+    add_random_block(image, 1'b1, SIZE_16X16, 8);
+    wait_drained();
+
+    // APB reset after the core copies, which must neither lose nor repeat the copy
+    read_status(previous);
+    apb_write(ADDRESS_CTRL, 32'h1);
+    for (int poll = 0; poll < 100; poll++) begin
+      read_status(status);
+      if (status[STATUS_TABLE_GEN] != previous[STATUS_TABLE_GEN]) begin
+        break;
+      end
+    end
+    apb_reset_pulse(6);
+    set_active(table_b);
+    wait_cycles(400);
+    read_status(status);
+    if (status[2:0] !== {~previous[STATUS_TABLE_GEN], 2'b10}) begin
+      fail($sformatf("STATUS %h: the copy before the APB reset was lost or repeated, %h before", status, previous));
+    end
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 3; i++) begin
+      add_any_block(image, i == 2);
+    end
+    wait_drained();
+
+    // around a block boundary, where TABLE_GEN decides which table the next jobs see
+    image = add_image(IMAGE_NATURAL);
+    for (int point = 0; point < 4; point++) begin
+      write_shadow(point % 2 == 0 ? table_a : table_b);
+      add_random_block(image, 1'b0, SIZE_16X8, random_range(2, 6));
+      wait_until_accepted();
+      read_status(previous);
+      apb_write(ADDRESS_CTRL, 32'h1);
+      delay = random_below(40);
+      repeat (delay) @(posedge pclk);
+      apb_reset_pulse(6);
+      wait_drained();
+      wait_cycles(200);
+      read_status(status);
+      if (status[STATUS_COMMIT_PENDING] || !status[STATUS_TABLE_VALID]) begin
+        fail($sformatf("STATUS %h after an APB reset near a block boundary", status));
+      end
+      if (status[STATUS_TABLE_GEN] != previous[STATUS_TABLE_GEN]) begin
+        set_active(shadow_table);
+      end
+      note($sformatf("APB reset %0d cycles after a commit near a block boundary: copy %s", delay,
+                     status[STATUS_TABLE_GEN] != previous[STATUS_TABLE_GEN] ? "done" : "not done"));
+      add_any_block(image, 1'b0);
+    end
+    add_any_block(image, 1'b1);
+    wait_drained();
+
+    // an odd number of commits, then an APB reset alone
+    read_status(previous);
+    if (!previous[STATUS_TABLE_GEN]) begin
+      commit_and_wait();
+      read_status(previous);
+    end
+    apb_reset_pulse(8);
+    wait_cycles(600);
+    read_status(status);
+    if (status[2:0] !== previous[2:0]) begin
+      fail($sformatf("STATUS %h: an APB reset after an odd number of commits changed the table, %h before", status,
+                     previous));
+    end
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b1, SIZE_16X16, 8);
+    wait_drained();
+  endtask
+
+  // cost saturation and ties
+  task automatic run_cost();
+    int image;
+    int mode;
+    logic [63:0] beat;
+    logic [11:0] values[64];
+    int qp;
+    int lambda;
+    res_ready_percent = 100;
+
+    // identical candidates, where the lowest index must win
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 6; i++) begin
+      mode = random_below(67);
+      beat = random_candidates(8);
+      for (int k = 0; k < 8; k++) begin
+        if (i % 2 == 0 || k % 3 != 0) begin
+          beat[8 * k +: 8] = candidate(mode, i % 2);
+        end
+      end
+      add_positioned_block(image, 1'b0, i % 6, 32, lambda_for_qp(32), 8, beat);
+    end
+    add_block(image, 1'b1, SIZE_8X8, 16, 16, 32, lambda_for_qp(32), 2, {48'(0), candidate(1, 0), candidate(0, 0)});
+    image = add_image(IMAGE_FLAT);
+    for (int i = 0; i < 4; i++) begin
+      add_random_block(image, i == 3, 2 + i, 8);
+    end
+    wait_drained();
+
+    // saturation with a full table, the largest lambda, the lowest QpY and noisy samples
+    for (int i = 0; i < 64; i++) begin
+      values[i] = 12'hfff;
+    end
+    load_table(values);
+    image = add_image(IMAGE_EXTREME);
+    for (int i = 0; i < 4; i++) begin
+      beat = random_candidates(8);
+      add_positioned_block(image, 1'b0, SIZE_16X16, 0, 24'hff_ffff, 8, beat);
+    end
+    for (int i = 0; i < 4; i++) begin
+      qp = random_below(4);
+      lambda = 24'h10_0000 << random_below(4);
+      beat = random_candidates(8);
+      add_positioned_block(image, i == 3, SIZE_16X8 - i, qp, lambda, 8, beat);
+    end
+    wait_drained();
+    image = add_image(IMAGE_NOISE);
+    for (int i = 0; i < 4; i++) begin
+      lambda = random_range(1 << 16, (1 << 24) - 1);
+      beat = random_candidates(5);
+      add_positioned_block(image, i == 3, i + 2, 0, lambda, 5, beat);
+    end
+    wait_drained();
+    typical_table(values);
+    load_table(values);
+  endtask
+
+  // malformed descriptors, each between good ones
+  task automatic run_malformed();
+    int image;
+    int size;
+    logic [63:0] beat;
+    reserved_noise = 1'b1;
+    res_ready_percent = 75;
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b0, SIZE_8X8, 2);
+    for (int bad_size = 6; bad_size < 8; bad_size++) begin
+      add_block(image, 1'b0, bad_size, 0, 0, 31, 5000, 2, random_candidates(2));
+      add_random_block(image, 1'b0, bad_size - 6, 3);
+    end
+    add_block(image, 1'b0, SIZE_8X8, 8, 8, 40, 100, 0, random_candidates(8));
+    for (int count = 9; count < 16; count++) begin
+      size = random_below(6);
+      beat = random_candidates(8);
+      add_block(image, 1'b0, size, 0, 0, count * 4, 100, count, beat);
+    end
+    add_random_block(image, 1'b0, SIZE_16X16, 8);
+    for (int i = 0; i < 6; i++) begin
+      beat = random_candidates(8);
+      beat[8 * (i + 1) +: 7] = 7'(67 + i * 12);
+      add_block(image, 1'b0, i, 0, 0, 30, 4000, i + 2, beat);
+      add_block(image, 1'b0, i, 0, 0, 30, 4000, i + 1, beat);
+    end
+    add_block(image, 1'b0, SIZE_8X8, 0, 0, 30, 4000, 8, {candidate(127, 1'b0), 56'(0)});
+    add_block(image, 1'b0, SIZE_8X8, 60, 0, 30, 4000, 1, random_candidates(1));
+    add_block(image, 1'b0, SIZE_16X16, 52, 48, 30, 4000, 1, random_candidates(1));
+    add_block(image, 1'b0, SIZE_16X8, 0, 60, 30, 4000, 1, random_candidates(1));
+    add_block(image, 1'b0, SIZE_4X8, 60, 60, 30, 4000, 1, random_candidates(1));
+    add_random_block(image, 1'b1, SIZE_8X4, 1);
+
+    // a region released only by a malformed job
+    image = add_image(IMAGE_NOISE);
+    add_block(image, 1'b1, 7, 0, 0, 12, 1, 3, random_candidates(3));
+    image = add_image(IMAGE_NATURAL);
+    add_random_block(image, 1'b1, SIZE_8X16, 4);
+    image = add_image(IMAGE_DIAGONAL);
+    add_random_block(image, 1'b0, SIZE_4X8, 1);
+    add_block(image, 1'b1, SIZE_16X16, 48, 48, 63, 0, 2, random_candidates(2));
+    wait_drained();
+    reserved_noise = 1'b0;
+  endtask
+
+  // sustained workload of 16x16 blocks with eight candidates
+  task automatic run_workload();
+    int image;
+    int order[16];
+    int swap_index;
+    int qp;
+    longint interval;
+    longint largest;
+    longint smallest;
+    res_ready_percent = 100;
+    header_cycle.delete();
+    $display("FIGURE workload_begin_ns %0d", longint'($realtime));
+    for (int region = 0; region < 3; region++) begin
+      image = add_image(IMAGE_NATURAL);
+      for (int i = 0; i < 16; i++) begin
+        order[i] = i;
+      end
+      for (int i = 15; i > 0; i--) begin
+        swap_index = random_below(i + 1);
+        {order[i], order[swap_index]} = {order[swap_index], order[i]};
+      end
+      for (int i = 0; i < 10; i++) begin
+        qp = random_range(22, 37);
+        add_block(image, i == 9, SIZE_16X16, 16 * (order[i] % 4), 16 * (order[i] / 4), qp, lambda_for_qp(qp), 8,
+                  random_candidates(8));
+      end
+    end
+    wait_drained();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    largest = 0;
+    smallest = header_cycle[header_cycle.size() - 1];
+    for (int i = 1; i < header_cycle.size(); i++) begin
+      interval = header_cycle[i] - header_cycle[i - 1];
+      if (interval > largest) begin
+        largest = interval;
+      end
+      if (interval < smallest) begin
+        smallest = interval;
+      end
+    end
+    note($sformatf("%0d results, first header at cycle %0d, last at %0d, intervals %0d to %0d, mean %0d",
+                   header_cycle.size(), header_cycle[0], header_cycle[header_cycle.size() - 1], smallest, largest,
+                   (header_cycle[header_cycle.size() - 1] - header_cycle[0]) / (header_cycle.size() - 1)));
+    $display("FIGURE block_cycles %0d", largest);
+  endtask
+
+  // idle
+  task automatic run_idle();
+    wait_cycles(200);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY with no work");
+    res_valid_forbidden = 1'b1;
+    $display("FIGURE idle_begin_ns %0d", longint'($realtime));
+    wait_cycles(6000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY with no work");
+    res_valid_forbidden = 1'b0;
+
+    // In test mode the reset ports skip their synchronizers, so the ports fall within two edges
+    scan_mode = 1'b1;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    if (job_ready !== 1'b0 || smp_ready !== 1'b0) begin
+      fail("a core reset in test mode did not bypass its synchronizer");
+    end
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    if (apb_pready !== 1'b0) begin
+      fail("an APB reset in test mode did not bypass its synchronizer");
+    end
+    job_ready_forbidden = 1'b1;
+    core_reset_release();
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_expect(ADDRESS_CTRL, '0);
+  endtask
+
+  // registers
+  task automatic run_apb();
+    logic [11:0] values[64];
+    logic [11:0] pattern[64];
+    logic [31:0] status;
+    logic [31:0] previous;
+    logic [11:0] bad_addresses[12] = '{12'h00c, 12'h010, 12'h0fc, 12'h200, 12'h204, 12'h300, 12'h7fc, 12'hffc,
+                                       12'h001, 12'h006, 12'h103, 12'h1fe};
+    int image;
+
+    // shadow table written and read back, upper bits dropped
+    for (int i = 0; i < 64; i++) begin
+      pattern[i] = 12'((i * 1237 + 91) % 4096);
+      apb_write(ADDRESS_RATE + 12'(4 * i), {20'hfffff, pattern[i]});
+    end
+    for (int i = 0; i < 64; i++) begin
+      apb_expect(ADDRESS_RATE + 12'(4 * i), {20'h0, pattern[i]});
+    end
+    shadow_table = pattern;
+
+    // refused accesses change nothing
+    foreach (bad_addresses[i]) begin
+      apb_read(bad_addresses[i], status, 1'b1);
+      apb_write(bad_addresses[i], 32'hffff_ffff, 1'b1);
+    end
+    apb_write(ADDRESS_STATUS, 32'h1f, 1'b1);
+    apb_write(ADDRESS_ID, 32'h0, 1'b1);
+    apb_write(ADDRESS_CTRL, 32'hffff_fffe);
+    apb_expect(ADDRESS_CTRL, '0);
+    apb_expect(ADDRESS_ID, 32'h4953_5000 + LANES);
+    read_status(status);
+    if (status !== '0) begin
+      fail($sformatf("STATUS %h after refused and reserved writes", status));
+    end
+    for (int i = 0; i < 64; i++) begin
+      apb_expect(ADDRESS_RATE + 12'(4 * i), {20'h0, pattern[i]});
+    end
+
+    // first commit, then a pending one held by a long block
+    commit_and_wait();
+    typical_table(values);
+    write_shadow(values);
+    image = add_image(IMAGE_NOISE);
+    wait_drained();
+    add_long_block(image, 1'b0);
+    wait_until_accepted();
+    wait_cycles(40);
+    read_status(previous);
+    apb_write(ADDRESS_CTRL, 32'h1);
+    read_status(status);
+    if (!status[STATUS_COMMIT_PENDING] || !status[STATUS_ENGINE_BUSY]) begin
+      fail($sformatf("STATUS %h during a commit held by a block", status));
+    end
+    apb_write(ADDRESS_RATE + 12'(4 * 7), 32'h0000_0abc, 1'b1);
+    apb_write(ADDRESS_CTRL, 32'h1, 1'b1);
+    apb_write(ADDRESS_CTRL, 32'h0);
+    apb_expect(ADDRESS_RATE + 12'(4 * 7), {20'h0, values[7]});
+    apb_expect(ADDRESS_CTRL, '0);
+    read_status(status);
+    if (status[2:0] !== {previous[STATUS_TABLE_GEN], 2'b11}) begin
+      fail($sformatf("STATUS %h: the commit did not wait for the block boundary", status));
+    end
+    wait_commit_rest(status);
+    if (status[2:0] !== {~previous[STATUS_TABLE_GEN], 2'b10}) begin
+      fail($sformatf("STATUS %h after the held commit", status));
+    end
+    set_active(values);
+    for (int i = 0; i < 3; i++) begin
+      add_any_block(image, i == 2);
+    end
+    wait_drained();
+
+    // the shadow table survives an APB reset
+    apb_reset_pulse(7);
+    for (int i = 0; i < 64; i++) begin
+      apb_expect(ADDRESS_RATE + 12'(4 * i), {20'h0, values[i]});
+    end
+    apb_expect(ADDRESS_CTRL, '0);
+  endtask
+
+  // mixed random traffic
+  task automatic run_random();
+    int image;
+    int jobs;
+    int size;
+    int count;
+    int qp;
+    int lambda;
+    logic [11:0] values[64];
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+    reserved_noise = 1'b1;
+    for (int region = 0; region < 8; region++) begin
+      res_ready_percent = random_range(25, 100);
+      smp_gap_percent = random_below(60);
+      job_gap_percent = random_below(60);
+      image = add_image(random_below(IMAGE_KINDS));
+      jobs = random_range(1, 5);
+      for (int i = 0; i < jobs; i++) begin
+        size = random_below(6);
+        count = random_range(1, 8);
+        qp = random_below(64);
+        if (random_below(10) == 0) begin
+          beat0[31:0] = step_random(main_random);
+          beat0[63:32] = step_random(main_random);
+          beat0[9] = i == jobs - 1;
+          beat0[26:21] = 6'(qp);
+          beat0[7:0] = 8'(next_tag);
+          beat1[31:0] = step_random(main_random);
+          beat1[63:32] = step_random(main_random);
+          add_job(image, beat0, beat1);
+          next_tag = (next_tag + 1) % 256;
+        end else begin
+          lambda = random_below(4) == 0 ? random_below(1 << 24) : lambda_for_qp(qp);
+          beat1 = random_candidates(count);
+          add_positioned_block(image, i == jobs - 1, size, qp, lambda, count, beat1);
+        end
+      end
+      if (random_below(4) == 0) begin
+        wait_drained();
+        random_table(values);
+        load_table(values);
+      end
+    end
+    wait_drained();
+    reserved_noise = 1'b0;
+  endtask
+
+  initial begin
+    logic [11:0] values[64];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    main_random = step_random(main_random) ^ (seed * 32'h9e37_79b9);
+    smp_random = smp_random ^ (seed * 32'h85eb_ca77);
+    job_random = job_random ^ (seed * 32'hc2b2_ae3d);
+    res_random = res_random ^ (seed * 32'h2754_6a4d);
+    main_random = main_random == 0 ? 32'h1 : main_random;
+    smp_random = smp_random == 0 ? 32'h1 : smp_random;
+    job_random = job_random == 0 ? 32'h1 : job_random;
+    res_random = res_random == 0 ? 32'h1 : res_random;
+    for (int i = 0; i < 64; i++) begin
+      shadow_table[i] = '0;
+      active_table[i] = '0;
+    end
+    set_active(active_table);
+    $timeformat(-9, 1, " ns", 12);
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns, LANES %0d", test_name, seed, clk_period, LANES));
+    start_up();
+    if (test_name != "apb") begin
+      typical_table(values);
+      load_table(values);
+    end
+    case (test_name)
+      "sizes": run_sizes();
+      "modes": run_modes();
+      "partial": run_partial();
+      "park": run_park();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "cost": run_cost();
+      "malformed": run_malformed();
+      "workload": run_workload();
+      "idle": run_idle();
+      "apb": run_apb();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    wait_cycles(50);
+    if (res_valid !== 1'b0) begin
+      fail("a result beat is offered after the last expected one");
+    end
+    note($sformatf("%0d results checked (%0d error results), %0d jobs, %0d sample beats; winners by index %p",
+                   results_checked, error_results, jobs_sent, smp_beats_sent, winner_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $fatal(1, "test %s failed", test_name);
+    end
+  end
+
+endmodule

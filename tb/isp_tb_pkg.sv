@@ -1,0 +1,169 @@
+// Stimulus helpers for the isp_top testbench
+
+package isp_tb_pkg;
+  import isp_pkg::*;
+
+  // image kinds
+  localparam int IMAGE_NATURAL = 0;
+  localparam int IMAGE_NOISE = 1;
+  localparam int IMAGE_FLAT = 2;
+  localparam int IMAGE_COLUMNS = 3;
+  localparam int IMAGE_ROWS = 4;
+  localparam int IMAGE_DIAGONAL = 5;
+  localparam int IMAGE_EXTREME = 6;
+  localparam int IMAGE_KINDS = 7;
+
+  // register map
+  localparam logic [11:0] ADDRESS_CTRL = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_ID = 12'h008;
+  localparam logic [11:0] ADDRESS_RATE = 12'h100;
+
+  // STATUS bits
+  localparam int STATUS_COMMIT_PENDING = 0;
+  localparam int STATUS_TABLE_VALID = 1;
+  localparam int STATUS_TABLE_GEN = 2;
+  localparam int STATUS_ENGINE_BUSY = 3;
+  localparam int STATUS_CORE_IN_RESET = 4;
+
+  localparam int REGION_BEATS = 512;
+
+  function automatic int unsigned hash3(int unsigned a, int unsigned b, int unsigned c);
+    int unsigned h;
+    h = a * 32'h9E37_79B1 + b * 32'h85EB_CA77 + c * 32'hC2B2_AE3D + 32'h2754_6A4D;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A_2D39;
+    h = h ^ (h >> 15);
+    return h;
+  endfunction
+
+  function automatic int clip_sample(int value);
+    if (value < 0) begin
+      return 0;
+    end
+    if (value > 1023) begin
+      return 1023;
+    end
+    return value;
+  endfunction
+
+  // Sample of an image at (x, y) of its region, a pure function of seed and kind
+  function automatic logic [9:0] image_sample(int unsigned seed, int kind, int x, int y);
+    int base;
+    int slope_x;
+    int slope_y;
+    int noise;
+    int period;
+    int value;
+    base = 200 + int'(hash3(seed, 1, 0) % 600);
+    slope_x = int'(hash3(seed, 2, 0) % 13) - 6;
+    slope_y = int'(hash3(seed, 3, 0) % 13) - 6;
+    noise = int'(hash3(seed, 16'h100 + x, y) % 33) - 16;
+    case (kind)
+      IMAGE_NATURAL: begin
+        period = 8 + int'(hash3(seed, 4, 0) % 24);
+        value = base + slope_x * x + slope_y * y + noise;
+        value += ((x + 2 * y) % period < period / 2) ? 60 : -60;
+      end
+      IMAGE_NOISE: value = int'(hash3(seed, x, y) % 1024);
+      IMAGE_FLAT: value = base;
+      IMAGE_COLUMNS: value = int'(hash3(seed, 5, x) % 1024);
+      IMAGE_ROWS: value = int'(hash3(seed, 6, y) % 1024);
+      IMAGE_DIAGONAL: value = int'(hash3(seed, 7, 64 + x - y) % 1024);
+      default: value = (hash3(seed, x, y) & 32'h80) != 0 ? 1023 : 0;
+    endcase
+    return 10'(clip_sample(value));
+  endfunction
+
+  // Bits above the ten sample bits of a container carry junk, which the engine must ignore
+  function automatic logic [127:0] sample_beat(int unsigned seed, int kind, int beat);
+    logic [127:0] data;
+    int y;
+    int x;
+    y = beat >> 3;
+    for (int i = 0; i < 8; i++) begin
+      x = 8 * (beat & 7) + i;
+      data[16 * i +: 10] = image_sample(seed, kind, x, y);
+      data[16 * i + 10 +: 6] = 6'(hash3(seed, 16'h200 + x, y));
+    end
+    return data;
+  endfunction
+
+  function automatic int block_width(logic [2:0] size);
+    return 1 << size_log2_width(size);
+  endfunction
+
+  function automatic int block_height(logic [2:0] size);
+    return 1 << size_log2_height(size);
+  endfunction
+
+  // Descriptor beat 0 from raw field values, so that malformed fields can be built too
+  function automatic logic [63:0] descriptor_beat0(int tag, bit region, bit release_region, int x0_units, int y0_units,
+                                                   int size, int qp, int count, int lambda, int reserved);
+    logic [63:0] beat;
+    beat = '0;
+    beat[7:0] = 8'(tag);
+    beat[8] = region;
+    beat[9] = release_region;
+    beat[13:10] = 4'(x0_units);
+    beat[17:14] = 4'(y0_units);
+    beat[20:18] = 3'(size);
+    beat[26:21] = 6'(qp);
+    beat[30:27] = 4'(count);
+    beat[31] = reserved[0];
+    beat[55:32] = 24'(lambda);
+    beat[63:56] = 8'(reserved >> 1);
+    return beat;
+  endfunction
+
+  function automatic logic [7:0] candidate(int mode, bit split);
+    return {split, 7'(mode)};
+  endfunction
+
+  // A lambda of the usual shape, 0.57 * 2^((QpY - 12) / 3) in Q8
+  function automatic int lambda_for_qp(int qp);
+    real value;
+    value = 0.57 * (2.0 ** ((qp - 12) / 3.0)) * 256.0;
+    if (value > 16777215.0) begin
+      return 16777215;
+    end
+    return int'(value);
+  endfunction
+
+  // Rate table that grows with magnitude and falls with frequency class
+  function automatic logic [11:0] typical_rate(int index);
+    int position_class;
+    int magnitude;
+    position_class = index / 16;
+    magnitude = index % 16;
+    if (magnitude == 0) begin
+      return 12'(6 + 4 * position_class);
+    end
+    return 12'(40 + 22 * magnitude + 6 * (3 - position_class));
+  endfunction
+
+  // Malformed descriptor, decided from the fields alone
+  function automatic bit descriptor_malformed(logic [63:0] beat0, logic [63:0] beat1);
+    int count;
+    int x0;
+    int y0;
+    count = int'(beat0[30:27]);
+    if (beat0[20:18] > SIZE_16X16) begin
+      return 1'b1;
+    end
+    if (count == 0 || count > 8) begin
+      return 1'b1;
+    end
+    for (int k = 0; k < count; k++) begin
+      if (beat1[8 * k +: 7] > 7'd66) begin
+        return 1'b1;
+      end
+    end
+    x0 = 4 * int'(beat0[13:10]);
+    y0 = 4 * int'(beat0[17:14]);
+    return x0 + block_width(beat0[20:18]) > 64 || y0 + block_height(beat0[20:18]) > 64;
+  endfunction
+
+endpackage
