@@ -111,28 +111,18 @@ module isp_tb;
   endfunction
 
   // Every stream has its own generator, so that the stimulus is the same in every simulator.
-  // The random helpers are kept out of line, because inlined at each of their calls they made
-  // the compiled bench five times larger and its build three times slower.
-  function automatic int unsigned step_random(inout int unsigned state);
-    /*verilator no_inline_task*/
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
-  endfunction
-
-  int unsigned main_random = 32'h1357_9bdf;
-  int unsigned smp_random = 32'h2468_ace1;
-  int unsigned job_random = 32'h0f1e_2d3c;
-  int unsigned res_random = 32'h5a5a_1234;
+  // The generators are class objects, so that their steps stay out of line: inlined at each call
+  // they made the compiled bench five times larger and its build three times slower.
+  random_stream main_random = new(32'h1357_9bdf);
+  random_stream smp_random = new(32'h2468_ace1);
+  random_stream job_random = new(32'h0f1e_2d3c);
+  random_stream res_random = new(32'h5a5a_1234);
 
   function automatic int random_below(int limit);
-    /*verilator no_inline_task*/
-    return int'(step_random(main_random) % limit);
+    return int'(main_random.next() % limit);
   endfunction
 
   function automatic int random_range(int low, int high);
-    /*verilator no_inline_task*/
     return low + random_below(high - low + 1);
   endfunction
 
@@ -192,12 +182,12 @@ module isp_tb;
       end
       if (smp_valid && !smp_fire) begin
         smp_valid = 1'b1;
-      end else if (smp_image.size() > 0 && step_random(smp_random) % 100 >= smp_gap_percent) begin
+      end else if (smp_image.size() > 0 && smp_random.next() % 100 >= smp_gap_percent) begin
         smp_valid = 1'b1;
         smp_data = sample_beat(image_seed[smp_image[0]], image_kind[smp_image[0]], smp_beat);
       end else begin
         smp_valid = 1'b0;
-        smp_data = {4{step_random(smp_random)}};
+        smp_data = {4{smp_random.next()}};
       end
       smp_fire = smp_valid && smp_ready === 1'b1;
     end
@@ -237,12 +227,12 @@ module isp_tb;
       end
       if (job_valid && !job_fire) begin
         job_valid = 1'b1;
-      end else if (job_queue.size() > 0 && step_random(job_random) % 100 >= job_gap_percent) begin
+      end else if (job_queue.size() > 0 && job_random.next() % 100 >= job_gap_percent) begin
         job_valid = 1'b1;
         job_data = job_beat == 1 ? job_queue[0].beat1 : job_queue[0].beat0;
       end else begin
         job_valid = 1'b0;
-        job_data = {2{step_random(job_random)}};
+        job_data = {2{job_random.next()}};
       end
       if (job_ready_forbidden && job_ready !== 1'b0) begin
         fail("job_ready is high while the active table cannot be valid");
@@ -390,7 +380,7 @@ module isp_tb;
       end
       res_reset_seen = 1'b1;
       res_offer_open = 1'b0;
-      res_ready = step_random(res_random) % 100 < res_ready_percent;
+      res_ready = res_random.next() % 100 < res_ready_percent;
     end else begin
       res_reset_seen = 1'b0;
       if (res_offer_open && (res_valid !== 1'b1 || res_data !== res_offer_data)) begin
@@ -399,7 +389,7 @@ module isp_tb;
       if (res_valid_forbidden && res_valid !== 1'b0) begin
         fail("res_valid is high with no job given");
       end
-      res_ready = !res_hold_low && step_random(res_random) % 100 < res_ready_percent;
+      res_ready = !res_hold_low && res_random.next() % 100 < res_ready_percent;
       if (res_valid === 1'b1 && res_ready) begin
         check_beat(res_data);
       end
@@ -494,7 +484,7 @@ module isp_tb;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? write_data : 32'(step_random(main_random));
+    apb_pwdata = write ? write_data : 32'(main_random.next());
     @(negedge pclk);
     apb_penable = 1'b1;
     waited = 0;
@@ -646,7 +636,7 @@ module isp_tb;
   // software view of the rate table
   task automatic write_shadow(input logic [11:0] values[64]);
     for (int i = 0; i < 64; i++) begin
-      apb_write(ADDRESS_RATE + 12'(4 * i), {20'(step_random(main_random)), values[i]});
+      apb_write(ADDRESS_RATE + 12'(4 * i), {20'(main_random.next()), values[i]});
     end
     shadow_table = values;
   endtask
@@ -691,7 +681,7 @@ module isp_tb;
   function automatic int add_image(input int kind);
     int id;
     id = image_seed.size();
-    image_seed.push_back(step_random(main_random));
+    image_seed.push_back(main_random.next());
     image_kind.push_back(kind);
     image_region.push_back(load_count[0]);
     load_count++;
@@ -726,7 +716,6 @@ module isp_tb;
 
   // Slots from the count upwards hold junk, which the engine ignores
   function automatic logic [63:0] random_candidates(input int count);
-    /*verilator no_inline_task*/
     logic [63:0] beat;
     int mode;
     for (int k = 0; k < 8; k++) begin
@@ -741,12 +730,10 @@ module isp_tb;
   endfunction
 
   function automatic int random_x0(input int size);
-    /*verilator no_inline_task*/
     return 4 * random_below((64 - block_width(3'(size))) / 4 + 1);
   endfunction
 
   function automatic int random_y0(input int size);
-    /*verilator no_inline_task*/
     return 4 * random_below((64 - block_height(3'(size))) / 4 + 1);
   endfunction
 
@@ -885,7 +872,6 @@ module isp_tb;
   // a row image by the horizontal mode 18, so a good candidate can be placed at any index.
   function automatic logic [63:0] placed_candidates(input int count, input int good_index, input int good_mode,
                                                     input bit split);
-    /*verilator no_inline_task*/
     logic [63:0] beat;
     int mode;
     beat = random_candidates(count);
@@ -1530,13 +1516,13 @@ module isp_tb;
         count = random_range(1, 8);
         qp = random_below(64);
         if (random_below(10) == 0) begin
-          beat0[31:0] = step_random(main_random);
-          beat0[63:32] = step_random(main_random);
+          beat0[31:0] = main_random.next();
+          beat0[63:32] = main_random.next();
           beat0[9] = i == jobs - 1;
           beat0[26:21] = 6'(qp);
           beat0[7:0] = 8'(next_tag);
-          beat1[31:0] = step_random(main_random);
-          beat1[63:32] = step_random(main_random);
+          beat1[31:0] = main_random.next();
+          beat1[63:32] = main_random.next();
           add_job(image, beat0, beat1);
           next_tag = (next_tag + 1) % 256;
         end else begin
@@ -1559,14 +1545,10 @@ module isp_tb;
     logic [11:0] values[64];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    main_random = step_random(main_random) ^ (seed * 32'h9e37_79b9);
-    smp_random = smp_random ^ (seed * 32'h85eb_ca77);
-    job_random = job_random ^ (seed * 32'hc2b2_ae3d);
-    res_random = res_random ^ (seed * 32'h2754_6a4d);
-    main_random = main_random == 0 ? 32'h1 : main_random;
-    smp_random = smp_random == 0 ? 32'h1 : smp_random;
-    job_random = job_random == 0 ? 32'h1 : job_random;
-    res_random = res_random == 0 ? 32'h1 : res_random;
+    main_random.reseed(main_random.next() ^ (seed * 32'h9e37_79b9));
+    smp_random.reseed(smp_random.state ^ (seed * 32'h85eb_ca77));
+    job_random.reseed(job_random.state ^ (seed * 32'hc2b2_ae3d));
+    res_random.reseed(res_random.state ^ (seed * 32'h2754_6a4d));
     for (int i = 0; i < 64; i++) begin
       shadow_table[i] = '0;
       active_table[i] = '0;

@@ -3,6 +3,27 @@
 package isp_tb_pkg;
   import isp_pkg::*;
 
+  // Xorshift generator of one stimulus stream
+  class random_stream;
+    int unsigned state;
+
+    function new(int unsigned start);
+      state = start;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    // A zero state would stay zero
+    function void reseed(int unsigned value);
+      state = value == 0 ? 32'h1 : value;
+    endfunction
+  endclass
+
   // image kinds
   localparam int IMAGE_NATURAL = 0;
   localparam int IMAGE_NOISE = 1;
