@@ -17,5 +17,5 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 # Simulation and equivalence
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 2
 EQUIVALENCE = eqcheck
