@@ -85,3 +85,25 @@ test-check-floorplan:
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
+
+# Setup slack after detailed placement, held to the pending list
+placed-slack:
+	python3 scripts/placed_slack.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/3_detailed_place.rpt signoff/pending
+
+# Lock, design and testbench checks of the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# Four-state check after reset: no control output unknown
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(SIMULATE) $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
+		-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tb/isp_xcheck_tb.sv --top isp_xcheck_tb > $(BUILD)/xcheck/xcheck.log 2>&1 \
+		|| (tail -20 $(BUILD)/xcheck/xcheck.log; false)
+	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
+
+# Everything CI runs, in order of cost
+ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
+
+.PHONY: placed-slack function xcheck ci
