@@ -26,8 +26,8 @@ module isp_predict_front import isp_pkg::*; (
   output logic [159:0] orig_sample
 );
 
-  logic [329:0] ref_top;
-  logic [319:0] ref_left;
+  logic [329:0] ref_main;
+  logic [319:0] ref_side;
   logic beat_read;
   logic [1:0] beat_index;
 
@@ -59,11 +59,12 @@ module isp_predict_front import isp_pkg::*; (
     .blk_y0(blk_y0),
     .strip_go(strip_go),
     .strip_index(strip_index),
+    .strip_mode(strip_mode),
     .strip_split(strip_split),
     .bnd_valid(bnd_valid),
     .bnd_sample(bnd_sample),
-    .ref_top(ref_top),
-    .ref_left(ref_left)
+    .ref_main(ref_main),
+    .ref_side(ref_side)
   );
 
   isp_predictor u_predictor (
@@ -75,8 +76,8 @@ module isp_predict_front import isp_pkg::*; (
     .strip_odd(strip_index[0]),
     .strip_mode(strip_mode),
     .strip_split(strip_split),
-    .ref_top(ref_top),
-    .ref_left(ref_left),
+    .ref_main(ref_main),
+    .ref_side(ref_side),
     .beat_read(beat_read),
     .beat_index(beat_index),
     .pred_valid(pred_valid),

@@ -17,11 +17,12 @@ module isp_ref_buffer import isp_pkg::*; (
   input  logic [5:0] blk_y0,
   input  logic strip_go,
   input  logic [1:0] strip_index,
+  input  logic [6:0] strip_mode,
   input  logic strip_split,
   input  logic bnd_valid,
   input  logic [159:0] bnd_sample,
-  output logic [329:0] ref_top,
-  output logic [319:0] ref_left
+  output logic [329:0] ref_main,
+  output logic [319:0] ref_side
 );
 
   // Outer references as broadcast, top[-1] at index 0
@@ -184,17 +185,40 @@ module isp_ref_buffer import isp_pkg::*; (
     end
   end
 
-  // Output for the strip the ports announce
+  // Output for the strip the ports announce. A vertical mode (planar and DC too) reads along the top
+  // row, a horizontal one along the left column, after the wide-angle mapping of the whole block.
   logic announced_first;
+  logic announced_vertical;
 
   assign announced_first = strip_index == 2'd0 || (strip_split && narrow && strip_index == 2'd1);
 
   always_comb begin
+    if (strip_mode < 7'd2) begin
+      announced_vertical = 1'b1;
+    end else if (blk_log2_width > blk_log2_height && strip_mode < 7'd8) begin
+      announced_vertical = 1'b1;
+    end else if (blk_log2_height > blk_log2_width && strip_mode > 7'd60) begin
+      announced_vertical = 1'b0;
+    end else begin
+      announced_vertical = strip_mode >= 7'd34;
+    end
+  end
+
+  always_comb begin
+    logic [9:0] top [33];
+    logic [9:0] left [32];
     for (int i = 0; i < 33; i++) begin
-      ref_top[10*i +: 10] = announced_first ? first_top[i] : work_top[i];
+      top[i] = announced_first ? first_top[i] : work_top[i];
     end
     for (int j = 0; j < 32; j++) begin
-      ref_left[10*j +: 10] = announced_first ? first_left[j] : work_left[j];
+      left[j] = announced_first ? first_left[j] : work_left[j];
+    end
+    ref_main[9:0] = top[0];
+    for (int n = 1; n < 33; n++) begin
+      ref_main[10*n +: 10] = announced_vertical ? top[n] : left[n - 1];
+    end
+    for (int j = 0; j < 32; j++) begin
+      ref_side[10*j +: 10] = announced_vertical ? left[j] : top[j + 1];
     end
   end
 
