@@ -1,9 +1,8 @@
 // Flat-scaling quantizer, 16 coefficients a cycle. The coefficients are taken into an input
 // register already recoded into radix-4 digits of their magnitude, so that the first stage only
-// selects multiples of the scale and adds them with the rounding offset of 171/512; the second
-// stage shifts by qbits and restores the sign. It also registers the level magnitude times the
-// level scale, with the rounding of a right shift, because the dequantizer and the array write
-// that follow it have only one cycle.
+// selects multiples of the scale and adds them with the rounding offset of 171/512. The second
+// stage shifts by qbits and restores the sign. A third stage multiplies the level by the level
+// scale and adds the rounding of the dequantizer's right shift.
 
 module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   input  logic clk,
@@ -18,7 +17,9 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   output logic level_valid,
   output logic [1:0] level_beat,
   output logic [255:0] level,
-  output logic [351:0] scaled_level,      // 22 bits a lane: sign and |level| * ls + rounding
+  output logic scaled_valid,              // a cycle after the level
+  output logic [1:0] scaled_beat,
+  output logic [351:0] scaled_level,      // 22 bits a lane: level * ls + rounding
   output logic [3:0] left_shift,          // dequantizer shifts of the strip
   output logic [1:0] right_shift
 );
@@ -34,8 +35,7 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   logic [11:0] qbits;                     // one-hot, 18 to 29
   logic [PRODUCT_BITS-1:0] offset;
   logic [6:0] level_scale;
-  logic [1:0] positive_rounding;
-  logic [1:0] negative_rounding;
+  logic [1:0] rounding;
   logic [4:0] depth;
 
   assign depth = 5'd5 + 5'(area_q[0]) + 5'(area_q[3:1]);
@@ -45,34 +45,29 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     remainder_q <= qp_rem;
     area_q <= log2_area;
 
-    if (area_q[0]) begin
-      scale <= QUANT_SCALE_ODD[remainder_q];
-      level_scale <= LEVEL_SCALE_ODD[remainder_q];
-    end else begin
-      scale <= QUANT_SCALE_EVEN[remainder_q];
-      level_scale <= LEVEL_SCALE_EVEN[remainder_q];
+    for (int r = 0; r < 6; r++) begin
+      if (remainder_q == 3'(r)) begin
+        scale <= area_q[0] ? QUANT_SCALE_ODD[r] : QUANT_SCALE_EVEN[r];
+        level_scale <= area_q[0] ? LEVEL_SCALE_ODD[r] : LEVEL_SCALE_EVEN[r];
+      end
     end
 
     qbits <= 12'd1 << (5'd1 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
     offset <= PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
 
-    // dequantization shifts by 4 + per - bd; a right shift rounds half up, which on the
-    // magnitude m of a negative level is (m * ls + 2^(k-1) - 1) >> k
+    // dequantization shift, 4 + per - bd
     if (depth <= 5'd4 + 5'(per_q)) begin
       left_shift <= 4'(5'd4 + 5'(per_q) - depth);
       right_shift <= 2'd0;
-      positive_rounding <= 2'd0;
-      negative_rounding <= 2'd0;
+      rounding <= 2'd0;
     end else if (depth == 5'd5 + 5'(per_q)) begin
       left_shift <= 4'd0;
       right_shift <= 2'd1;
-      positive_rounding <= 2'd1;
-      negative_rounding <= 2'd0;
+      rounding <= 2'd1;
     end else begin
       left_shift <= 4'd0;
       right_shift <= 2'd2;
-      positive_rounding <= 2'd2;
-      negative_rounding <= 2'd1;
+      rounding <= 2'd2;
     end
   end
 
@@ -140,8 +135,7 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     stage_beat <= coefficient_beat;
   end
 
-  // Stage two: offset, shift and sign. Levels stay below 4096 in magnitude, so no clipping
-  // is needed.
+  // Stage two: shift and sign. Levels stay below 8192 in magnitude, so no clipping is needed.
   for (genvar i = 0; i < 16; i++) begin : g_level
     logic [12:0] magnitude;
 
@@ -154,18 +148,30 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
 
     always_ff @(posedge clk) begin
       level[16*i +: 16] <= sign_q[i] ? -16'(magnitude) : 16'(magnitude);
-      scaled_level[22*i +: 22] <= {sign_q[i], 21'(magnitude) * 21'(level_scale)
-                                   + 21'(sign_q[i] ? negative_rounding : positive_rounding)};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       level_valid <= 1'b0;
+      scaled_valid <= 1'b0;
     end else begin
       level_valid <= stage_valid;
+      scaled_valid <= level_valid;
     end
     level_beat <= stage_beat;
+    scaled_beat <= level_beat;
+  end
+
+  // Stage three: level times level scale
+  for (genvar i = 0; i < 16; i++) begin : g_scaled
+    logic signed [21:0] product;
+
+    assign product = 22'(signed'(level[16*i +: 14])) * signed'(22'(level_scale));
+
+    always_ff @(posedge clk) begin
+      scaled_level[22*i +: 22] <= product + 22'(rounding);
+    end
   end
 
 endmodule

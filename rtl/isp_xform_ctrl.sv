@@ -126,7 +126,8 @@ module isp_xform_ctrl import isp_pkg::*; (
   assign forward_h_row = sixteen_wide ? forward_h_item & (height - 4'd1) : forward_h_item;
   assign forward_h_half = sixteen_wide && forward_h_item >= height;
 
-  // Counters of the next cycle
+  // Counters of the next cycle unless a strip starts. The decisions below are taken from these
+  // and masked by start, to keep the input port off the long count and compare paths.
   logic running_next;
   logic [3:0] forward_h_count_next;
   logic [3:0] forward_v_count_next;
@@ -154,22 +155,21 @@ module isp_xform_ctrl import isp_pkg::*; (
     if (inverse_h_issue && inverse_h_count_next == inverse_h_items) begin
       running_next = 1'b0;
     end
-    if (start) begin
-      running_next = 1'b1;
-      forward_h_count_next = 4'd1;
-      forward_v_count_next = '0;
-      inverse_v_count_next = '0;
-      inverse_h_count_next = '0;
-      forward_h_done_next = '0;
-      dequantized_count_next = '0;
-      inverse_v_done_next = '0;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       forward_h_count <= '0;
+      forward_v_count <= '0;
+      inverse_v_count <= '0;
+      inverse_h_count <= '0;
+      forward_h_done <= '0;
+      dequantized_count <= '0;
+      inverse_v_done <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      forward_h_count <= 4'd1;
       forward_v_count <= '0;
       inverse_v_count <= '0;
       inverse_h_count <= '0;
@@ -191,8 +191,18 @@ module isp_xform_ctrl import isp_pkg::*; (
   // The next forward horizontal item and where its residual comes from
   logic [3:0] forward_h_item_next;
   logic [3:0] forward_h_row_next;
+  logic residual_phase_next;
 
-  assign forward_h_item_next = running_next && forward_h_count_next < forward_h_items ? forward_h_count_next : 4'd0;
+  always_comb begin
+    if (start) begin
+      forward_h_item_next = forward_h_items > 4'd1 ? 4'd1 : 4'd0;
+      residual_phase_next = forward_h_items > 4'd1;
+    end else begin
+      forward_h_item_next = running_next && forward_h_count_next < forward_h_items ? forward_h_count_next : 4'd0;
+      residual_phase_next = !running_next || forward_h_count_next < forward_h_items;
+    end
+  end
+
   assign forward_h_row_next = sixteen_wide ? forward_h_item_next & (height - 4'd1) : forward_h_item_next;
 
   always_ff @(posedge clk) begin
@@ -204,7 +214,7 @@ module isp_xform_ctrl import isp_pkg::*; (
       residual_upper <= 1'b0;
     end else begin
       forward_h_item <= forward_h_item_next;
-      residual_phase <= !running_next || forward_h_count_next < forward_h_items;
+      residual_phase <= residual_phase_next;
       if (!long_rows) begin
         residual_live <= 1'b1;
         residual_beat <= 4'd1 << forward_h_item_next[1:0];
@@ -245,10 +255,10 @@ module isp_xform_ctrl import isp_pkg::*; (
     end
   end
 
-  assign forward_v_plan = running_next && forward_h_done_next >= forward_v_need && forward_v_count_next < vertical_items;
-  assign inverse_v_plan = running_next && dequantized_count_next > inverse_v_need && inverse_v_count_next < vertical_items
+  assign forward_v_plan = !start && running_next && forward_h_done_next >= forward_v_need && forward_v_count_next < vertical_items;
+  assign inverse_v_plan = !start && running_next && dequantized_count_next > inverse_v_need && inverse_v_count_next < vertical_items
                           && !forward_v_plan;
-  assign inverse_h_plan = running_next && inverse_v_done_next == vertical_items && inverse_h_count_next < inverse_h_items;
+  assign inverse_h_plan = !start && running_next && inverse_v_done_next == vertical_items && inverse_h_count_next < inverse_h_items;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -474,11 +484,16 @@ module isp_xform_ctrl import isp_pkg::*; (
   assign forward_h_landed = write_long_row || write_short_raster;
   assign inverse_v_landed = write_long_column || write_short_column;
 
+  // the dequantizer writes two cycles after the quantizer's second stage
+  logic level_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      level_valid <= 1'b0;
       dequantized <= 1'b0;
     end else begin
-      dequantized <= stage_valid;
+      level_valid <= stage_valid;
+      dequantized <= level_valid;
     end
   end
 

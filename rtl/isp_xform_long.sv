@@ -1,11 +1,8 @@
-// Long transform engine: eight outputs a cycle of a 16-point (two cycles a vector) or 8-point
-// (one cycle a vector) DST-VII, forward matrix only. An inverse pass feeds the coefficients in
-// the order that turns the forward product into the transposed one (see isp_transpose).
-// The 16-point matrix obeys M[r][k] + M[r][9-k] = M[r][11+k] on most rows, so each output is
-// built from ten constant multipliers on pairwise input sums plus one multiplier of 77; the
-// rows without that relation use the same multipliers on shared three-input sums, and the row
-// of 77s takes five more multipliers of 77. Which sum feeds which multiplier in each mode is
-// worked out from the tables at elaboration.
+// Long transform engine: eight outputs a cycle of a 16-point DST-VII (two cycles a vector) or
+// an 8-point one (a cycle a vector), forward matrix only, fed in permuted order for an inverse
+// pass. Most 16-point rows obey M[r][k] + M[r][9-k] = M[r][11+k], so an output needs only ten
+// constant multipliers on pairwise input sums and one multiplier of 77. The other rows use the
+// same multipliers on three-input sums, and the row of 77s takes five more multipliers of 77.
 
 module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   input  logic clk,
@@ -302,6 +299,30 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     endcase
   endfunction
 
+  // Parallel-prefix sum for the input sums, which share the issue cycle with the array read
+  function automatic logic [SUM_BITS-1:0] prefix_sum(logic [SUM_BITS-1:0] a, logic [SUM_BITS-1:0] b, logic carry_in);
+    logic [SUM_BITS-1:0] carry_generate;
+    logic [SUM_BITS-1:0] carry_propagate;
+    logic [SUM_BITS-1:0] next_generate;
+    logic [SUM_BITS-1:0] next_propagate;
+    logic [SUM_BITS-1:0] carry;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int distance = 1; distance < SUM_BITS; distance = 2 * distance) begin
+      next_generate = carry_generate;
+      next_propagate = carry_propagate;
+      for (int i = distance; i < SUM_BITS; i++) begin
+        next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        next_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
+      carry_generate = next_generate;
+      carry_propagate = next_propagate;
+    end
+    carry = {carry_generate[SUM_BITS-2:0], carry_in};
+    return a ^ b ^ carry;
+  endfunction
+
   // Input sums, registered
   logic signed [15:0] x [16];
   logic signed [SUM_BITS-1:0] source_next [SOURCES];
@@ -321,10 +342,23 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   end
 
   for (genvar k = 0; k < 5; k++) begin : g_group
-    assign source_next[SOURCE_A+k] = SUM_BITS'(x[k]) + SUM_BITS'(x[11+k]);
-    assign source_next[SOURCE_B+k] = SUM_BITS'(x[9-k]) + SUM_BITS'(x[11+k]);
-    assign source_next[SOURCE_C+k] = SUM_BITS'(x[k]) - SUM_BITS'(x[9-k]);
-    assign source_next[SOURCE_D+k] = SUM_BITS'(x[k]) + SUM_BITS'(x[9-k]) - SUM_BITS'(x[11+k]);
+    logic [SUM_BITS-1:0] first;
+    logic [SUM_BITS-1:0] second;
+    logic [SUM_BITS-1:0] third;
+    logic [SUM_BITS-1:0] triple_sum;
+    logic [SUM_BITS-1:0] triple_carry;
+
+    assign first = SUM_BITS'(x[k]);
+    assign second = SUM_BITS'(x[9-k]);
+    assign third = SUM_BITS'(x[11+k]);
+    assign source_next[SOURCE_A+k] = signed'(prefix_sum(first, third, 1'b0));
+    assign source_next[SOURCE_B+k] = signed'(prefix_sum(second, third, 1'b0));
+    assign source_next[SOURCE_C+k] = signed'(prefix_sum(first, ~second, 1'b1));
+
+    // the three-input sum goes through one 3:2 counter first
+    assign triple_sum = first ^ second ^ ~third;
+    assign triple_carry = ((first & second) | (first & ~third) | (second & ~third)) << 1;
+    assign source_next[SOURCE_D+k] = signed'(prefix_sum(triple_sum, triple_carry, 1'b1));
   end
 
   assign source_next[SOURCE_X10] = SUM_BITS'(x[10]);

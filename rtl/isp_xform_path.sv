@@ -1,8 +1,8 @@
 // Transform path of a lane: residual, forward DST-VII or DCT-II by rows and columns,
 // quantization, dequantization and the inverse by columns and rows, on one long engine (8 and
 // 16 points), one short engine (2 and 4 points) and one transposition array shared by both
-// directions. isp_xform_ctrl runs the passes on a fixed schedule from the first prediction
-// beat; the last inverse residual beat leaves at most 32 cycles after it.
+// directions. isp_xform_ctrl starts the passes from the first prediction beat without
+// backpressure; the last inverse residual beat leaves at most 32 cycles after that beat.
 
 module isp_xform_path import isp_pkg::*; (
   input  logic clk,                       // compute-gated
@@ -130,12 +130,38 @@ module isp_xform_path import isp_pkg::*; (
     .inverse_beat(inv_beat)
   );
 
-  // Residual of the arriving beat and of the beats before it
+  // Residual of the arriving beat, by a parallel-prefix difference because the beat's first
+  // transform stage follows in the same cycle, and of the beats before it
+  function automatic logic [10:0] difference(logic [9:0] minuend, logic [9:0] subtrahend);
+    logic [10:0] a;
+    logic [10:0] b;
+    logic [10:0] carry_generate;
+    logic [10:0] carry_propagate;
+    logic [10:0] next_generate;
+    logic [10:0] next_propagate;
+    a = {1'b0, minuend};
+    b = ~{1'b0, subtrahend};
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    carry_generate[0] = carry_generate[0] | carry_propagate[0];
+    for (int distance = 1; distance < 11; distance = 2 * distance) begin
+      next_generate = carry_generate;
+      next_propagate = carry_propagate;
+      for (int i = distance; i < 11; i++) begin
+        next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        next_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
+      carry_generate = next_generate;
+      carry_propagate = next_propagate;
+    end
+    return a ^ b ^ {carry_generate[9:0], 1'b1};
+  endfunction
+
   logic signed [10:0] live [16];
   logic signed [10:0] residual_q [4][16];
 
   for (genvar j = 0; j < 16; j++) begin : g_residual
-    assign live[j] = signed'({1'b0, orig_sample[10*j +: 10]}) - signed'({1'b0, pred_sample[10*j +: 10]});
+    assign live[j] = signed'(difference(orig_sample[10*j +: 10], pred_sample[10*j +: 10]));
   end
 
   always_ff @(posedge clk) begin
@@ -144,42 +170,46 @@ module isp_xform_path import isp_pkg::*; (
     end
   end
 
-  // The first rows are taken from the beat as it arrives
-  logic signed [10:0] residual [16];
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      residual[j] = live[j] & {11{residual_live}};
-      for (int b = 0; b < 4; b++) begin
-        residual[j] = residual[j] | (residual_q[b][j] & {11{residual_beat[b] && !residual_live}});
-      end
-    end
-  end
-
-  // Engine operands
+  // Engine operands: the residual of the arriving beat, of a stored beat (for 8-point rows,
+  // lanes 0 to 7 may take the second row of the beat), or the array. The choices are
+  // registered, so each lane is a single AND-OR of its candidates.
   logic [255:0] read_data;
   logic [255:0] long_operand;
   logic [255:0] short_operand;
+  logic long_live_low;
+  logic long_live_high;
+  logic [3:0] long_beat_low;
+  logic [3:0] long_beat_high;
+
+  assign long_live_low = long_residual && residual_live && !residual_upper;
+  assign long_live_high = long_residual && residual_live && residual_upper;
+  assign long_beat_low = {4{long_residual && !residual_live && !residual_upper}} & residual_beat;
+  assign long_beat_high = {4{long_residual && !residual_live && residual_upper}} & residual_beat;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_operand
+    localparam int UPPER = lane < 8 ? lane + 8 : lane;
+
     always_comb begin
-      if (!long_residual) begin
-        long_operand[16*lane +: 16] = read_data[16*lane +: 16];
-      end else if (lane < 8 && residual_upper) begin
-        long_operand[16*lane +: 16] = 16'(residual[lane+8]);
-      end else begin
-        long_operand[16*lane +: 16] = 16'(residual[lane]);
+      long_operand[16*lane +: 16] = read_data[16*lane +: 16] & {16{!long_residual}};
+      long_operand[16*lane +: 16] |= 16'(live[lane]) & {16{long_live_low}};
+      long_operand[16*lane +: 16] |= 16'(live[UPPER]) & {16{long_live_high}};
+      for (int b = 0; b < 4; b++) begin
+        long_operand[16*lane +: 16] |= 16'(residual_q[b][lane]) & {16{long_beat_low[b]}};
+        long_operand[16*lane +: 16] |= 16'(residual_q[b][UPPER]) & {16{long_beat_high[b]}};
       end
     end
 
     // raster lane 4r + k (2r + k) feeds element k of vector r: lane 4k + r (8k + r)
+    localparam int FOUR_SOURCE = 4 * (lane % 4) + lane / 4;
+    localparam int TWO_SOURCE = 2 * (lane % 8) + lane / 8;
+
     always_comb begin
       if (!short_residual) begin
         short_operand[16*lane +: 16] = read_data[16*lane +: 16];
       end else if (short_four) begin
-        short_operand[16*lane +: 16] = 16'(residual[4*(lane%4)+lane/4]);
+        short_operand[16*lane +: 16] = 16'(live[FOUR_SOURCE]);
       end else begin
-        short_operand[16*lane +: 16] = 16'(residual[2*(lane%8)+lane/8]);
+        short_operand[16*lane +: 16] = 16'(live[TWO_SOURCE]);
       end
     end
   end
@@ -206,6 +236,8 @@ module isp_xform_path import isp_pkg::*; (
   );
 
   // Transposition array and dequantizer
+  logic scaled_valid;
+  logic [1:0] scaled_beat;
   logic [351:0] scaled_level;
   logic [3:0] left_shift;
   logic [1:0] right_shift;
@@ -223,8 +255,8 @@ module isp_xform_path import isp_pkg::*; (
     .write_half(write_half),
     .long_result(long_result),
     .short_result(short_result),
-    .dequant_valid(lvl_valid),
-    .dequant_beat(lvl_beat),
+    .dequant_valid(scaled_valid),
+    .dequant_beat(scaled_beat),
     .dequant_value(dequantized),
     .read_short_forward(read_short_forward),
     .read_short_inverse(read_short_inverse),
@@ -278,6 +310,8 @@ module isp_xform_path import isp_pkg::*; (
     .level_valid(lvl_valid),
     .level_beat(lvl_beat),
     .level(lvl_value),
+    .scaled_valid(scaled_valid),
+    .scaled_beat(scaled_beat),
     .scaled_level(scaled_level),
     .left_shift(left_shift),
     .right_shift(right_shift)
