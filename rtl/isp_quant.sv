@@ -135,14 +135,14 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     stage_beat <= coefficient_beat;
   end
 
-  // Stage two: shift and sign. Levels stay below 8192 in magnitude, so no clipping is needed.
+  // Stage two: shift and sign. Levels stay below 4096 in magnitude, so no clipping is needed.
   for (genvar i = 0; i < 16; i++) begin : g_level
-    logic [12:0] magnitude;
+    logic [11:0] magnitude;
 
     always_comb begin
       magnitude = '0;
       for (int q = 0; q < 12; q++) begin
-        magnitude = magnitude | (13'(product_q[i] >> (18 + q)) & {13{qbits[q]}});
+        magnitude = magnitude | (12'(product_q[i] >> (18 + q)) & {12{qbits[q]}});
       end
     end
 
@@ -167,7 +167,7 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   for (genvar i = 0; i < 16; i++) begin : g_scaled
     logic signed [21:0] product;
 
-    assign product = 22'(signed'(level[16*i +: 14])) * signed'(22'(level_scale));
+    assign product = 22'(signed'(level[16*i +: 13])) * signed'(22'(level_scale));
 
     always_ff @(posedge clk) begin
       scaled_level[22*i +: 22] <= product + 22'(rounding);

@@ -1,15 +1,9 @@
 // Transposition array between the passes: 64 coefficients of one strip in 16 banks of four
 // words, word w holding level beat w. Each pass writes where the previous one has already read.
-// Every access of the strip shapes (a level beat, a raster beat, a row or a column) touches
-// each bank at most once: lane p of an access goes to bank (p + 4 * rotation) mod 16 after a
-// fixed lane order of its own. A dequantized beat is the exception: it is written in its own
-// column-major order, and the inverse vertical pass, which reads it once, knows that order.
-//
-// Bank of strip position (x, y), with w the level beat (word) of the position:
-//   Ws 16 and 8:  4 * ((y + w) mod 4) + x mod 4   (Hs 4),  8 * ((y + w) mod 2) + x mod 8   (Hs 2)
-//   4x4:          4 * y + x
-//   Ws 4:         (y + 8 * (x mod 2) + 4 * (x / 2)) mod 16  (Hs 8),  (y + 4 * x) mod 16   (Hs 16)
-//   Ws 2:         (y + 8 * x) mod 16
+// Every access of a strip (a level beat, a raster beat, a row or a column) touches each bank at
+// most once, because lane p of an access goes to bank (p + 4 * rotation) mod 16 after a lane
+// order of its own. Dequantized beats are written in plain column-major order instead, and the
+// inverse vertical pass reads them back in that order.
 
 module isp_transpose import isp_pkg::*; (
   input  logic clk,
@@ -97,7 +91,12 @@ module isp_transpose import isp_pkg::*; (
     return is_narrow ? {word[0], 1'b0} : word;
   endfunction
 
-  // Lane orders of the writes, in bank order before the rotation
+  // Lane orders of the writes, in bank order before the rotation. The bank of strip position
+  // (x, y) in level beat w is then:
+  //   Ws 16 and 8:  4 * ((y + w) mod 4) + x mod 4   (Hs 4),  8 * ((y + w) mod 2) + x mod 8   (Hs 2)
+  //   4x4:          4 * y + x
+  //   Ws 4:         (y + 8 * (x mod 2) + 4 * (x / 2)) mod 16  (Hs 8),  (y + 4 * x) mod 16   (Hs 16)
+  //   Ws 2:         (y + 8 * x) mod 16
   localparam logic [2:0] ORDER_STRAIGHT = 3'd0;
   localparam logic [2:0] ORDER_LONG_LOW = 3'd1;   // 16-point inverse, outputs 0 to 7
   localparam logic [2:0] ORDER_LONG_HIGH = 3'd2;  // 16-point inverse, outputs 8 to 15

@@ -327,9 +327,6 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   logic signed [15:0] x [16];
   logic signed [SUM_BITS-1:0] source_next [SOURCES];
   logic signed [SUM_BITS-1:0] source [SOURCES];
-  logic low_q;
-  logic high_q;
-  logic eight_q;
   logic [SCALES-1:0] scale_next;
   logic [SCALES-1:0] shift_q;
 
@@ -369,9 +366,6 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     source <= source_next;
-    low_q <= sixteen_point && !half;
-    high_q <= sixteen_point && half;
-    eight_q <= !sixteen_point;
     shift_q <= scale_next;
   end
 
@@ -406,6 +400,16 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     localparam int OFFSET_EIGHT = correction(2, j) + ROW_CONSTANT;
 
     logic signed [SUM_BITS-1:0] slot_operand [SLOTS];
+    logic low_q;
+    logic high_q;
+    logic eight_q;
+
+    // the mode is registered for each output to spread its load
+    always_ff @(posedge clk) begin
+      low_q <= sixteen_point && !half;
+      high_q <= sixteen_point && half;
+      eight_q <= !sixteen_point;
+    end
     logic [SUM_BITS-1:0] offset;
     logic [SUM_BITS-1:0] row [ROWS];
 

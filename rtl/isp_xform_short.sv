@@ -1,10 +1,8 @@
-// Short transform engine: four 4-point DST-VII or eight 2-point DCT-II vectors a cycle.
-// It only computes the forward matrix. An inverse pass feeds it the coefficients in the order
-// that makes the forward product equal the transposed one, and the transposition array reads
-// and writes in that order. Vector g takes its element m from lane 4m + g (lane 8m + g for two
-// points) and returns its output k on lane 4k + g (8k + g). Each output is a sum of shifted
-// operands after the signed digits of the matrix; the first stage reduces them to two rows and
-// the second adds them, scales and clips.
+// Short transform engine: four 4-point DST-VII or eight 2-point DCT-II vectors a cycle, forward
+// matrix only. For an inverse pass the array feeds the coefficients in the order that makes the
+// forward product equal the transposed one. Vector g takes element m from lane 4m + g (8m + g
+// for two points) and returns output k on lane 4k + g (8k + g). The signed-digit rows are
+// reduced to two rows in the first stage, and the second stage adds, scales and clips.
 
 module isp_xform_short import isp_pkg::*; import isp_tables_pkg::*; (
   input  logic clk,
