@@ -1,0 +1,32 @@
+Run r02: first placements at one lane
+=====================================
+
+The one-lane netlist was placed on the planned floorplan (``make place``): a 3:2 core of 271.78 x 181.17 um at 62.0% starting utilization, the sample store as two facing pairs in the north-west, the lane store pair in the south-east, scan flip-flops swapped in after the floorplan and 16 chains stitched by location. Timing is at the slow corner with ideal clocks, 5% derates and the setup uncertainty of 22 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells placed
+     - Utilization after placement
+     - WNS (ps)
+     - TNS (ns)
+   * - p01
+     - predictor before pipelining
+     - 158,651
+     - 64.6%
+     - -287.4
+     - -478.9
+   * - p02
+     - predictor pipelined, transform path shortened
+     - see the run table
+     - see the run table
+     - -189.0
+     - -60.0
+
+In p01 the worst paths ran through the predictor's filter output (``s4_filtered`` to ``pred_sample``, -287 ps), the transposition array into both transform engines (-257 and -244 ps), the quantizer's product register (-206 ps) and the long engine's partial sums (-185 ps). The predictor was pipelined with its mode decode and reference set-up moved ahead of ``strip_go``, which the lane controller now issues three cycles after the strip start, and the transform path's quantizer and long engine were shortened.
+
+In p02 the worst path runs from the predictor's output register into the long engine's input register (``u_predictor.pred_sample`` to ``u_xform_path.u_long.source``, -189 ps): the residual subtraction and the engine's input selection share one cycle. The next fix is a register stage for the residual inside the transform path, which the loop budget can afford (the loop closes in 39 of 44 cycles).
+
+Not run: clock tree, routing, hold and any sign-off timing on these layouts.
