@@ -131,7 +131,7 @@ Ports
      - ``clk``, ``pclk``
      - Scan chain outputs, 0 in functional mode
 
-Every input port goes straight into a flip-flop and every output comes straight from one. A transfer on a valid/ready interface happens in a cycle where both are high. Ready is a register output and never depends combinationally on valid, and a beat that has been offered must be held until it is taken.
+Every input port goes straight into a flip-flop and every output comes straight from one. Two inputs reach their flip-flops through one level of logic: ``res_ready`` is the load enable of the result registers, because a beat that has been offered must stay until it is taken, and the APB inputs pass the address decode into the read-data and error registers, because the slave has no wait states. A transfer on a valid/ready interface happens in a cycle where both are high. Ready is a register output and never depends combinationally on valid.
 
 Sample beats
 ------------
@@ -330,7 +330,9 @@ When requests meet
    * - Case
      - Outcome
    * - A job for a region that is still loading, or not loaded yet
-     - The job waits at the head of the queue until the region's last beat has been written. There is no time-out. Jobs behind it wait too.
+     - The job waits at the head of the queue until the region's last beat has been written. There is no time-out. Jobs behind it wait too. A job whose region is loaded leaves the queue while the block before it still runs, so that its references can be gathered early.
+   * - A job for the region that the running block will release
+     - The job waits until the region has been released and loaded again.
    * - Sample beats for the next region while both regions are in use
      - ``smp_ready`` stays low until a job with the release flag has finished with the region that is filled next.
    * - A write to RATE during a commit
@@ -338,7 +340,7 @@ When requests meet
    * - CTRL.COMMIT written while a commit is pending
      - Refused with PSLVERR. The pending commit goes on.
    * - A commit while a block is being evaluated
-     - The copy waits for the block boundary after the block's last selection, and the next block waits for the copy.
+     - The copy waits for the block boundary after the block's last selection, and the next block waits for the copy. A block uses the rate table that is active at its first strip start.
    * - A commit during a core reset
      - The request stays up. The core copies the table after its reset ends, then TABLE_VALID rises and ``job_ready`` follows.
    * - A core reset during a commit

@@ -73,7 +73,7 @@ Prediction follows the *Cacoxenite-ISP prediction rules* document. The outer ref
 Transforms
 ~~~~~~~~~~
 
-The transform type follows the standard's implicit rule for ISP. Horizontally it is DST-VII where ``4 <= Ws <= 16`` and DCT-II where ``Ws = 2``, and vertically the same rule applies to ``Hs``. The matrices are the standard's DST-VII of 4, 8 and 16 points and DCT-II of 2 points, held in ``isp_tables_pkg`` as ``M[k][n]`` (basis ``k``, sample ``n``). The residual is ``r = orig - pred``.
+The transform type follows the standard's implicit rule for ISP. Horizontally it is DST-VII where ``4 <= Ws <= 16`` and DCT-II where ``Ws = 2``, and vertically the same rule applies to ``Hs``. The matrices are the standard's DST-VII of 4, 8 and 16 points and DCT-II of 2 points, held in the package ``isp_tables_pkg`` as ``M[k][n]`` (basis ``k``, sample ``n``). The residual is ``r = orig - pred``.
 
 .. list-table::
    :header-rows: 1
@@ -201,12 +201,14 @@ The lane's strip loop runs from a strip's first prediction to the reference set-
 
 That is 39 cycles against 44, a margin of five cycles. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
 
-A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0 (not hidden behind the previous block), three cycles of selection and one of swap. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At the lane count chosen below, two lanes, eight 16x16 candidates take ``4 * 176 + 48 = 752`` cycles between consecutive results.
+The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Each step after prediction therefore lands one or two cycles earlier in the strip period than in the table, and the loop stays within the 44 cycles.
+
+A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 
 Lane count and size
 -------------------
 
-``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells. The plan's estimate of 43,000 cells a lane gives two lanes. The first synthesis figures and the decision are recorded in the run records.
+``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells, or to 1 if two lanes do not fit. The plan's estimate of 43,000 cells a lane gave two lanes, but the first synthesis gave 245,751 cells at two lanes and 134,841 at one (run records r01). ``LANES`` is therefore 1. Once its paths were pipelined to meet the clock, the one-lane netlist grew to 168,283 cells, still over the capacity, so the lane has to become cheaper before the full sign-off run. The predictor (about 45,000 cells) and the quantizer and dequantizer are the largest parts.
 
 Memories
 --------

@@ -1,7 +1,7 @@
 Cacoxenite-ISP prediction rules
 ===============================
 
-Every strip of a candidate is predicted from one prediction block and two reference arrays, following ITU-T H.266 clause 8.4.5.2 as it applies to luma with intra sub-partitions. Only what the standard allows with ISP occurs here: reference line 0, no matrix-based prediction, no BDPCM, no reference smoothing, and 10-bit samples. The rules below are numbered P1 to P22 so that the model, the RTL and the testbench can refer to them. Constant tables are held in ``rtl/isp_tables_pkg.sv`` and are named here rather than repeated.
+Every strip of a candidate is predicted from one prediction block and two reference arrays, following ITU-T H.266 clause 8.4.5.2 as it applies to luma with intra sub-partitions. Only what the standard allows with ISP occurs here: reference line 0, no matrix-based prediction, no BDPCM, no reference smoothing, and 10-bit samples. The rules below are numbered P1 to P22 so that the model, the RTL and the testbench can refer to them. Constant tables are held in the package ``isp_tables_pkg`` and are named here rather than repeated.
 
 In the formulas, ``>>`` is an arithmetic shift (it rounds towards minus infinity), ``&`` is taken on the two's complement value, ``log2`` is exact because every size is a power of two, and ``Clip1(v)`` limits ``v`` to 0..1023. ``W`` and ``H`` are the width and height of the whole block, ``(x0, y0)`` its top-left sample in the region, and ``Ws`` and ``Hs`` the strip size.
 

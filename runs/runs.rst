@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with ideal clocks before the clock tree. Cells are synthesized standard cells without the macros; area includes the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s01
+     - before 1da4802 (two lanes)
+     - synthesis
+     - 245,751
+     - -1,537 (estimate)
+     -
+     - not run
+     - not run
+     - not run
+     - 47,006
+     - r01
+   * - s02
+     - before 1da4802 (one lane)
+     - synthesis
+     - 134,841
+     - -640 (estimate)
+     -
+     - not run
+     - not run
+     - not run
+     - 27,846
+     - r01
+   * - p01
+     - 35bab32 flow, RTL before c20e41f
+     - detailed placement
+     - 144,168
+     - -287.4
+     - -478.9
+     - not run
+     - not run
+     - not run
+     - 28,853
+     - r02
+   * - p02
+     - RTL between 46891fe and 07c8cfc
+     - detailed placement
+     - 168,283
+     - -189.0
+     - -60.0
+     - not run
+     - not run
+     - not run
+     - 32,209
+     - r02

@@ -1,0 +1,60 @@
+# Cacoxenite-ISP
+
+Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the prediction process in `doc/prediction.rst`.
+
+![Placement of isp_top](doc/images/placed.png)
+
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design has been synthesized, floorplanned and placed with scan and clock gates in, but no clock tree, routing or full sign-off run has been made. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (168,283 cells) is over what the sign-off command fits on this machine. Placed timing misses the clock by 189 ps. Open items stand in `signoff/pending` and the run records in `runs/`.
+
+## Targets and results
+
+Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corner with ideal clocks.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | placed WNS -189 ps, TNS -60 ns | p02 |
+| APB clock | 100 MHz, asynchronous | constrained; not timed after placement | |
+| Hold at FF | closes | not run (no clock tree yet) | |
+| Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity | r01 |
+| Size | about 80,000 cells | 168,283 synthesized cells at one lane | p02 |
+| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload |
+| Outline | 3:2 at 62% starting utilization | core 282.3 x 188.2 um at 61.98%, 64.3% after placement | p02 |
+| SLVT share | at most 35% of cells | 21.8% of placed standard cells | p02 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p02 |
+| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 of about 1,566 flops on `clk`, one of 825 on `pclk`) | p02 |
+| IR drop | 3% per rail at 3 mW per SRAM | not run | |
+| Idle power | at most 15% of full load | not run | |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 5 survivors | sign-off function checks |
+
+
+## Building and testing
+
+The test command, which CI runs on a clean checkout through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design, testbench and mutant checks, a four-state simulation after reset, synthesis, floorplan and placement at full size, the floorplan check (and its rejection of a bad case), the placed-slack check against `signoff/pending`, and the early sign-off run on the placed design. Other targets are `make synth`, `make floorplan`, `make place`, `make early`, `make picture` and `make function`. Everything is written under `build/`, which is never committed.
+
+The project needs these programs on the machine:
+
+- the `signoff` command, which is the project's sign-off (configuration in `signoff/`, open items in `signoff/pending`),
+- the synthesis tool, the place-and-route tool, the simulator and the equivalence checker named in `tools/README.rst`, which also gives their versions and which step each one runs,
+- OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD for pictures, Verilator, KLayout and Python 3.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `isp_pkg.sv` holds `LANES` and the shared constants |
+| `macros/` | Behavioural models of the two SRAM macros |
+| `model/` | Reference model (`isp_model_pkg`), bit-exact with the RTL |
+| `tb/` | Self-checking testbench (`isp_tb`, twelve runs) and the four-state check (`isp_xcheck_tb`) |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
+| `flow/` | Layout flow settings and hooks: floorplan, macros, pins, power grid, scan |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `scripts/` | Own checks: floorplan and scan targets, placed slack, layout picture |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, prediction rules, design review |
+| `runs/` | Run table and the records of the runs that decided something |
+| `tests/cases/` | Inputs that the project writes for its own checks |
