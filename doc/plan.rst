@@ -208,7 +208,7 @@ A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles 
 Lane count and size
 -------------------
 
-``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells, or to 1 if two lanes do not fit. The plan's estimate of 43,000 cells a lane gave two lanes, but the first synthesis gave 245,751 cells at two lanes and 134,841 at one (run records r01). ``LANES`` is therefore 1. Once its paths were pipelined to meet the clock, the one-lane netlist grew to 168,283 cells, still over the capacity, so the lane has to become cheaper before the full sign-off run. The predictor (about 45,000 cells) and the quantizer and dequantizer are the largest parts.
+``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells, or to 1 if two lanes do not fit. The plan's estimate of 43,000 cells a lane gave two lanes, but the first synthesis gave 245,751 cells at two lanes and 134,841 at one (run records r01). ``LANES`` is therefore 1. Once its paths were pipelined to meet the clock, the one-lane netlist grew to 157,570 cells (run p03), still over the capacity, so the lane has to become cheaper before the full sign-off run. The predictor (about 45,000 cells) and the quantizer and dequantizer are the largest parts.
 
 Memories
 --------

@@ -61,3 +61,14 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - 32,209
      - r02
+   * - p03
+     - 10fc0e1 (CI entry on a clean checkout)
+     - detailed placement, early sign-off
+     - 157,570
+     - -133.6
+     - -26.8
+     - not run
+     - not run
+     - not run
+     - 31,112
+     - r02
