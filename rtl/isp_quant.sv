@@ -25,84 +25,35 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
 );
 
   localparam int PRODUCT_BITS = 31;
-  localparam int DIGITS = 8;
-
-  // A digit row of stage one keeps 18 bits with the sign bit inverted, which adds 2^17 at the
-  // row's position, so the offsets take it away again
-  function automatic logic [PRODUCT_BITS-1:0] sign_correction();
-    logic [PRODUCT_BITS-1:0] total;
-    total = '0;
-    for (int d = 0; d < DIGITS; d++) begin
-      total = total - (PRODUCT_BITS'(1) << (17 + 2 * d));
-    end
-    return total;
-  endfunction
-
-  localparam logic [PRODUCT_BITS-1:0] SIGN_CORRECTION = sign_correction();
-
-  // Stage three likewise, on 15-bit rows of the level times the four digits of the level scale
-  function automatic logic [21:0] scaled_correction();
-    logic [21:0] total;
-    total = '0;
-    for (int d = 0; d < 4; d++) begin
-      total = total - (22'(1) << (14 + 2 * d));
-    end
-    return total;
-  endfunction
-
-  localparam logic [21:0] SCALED_CORRECTION = scaled_correction();
 
   // Settings of the strip, in two register steps: the shape and QP are steady from c0, long
   // before the first coefficient arrives
   logic [3:0] per_q;
   logic [2:0] remainder_q;
   logic [3:0] area_q;
-  logic [14:0] scale_value;
-  logic [PRODUCT_BITS-1:0] offset_value;
   logic [14:0] scale;
   logic [11:0] qbits;                     // one-hot, 18 to 29
   logic [PRODUCT_BITS-1:0] offset;
-  logic [PRODUCT_BITS-1:0] offset_negative;
-  logic [6:0] level_scale_value;
-  logic [8:0] level_scale_extended;
-  logic [3:0] level_negative;             // radix-4 digits of the level scale
-  logic [3:0] level_one;
-  logic [3:0] level_two;
+  logic [6:0] level_scale;
   logic [1:0] rounding;
   logic [4:0] depth;
 
   assign depth = 5'd5 + 5'(area_q[0]) + 5'(area_q[3:1]);
-  assign offset_value = (PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1))) + SIGN_CORRECTION;
-
-  always_comb begin
-    scale_value = '0;
-    level_scale_value = '0;
-    for (int r = 0; r < 6; r++) begin
-      if (remainder_q == 3'(r)) begin
-        scale_value = area_q[0] ? QUANT_SCALE_ODD[r] : QUANT_SCALE_EVEN[r];
-        level_scale_value = area_q[0] ? LEVEL_SCALE_ODD[r] : LEVEL_SCALE_EVEN[r];
-      end
-    end
-  end
-
-  assign level_scale_extended = {1'b0, level_scale_value, 1'b0};
 
   always_ff @(posedge clk) begin
     per_q <= qp_per;
     remainder_q <= qp_rem;
     area_q <= log2_area;
 
-    for (int d = 0; d < 4; d++) begin
-      level_negative[d] <= level_scale_extended[2*d+2] && !(level_scale_extended[2*d+1] && level_scale_extended[2*d]);
-      level_one[d] <= level_scale_extended[2*d+1] ^ level_scale_extended[2*d];
-      level_two[d] <= level_scale_extended[2*d+2] ? !level_scale_extended[2*d+1] && !level_scale_extended[2*d]
-                                                  : level_scale_extended[2*d+1] && level_scale_extended[2*d];
+    for (int r = 0; r < 6; r++) begin
+      if (remainder_q == 3'(r)) begin
+        scale <= area_q[0] ? QUANT_SCALE_ODD[r] : QUANT_SCALE_EVEN[r];
+        level_scale <= area_q[0] ? LEVEL_SCALE_ODD[r] : LEVEL_SCALE_EVEN[r];
+      end
     end
 
-    scale <= scale_value;
     qbits <= 12'd1 << (5'd1 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
-    offset <= offset_value;
-    offset_negative <= offset_value + PRODUCT_BITS'(scale_value);
+    offset <= PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
 
     // dequantization shift, 4 + per - bd
     if (depth <= 5'd4 + 5'(per_q)) begin
@@ -121,8 +72,8 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   end
 
   // Input register: sign, and radix-4 digits of the magnitude less the sign, |c| - s, which is
-  // ~c for a negative c. The missing s * scale is added back with the offset. The top digit is
-  // never negative.
+  // ~c for a negative c; the missing s * scale is added back as a row of the first stage.
+  localparam int DIGITS = 8;
 
   logic [15:0] negative_q;
   logic [DIGITS-1:0] digit_negative [16];
@@ -148,40 +99,29 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     end
   end
 
-  // Stage one: the digits times the scale, and the offset. A negative digit row is ~v, and its
-  // missing 1 sits in the free low bits of the next row.
+  // Stage one: the digits times the scale, plus the sign row and the offset
   logic [PRODUCT_BITS-1:0] product_q [16];
   logic [15:0] sign_q;
   logic stage_valid;
   logic [1:0] stage_beat;
 
   for (genvar i = 0; i < 16; i++) begin : g_product
-    logic [PRODUCT_BITS-1:0] row [DIGITS];
-    logic [PRODUCT_BITS-1:0] product;
-
-    for (genvar d = 0; d < DIGITS; d++) begin : g_row
-      logic [17:0] multiple;
-      logic [17:0] value;
-
-      assign multiple = digit_two[i][d] ? 18'(scale) << 1 : (digit_one[i][d] ? 18'(scale) : '0);
-      assign value = digit_negative[i][d] ? ~multiple : multiple;
-
-      if (d == 0) begin : g_first
-        assign row[d] = PRODUCT_BITS'({~value[17], value[16:0]});
-      end else begin : g_next
-        assign row[d] = PRODUCT_BITS'({~value[17], value[16:0], 1'b0, digit_negative[i][d-1]}) << (2 * d - 2);
-      end
-    end
+    logic signed [PRODUCT_BITS:0] product;
 
     always_comb begin
-      product = negative_q[i] ? offset_negative : offset;
+      product = signed'({1'b0, offset}) + (negative_q[i] ? signed'((PRODUCT_BITS + 1)'(scale)) : '0);
       for (int d = 0; d < DIGITS; d++) begin
-        product = product + row[d];
+        logic signed [17:0] multiple;
+        multiple = digit_two[i][d] ? 18'(scale) << 1 : (digit_one[i][d] ? 18'(scale) : '0);
+        if (digit_negative[i][d]) begin
+          multiple = ~multiple;
+        end
+        product = product + ((PRODUCT_BITS + 1)'(multiple) <<< (2 * d)) + ((PRODUCT_BITS + 1)'(digit_negative[i][d]) << (2 * d));
       end
     end
 
     always_ff @(posedge clk) begin
-      product_q[i] <= product;
+      product_q[i] <= product[PRODUCT_BITS-1:0];
       sign_q[i] <= negative_q[i];
     end
   end
@@ -223,35 +163,14 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     scaled_beat <= level_beat;
   end
 
-  // Stage three: level times level scale, with the rounding in the free low bits of the
-  // constant row. The top digit of the level scale is never negative.
+  // Stage three: level times level scale
   for (genvar i = 0; i < 16; i++) begin : g_scaled
-    logic [21:0] row [4];
-    logic [21:0] product;
+    logic signed [21:0] product;
 
-    for (genvar d = 0; d < 4; d++) begin : g_row
-      logic [14:0] multiple;
-      logic [14:0] value;
-
-      assign multiple = level_two[d] ? 15'(signed'(level[16*i +: 13])) << 1 : (level_one[d] ? 15'(signed'(level[16*i +: 13])) : '0);
-      assign value = level_negative[d] ? ~multiple : multiple;
-
-      if (d == 0) begin : g_first
-        assign row[d] = 22'({~value[14], value[13:0]});
-      end else begin : g_next
-        assign row[d] = 22'({~value[14], value[13:0], 1'b0, level_negative[d-1]}) << (2 * d - 2);
-      end
-    end
-
-    always_comb begin
-      product = SCALED_CORRECTION | 22'(rounding);
-      for (int d = 0; d < 4; d++) begin
-        product = product + row[d];
-      end
-    end
+    assign product = 22'(signed'(level[16*i +: 13])) * signed'(22'(level_scale));
 
     always_ff @(posedge clk) begin
-      scaled_level[22*i +: 22] <= product;
+      scaled_level[22*i +: 22] <= product + 22'(rounding);
     end
   end
 

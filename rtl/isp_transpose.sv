@@ -20,13 +20,13 @@ module isp_transpose import isp_pkg::*; (
   input  logic [127:0] long_result,
   input  logic [255:0] short_result,
 
-  // dequantized level beats, column-major, always a later beat than the engines write
+  // dequantized level beats, column-major; always a later beat than the engines write
   input  logic dequant_valid,
   input  logic [1:0] dequant_beat,
   input  logic [255:0] dequant_value,
 
-  // operands of the engines in the engine's lane order, requested a cycle ahead so that the
-  // reads are decoded into registers
+  // operands of the engines, in the engine's lane order; the reads are requested a cycle
+  // ahead and decoded into registers
   input  logic read_short_forward,        // forward vertical, Hs 2 and 4: level beat item
   input  logic read_short_inverse,        // inverse vertical, Hs 2 and 4: level beat item
   input  logic read_short_raster,         // inverse horizontal, Ws 2 and 4: raster beat item

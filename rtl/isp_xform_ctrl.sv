@@ -461,7 +461,8 @@ module isp_xform_ctrl import isp_pkg::*; (
   assign coefficient_load_low = long_coefficient && !long_beat_complete;
   assign coefficient_load_high = long_coefficient && long_beat_complete;
 
-  // Coefficient beats into the quantizer's input register, and its first stage
+  // The quantizer's second stage, then the level register, which is dequantized into the
+  // array in its cycle
   logic stage_valid;
 
   always_ff @(posedge clk) begin
@@ -483,7 +484,7 @@ module isp_xform_ctrl import isp_pkg::*; (
   assign forward_h_landed = write_long_row || write_short_raster;
   assign inverse_v_landed = write_long_column || write_short_column;
 
-  // Level register, then the scaled level, which is dequantized into the array in its cycle
+  // the dequantizer writes two cycles after the quantizer's second stage
   logic level_valid;
 
   always_ff @(posedge clk) begin
@@ -497,8 +498,8 @@ module isp_xform_ctrl import isp_pkg::*; (
   end
 
   // Inverse residual beats. A long beat leaves in the cycle its last half is in the engine's
-  // result register, which drives those lanes of the beat directly. Its valid is therefore
-  // formed a cycle ahead from the result pipeline.
+  // result register, which drives those lanes of the beat directly; its valid is formed a
+  // cycle ahead from the result pipeline.
   logic long_inverse_next;
 
   assign inverse_load_short = short_done && short_done_operation == INVERSE_H;

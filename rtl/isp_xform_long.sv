@@ -144,8 +144,8 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
       return found;
     end
 
-    // other rows: sample 10, then two products per group on the two smaller coefficients,
-    // with a second 77 in the next free slot from 11 on
+    // other rows: sample 10, then two products per group on the two smaller coefficients;
+    // a second 77 takes the next free slot from 11 on
     for (int t = 0; t < 11; t++) begin
       if (t == 0) begin
         p = m16(row, 10);
@@ -237,7 +237,7 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   endfunction
 
   // Partial product rows of output j, packed: row r at bits [ROW_BITS*r +: ROW_BITS] is
-  // delta * 1024 + negative * 512 + slot * 16 + bit. The row count and the constant of the
+  // delta * 1024 + negative * 512 + slot * 16 + bit, the row count and the constant of the
   // rows sit above them. A negative digit row is ~v << p, which is -(v << p) - 2^p. A row keeps
   // only the significant bits of its slot, with the sign bit inverted, which takes away
   // 2^(width - 1 + p) and saves the counters on the sign extension.

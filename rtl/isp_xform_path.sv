@@ -2,7 +2,7 @@
 // quantization, dequantization and the inverse by columns and rows, on one long engine (8 and
 // 16 points), one short engine (2 and 4 points) and one transposition array shared by both
 // directions. isp_xform_ctrl starts the passes from the first prediction beat without
-// backpressure, and the last inverse residual beat leaves at most 32 cycles after that beat.
+// backpressure; the last inverse residual beat leaves at most 32 cycles after that beat.
 
 module isp_xform_path import isp_pkg::*; (
   input  logic clk,                       // compute-gated

@@ -56,8 +56,8 @@ module isp_xform_short import isp_pkg::*; import isp_tables_pkg::*; (
   endfunction
 
   // Rows of output lane o, packed: row r at [ROW_BITS*r +: ROW_BITS] is two-point * 512 +
-  // negative * 256 + operand lane * 16 + bit. The row count and the constants of the 4-point
-  // and the 2-point rows sit above them. A row keeps the 16 bits of its operand with the sign bit
+  // negative * 256 + operand lane * 16 + bit; above them the row count and the constants of
+  // the 4-point and the 2-point rows. A row keeps the 16 bits of its operand with the sign bit
   // inverted, less 2^(15 + bit), and a negative digit row is ~v << p, less 2^p.
   localparam int TABLE_BITS = ROW_BITS * MAX_ROWS + 72;
 
