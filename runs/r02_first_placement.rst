@@ -45,4 +45,22 @@ In p02 and p03 the worst path runs from the predictor's output register into the
 
 p03 is the placement that the CI entry made on a clean checkout of commit 10fc0e1: core 282.69 x 188.46 um at 62.09% starting utilization, SLVT 22.5% of the placed standard cells, 16 scan chains. The next fix is a register stage for the residual inside the transform path, which the loop budget can afford (the loop closes in 39 of 44 cycles).
 
+Run p04 tried a quantizer that sums its partial products in fewer rows and a long engine with a copy of its mode registers for each output. The transform path alone then met 740.7 ps with the project's synthesis settings, but the whole design placed worse: -236.4 ps worst slack and -35.2 ns total, with the new worst path from a copied mode register (``u_long.g_output[1].eight_q``) into the engine's partial sums, and 163,257 cells against 157,570. The change was backed out, and the RTL is the state of p03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+   * - p03
+     - 157,570
+     - -133.6
+     - -26.8
+   * - p04
+     - 163,257
+     - -236.4
+     - -35.2
+
 Not run: clock tree, routing, hold and any sign-off timing on these layouts.

@@ -72,3 +72,14 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - 31,112
      - r02
+   * - p04
+     - c7c5320 (backed out in 64aa95a)
+     - detailed placement
+     - 163,257
+     - -236.4
+     - -35.2
+     - not run
+     - not run
+     - not run
+     - 31,652
+     - r02
