@@ -1,8 +1,8 @@
 // Flat-scaling quantizer, 16 coefficients a cycle. The coefficients are taken into an input
-// register already recoded into radix-4 digits of their magnitude, so that the first stage only
-// selects multiples of the scale and adds them with the rounding offset of 171/512. The second
-// stage shifts by qbits and restores the sign. A third stage multiplies the level by the level
-// scale and adds the rounding of the dequantizer's right shift.
+// register already recoded into radix-4 digits, so that the first stage only selects multiples of
+// the scale, negates them for a negative coefficient and adds them with the rounding offset of
+// 171/512. The second stage shifts by qbits and restores the sign. A third stage multiplies the
+// level by the level scale and adds the rounding of the dequantizer's right shift.
 
 module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
   input  logic clk,
@@ -25,6 +25,19 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
 );
 
   localparam int PRODUCT_BITS = 31;
+  localparam int DIGITS = 8;
+
+  // Sign constant of the first stage's rows, -2^(16 + 2d) for each row that can be negative
+  function automatic logic [PRODUCT_BITS-1:0] row_signs();
+    logic [PRODUCT_BITS-1:0] total;
+    total = '0;
+    for (int d = 0; d < DIGITS - 1; d++) begin
+      total = total - (PRODUCT_BITS'(1) << (16 + 2 * d));
+    end
+    return total;
+  endfunction
+
+  localparam logic [PRODUCT_BITS-1:0] ROW_SIGNS = row_signs();
 
   // Settings of the strip, in two register steps: the shape and QP are steady from c0, long
   // before the first coefficient arrives
@@ -53,7 +66,7 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     end
 
     qbits <= 12'd1 << (5'd1 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
-    offset <= PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1));
+    offset <= (PRODUCT_BITS'(171) << (5'd10 + 5'(per_q) - 5'((area_q + 4'd1) >> 1))) + ROW_SIGNS;
 
     // dequantization shift, 4 + per - bd
     if (depth <= 5'd4 + 5'(per_q)) begin
@@ -71,57 +84,63 @@ module isp_quant import isp_pkg::*; import isp_tables_pkg::*; (
     end
   end
 
-  // Input register: sign, and radix-4 digits of the magnitude less the sign, |c| - s, which is
-  // ~c for a negative c; the missing s * scale is added back as a row of the first stage.
-  localparam int DIGITS = 8;
-
+  // Input register: sign, and radix-4 digits of the coefficient itself, so that the recoding
+  // does not wait for the sign. The top digit of a magnitude is never negative, so it keeps no
+  // sign bit.
   logic [15:0] negative_q;
-  logic [DIGITS-1:0] digit_negative [16];
+  logic [DIGITS-2:0] digit_negative [16];
   logic [DIGITS-1:0] digit_one [16];
   logic [DIGITS-1:0] digit_two [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_digit
-    logic negative;
     logic [16:0] extended;
 
-    assign negative = coefficient[16*i+15];
-    assign extended = {1'b0, negative ? ~coefficient[16*i +: 15] : coefficient[16*i +: 15], 1'b0};
+    assign extended = {coefficient[16*i +: 16], 1'b0};
 
     always_ff @(posedge clk) begin
       if (coefficient_load[i]) begin
-        negative_q[i] <= negative;
+        negative_q[i] <= coefficient[16*i+15];
         for (int d = 0; d < DIGITS; d++) begin
-          digit_negative[i][d] <= extended[2*d+2] && !(extended[2*d+1] && extended[2*d]);
           digit_one[i][d] <= extended[2*d+1] ^ extended[2*d];
           digit_two[i][d] <= extended[2*d+2] ? !extended[2*d+1] && !extended[2*d] : extended[2*d+1] && extended[2*d];
+        end
+        for (int d = 0; d < DIGITS - 1; d++) begin
+          digit_negative[i][d] <= extended[2*d+2] && !(extended[2*d+1] && extended[2*d]);
         end
       end
     end
   end
 
-  // Stage one: the digits times the scale, plus the sign row and the offset
+  // Stage one: |c| times the scale plus the offset. Every digit of a negative coefficient is
+  // negated, and a negated row is its complement plus one. Each row holds its sign as an inverted
+  // top bit, and the -2^(16 + 2d) that this needs sits in the offset register.
   logic [PRODUCT_BITS-1:0] product_q [16];
   logic [15:0] sign_q;
   logic stage_valid;
   logic [1:0] stage_beat;
 
   for (genvar i = 0; i < 16; i++) begin : g_product
-    logic signed [PRODUCT_BITS:0] product;
+    logic [15:0] multiple [DIGITS];
+    logic [DIGITS-2:0] negate;
+    logic [PRODUCT_BITS-1:0] product;
 
     always_comb begin
-      product = signed'({1'b0, offset}) + (negative_q[i] ? signed'((PRODUCT_BITS + 1)'(scale)) : '0);
       for (int d = 0; d < DIGITS; d++) begin
-        logic signed [17:0] multiple;
-        multiple = digit_two[i][d] ? 18'(scale) << 1 : (digit_one[i][d] ? 18'(scale) : '0);
-        if (digit_negative[i][d]) begin
-          multiple = ~multiple;
-        end
-        product = product + ((PRODUCT_BITS + 1)'(multiple) <<< (2 * d)) + ((PRODUCT_BITS + 1)'(digit_negative[i][d]) << (2 * d));
+        multiple[d] = digit_two[i][d] ? {scale, 1'b0} : (digit_one[i][d] ? {1'b0, scale} : '0);
+      end
+      negate = digit_negative[i] ^ {(DIGITS - 1){negative_q[i]}};
+    end
+
+    always_comb begin
+      product = offset + (PRODUCT_BITS'(multiple[DIGITS-1]) << (2 * (DIGITS - 1)));
+      for (int d = 0; d < DIGITS - 1; d++) begin
+        product = product + (PRODUCT_BITS'({!negate[d], multiple[d] ^ {16{negate[d]}}}) << (2 * d))
+                          + (PRODUCT_BITS'(negate[d]) << (2 * d));
       end
     end
 
     always_ff @(posedge clk) begin
-      product_q[i] <= product[PRODUCT_BITS-1:0];
+      product_q[i] <= product;
       sign_q[i] <= negative_q[i];
     end
   end
