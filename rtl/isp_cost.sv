@@ -116,12 +116,18 @@ module isp_cost import isp_pkg::*; (
     end
   end
 
-  // Table indices of four levels a cycle
+  // Table indices of four levels a cycle, registered as three one-hot fields (position class,
+  // magnitude bits 3:2 and 1:0), so that the index decode is done here and not in the cycle of
+  // the 64-entry look-up and the pair sum.
   logic [15:0] group_magnitudes;
   logic [1:0] read_beat;
   logic [3:0] row_mask;
-  logic [5:0] index_next [LOOKUPS];
-  logic [5:0] index [LOOKUPS];
+  logic [3:0] class_next [LOOKUPS];
+  logic [3:0] high_next [LOOKUPS];
+  logic [3:0] low_next [LOOKUPS];
+  logic [3:0] index_class [LOOKUPS];
+  logic [3:0] index_high [LOOKUPS];
+  logic [3:0] index_low [LOOKUPS];
   logic [6:0] index_escape;
   logic index_first;
   logic index_last;
@@ -137,7 +143,6 @@ module isp_cost import isp_pkg::*; (
       logic [5:0] column;
       logic [5:0] row;
       logic [5:0] diagonal;
-      logic [1:0] position_class;
 
       // Levels are column-major within the strip
       position = {read_beat, group, 2'(i)};
@@ -145,23 +150,23 @@ module isp_cost import isp_pkg::*; (
       row = {2'b00, position[3:0] & row_mask};
       diagonal = column + row;
 
-      if (diagonal == 6'd0) begin
-        position_class = 2'd0;
-      end else if (diagonal <= 6'd2) begin
-        position_class = 2'd1;
-      end else if (diagonal <= 6'd5) begin
-        position_class = 2'd2;
-      end else begin
-        position_class = 2'd3;
-      end
+      class_next[i][0] = diagonal == 6'd0;
+      class_next[i][1] = diagonal != 6'd0 && diagonal <= 6'd2;
+      class_next[i][2] = diagonal > 6'd2 && diagonal <= 6'd5;
+      class_next[i][3] = diagonal > 6'd5;
 
-      index_next[i] = {position_class, group_magnitudes[4*i +: 4]};
+      for (int v = 0; v < 4; v++) begin
+        high_next[i][v] = group_magnitudes[4*i+2 +: 2] == 2'(v);
+        low_next[i][v] = group_magnitudes[4*i +: 2] == 2'(v);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reading) begin
-      index <= index_next;
+      index_class <= class_next;
+      index_high <= high_next;
+      index_low <= low_next;
       index_escape <= queue_escape_sums[read_pointer][7*group +: 7];
       index_first <= group == 2'd0;
       index_last <= group == 2'd3;
@@ -176,7 +181,27 @@ module isp_cost import isp_pkg::*; (
     end
   end
 
-  // Lookups, added in pairs
+  // Look-ups as an AND-OR over the entries, added in pairs
+  logic [RATE_BITS-1:0] rate [LOOKUPS];
+
+  for (genvar i = 0; i < LOOKUPS; i++) begin : g_lookup
+    logic [RATE_ENTRIES-1:0] select;
+
+    for (genvar e = 0; e < RATE_ENTRIES; e++) begin : g_select
+      assign select[e] = index_class[i][e/16] && index_high[i][(e/4)%4] && index_low[i][e%4];
+    end
+
+    for (genvar b = 0; b < RATE_BITS; b++) begin : g_bit
+      logic [RATE_ENTRIES-1:0] column;
+
+      for (genvar e = 0; e < RATE_ENTRIES; e++) begin : g_entry
+        assign column[e] = rate_entry[e][b];
+      end
+
+      assign rate[i][b] = |(select & column);
+    end
+  end
+
   logic [12:0] pair_rate [2];
   logic [6:0] pair_escape;
   logic pair_first;
@@ -185,8 +210,8 @@ module isp_cost import isp_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (index_valid) begin
-      pair_rate[0] <= 13'(rate_entry[index[0]]) + 13'(rate_entry[index[1]]);
-      pair_rate[1] <= 13'(rate_entry[index[2]]) + 13'(rate_entry[index[3]]);
+      pair_rate[0] <= 13'(rate[0]) + 13'(rate[1]);
+      pair_rate[1] <= 13'(rate[2]) + 13'(rate[3]);
       pair_escape <= index_escape;
       pair_first <= index_first;
       pair_last <= index_last;
