@@ -111,6 +111,22 @@ module isp_sample_store import isp_pkg::*; (
   assign request_band_height = blk_log2_height - request_log2_strips;
   assign request_band_width = blk_log2_width - request_log2_strips;
 
+  // Band origins, the block origin plus the strip offset {strip, 00} >> (2 - band size). The
+  // request fields arrive late from the block controller, so the origin plus each possible
+  // offset is summed beside the shift decode, which then only selects.
+  logic [2:0] row_shift;
+  logic [2:0] column_shift;
+  logic [7:0] row_sums [8];
+  logic [7:0] column_sums [8];
+
+  assign row_shift = 3'd2 - request_band_height;
+  assign column_shift = 3'd2 - request_band_width;
+
+  for (genvar k = 0; k < 8; k++) begin : g_band_sum
+    assign row_sums[k] = {2'b00, blk_y0} + 8'({gather_strip, 2'b00} >> k);
+    assign column_sums[k] = {2'b00, blk_x0} + 8'({gather_strip, 2'b00} >> k);
+  end
+
   // Sequencer
   always_comb begin
     case (section)
@@ -173,8 +189,8 @@ module isp_sample_store import isp_pkg::*; (
       x0 <= blk_x0;
       y0 <= blk_y0;
       log2_width <= blk_log2_width;
-      row_base <= {2'b00, blk_y0} + 8'({gather_strip, 2'b00} >> (3'd2 - request_band_height));
-      column_base <= {2'b00, blk_x0} + 8'({gather_strip, 2'b00} >> (3'd2 - request_band_width));
+      row_base <= row_sums[row_shift];
+      column_base <= column_sums[column_shift];
       last_band_beat <= 3'((4'd1 << (request_log2_area - {1'b0, request_log2_strips} - 4'd3)) - 4'd1);
       column_wide <= request_band_width == 3'd2;
     end
