@@ -913,13 +913,14 @@ module isp_predictor import isp_pkg::*; (
     end
   end
 
-  // Stage B2 registers
+  // Stage B2 registers. The PDPC weights go to stage C as their one-hot values, 32 >> shift, so
+  // that its products of the filtered sample are a single AND-OR.
   logic stage_c_valid;
   logic [1:0] stage_c_beat;
   logic [9:0] c_filtered [16];
   logic [16:0] c_reference_terms [16];
-  logic [2:0] c_shift_side [16];
-  logic [2:0] c_shift_top [16];
+  logic [5:0] c_weight_side [16];
+  logic [5:0] c_weight_top [16];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -933,8 +934,10 @@ module isp_predictor import isp_pkg::*; (
     stage_c_beat <= stage_b2_beat;
     c_filtered <= filtered;
     c_reference_terms <= reference_terms;
-    c_shift_side <= b2_shift_side;
-    c_shift_top <= b2_shift_top;
+    for (int j = 0; j < 16; j++) begin
+      c_weight_side[j] <= (b2_shift_side[j] == 3'd6) ? 6'd0 : 6'd32 >> b2_shift_side[j];
+      c_weight_top[j] <= (b2_shift_top[j] == 3'd6) ? 6'd0 : 6'd32 >> b2_shift_top[j];
+    end
   end
 
   // Stage C: (64 - wL - wT) p + wL L + wT T + 32, shifted down. The weights sum to at most 64, so the
@@ -946,8 +949,12 @@ module isp_predictor import isp_pkg::*; (
       logic [16:0] side_part;
       logic [16:0] top_part;
       logic [16:0] sum;
-      side_part = (c_shift_side[j] == 3'd6) ? 17'd0 : 17'(c_filtered[j]) << (3'd5 - c_shift_side[j]);
-      top_part = (c_shift_top[j] == 3'd6) ? 17'd0 : 17'(c_filtered[j]) << (3'd5 - c_shift_top[j]);
+      side_part = '0;
+      top_part = '0;
+      for (int k = 0; k < 6; k++) begin
+        side_part = side_part | (c_weight_side[j][k] ? 17'(c_filtered[j]) << k : 17'd0);
+        top_part = top_part | (c_weight_top[j][k] ? 17'(c_filtered[j]) << k : 17'd0);
+      end
       sum = {1'b0, c_filtered[j], 6'd0} - side_part - top_part + c_reference_terms[j];
       refined[j] = sum[15:6];
     end
