@@ -52,10 +52,12 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_rtl -top isp_top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+# The inner stages and the hints guide the equivalence proofs (tools/equiv.sh)
+synthesize -stages $out_dir/stages
 
 report_results
 write_netlist $out_dir/isp_top.v
+write_hints $out_dir/hints
 report_cell_usage > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 -format end > $out_dir/paths.txt

@@ -16,6 +16,11 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 # A laypnr session on a saved database, for the DEF export and the checks
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
-# Simulation and equivalence
+# Simulation
 SIMULATE = poppy sim --threads 2
-EQUIVALENCE = eqcheck
+
+# Equivalence: eqcheck proves a netlist equal to the RTL with the hints that
+# synthesis wrote (tools/equiv.sh)
+define prove_equal
+tools/equiv.sh $(1) $(2) $(3) $(4)
+endef
