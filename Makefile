@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 
 # The netlist enters the flow as its synthesis result. A new netlist, or a
 # changed script of a stage, clears that stage and all after it, so that the
@@ -60,7 +60,8 @@ floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
 
 place: floorplan $(LAYOUT_DIR)/place.inputs
 	$(ORFS) place
-	ODB=$(RESULTS)/3_place.odb DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_SHELL) flow/write_def.tcl
+	ODB=$(RESULTS)/3_place.odb DEF=$(LAYOUT_DIR)/placed.def VERILOG=$(LAYOUT_DIR)/placed.v \
+		$(LAYOUT_SHELL) flow/write_def.tcl
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff_early
@@ -90,6 +91,24 @@ picture:
 placed-slack:
 	python3 scripts/placed_slack.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/3_detailed_place.rpt signoff/pending
 
+# Equivalence of the last layout netlist to the RTL
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/placed.v
+equiv:
+	$(call prove_equal,$(EQUIV_NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv,$(RTL_FILES))
+
+# The proof must fail on a netlist whose apb_prdata[0] is cut from its driver
+# and tied high. No counterexample comes within the budget (exit 2, no
+# answer), which fails the check as well.
+test-equiv:
+	mkdir -p $(BUILD)/equiv_bad
+	sed -e 's/\.Y(apb_prdata\[0\])/.Y(prdata_cut)/' \
+		-e '0,/output \[31:0\] apb_prdata;/s//&\n  wire prdata_cut;\n  assign apb_prdata[0] = 1'"'"'b1;/' \
+		$(NETLIST) > $(BUILD)/equiv_bad/bad.v
+	grep -q "assign apb_prdata" $(BUILD)/equiv_bad/bad.v
+	EQUIV_BUDGET_S=300 $(call prove_equal,$(BUILD)/equiv_bad/bad.v,$(SYNTH_DIR)/hints,$(BUILD)/equiv_bad/work,$(RTL_FILES)); \
+		test $$? -ne 0
+	@echo "equivalence check rejects the changed netlist"
+
 # Lock, design and testbench checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
@@ -106,4 +125,4 @@ xcheck:
 # Everything CI runs, in order of cost
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
 
-.PHONY: placed-slack function xcheck ci
+.PHONY: placed-slack function xcheck ci equiv test-equiv
