@@ -24,3 +24,13 @@ SIMULATE = poppy sim --threads 2
 define prove_equal
 tools/equiv.sh $(1) $(2) $(3) $(4)
 endef
+
+# Cell models without delays for netlist simulation, written from the slow
+# Liberty files of all three Vt flavours (clock gates and taps get none)
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STDCELL_LIBS = $(foreach vt,RVT LVT SLVT,\
+	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+define cell_models
+gatesyn models $(foreach lib,$(STDCELL_LIBS),--lib $(lib)) -o $(1) > $(1).log 2>&1 || (cat $(1).log; false)
+endef
