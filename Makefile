@@ -109,6 +109,33 @@ test-equiv:
 		test $$? -ne 0
 	@echo "equivalence check rejects the changed netlist"
 
+# Scan shift through all 16 chains of the last layout netlist, with the chain
+# lengths from the stitching report
+SCAN_NETLIST ?= $(LAYOUT_DIR)/placed.v
+SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/isp_top/base/scan_chains.txt
+SCAN_SOURCES = $(BUILD)/scan/cells.v tb/isp_cell_models.sv macros/*.sv
+
+$(BUILD)/scan/cells.v:
+	mkdir -p $(BUILD)/scan
+	$(call cell_models,$@)
+
+scan-sim: $(BUILD)/scan/cells.v
+	$(SIMULATE) -nospecify $(SCAN_SOURCES) $(SCAN_NETLIST) tb/isp_scan_tb.sv --top isp_scan_tb \
+		$$(awk '!/^#/ {n[$$1]++} END {for (c in n) printf "+length%d=%d ", c, n[c]}' $(SCAN_REPORT)) \
+		> $(BUILD)/scan/shift.log 2>&1 || (tail -20 $(BUILD)/scan/shift.log; false)
+	grep "^chain" $(BUILD)/scan/shift.log
+	tail -1 $(BUILD)/scan/shift.log | grep -qx "BENCH PASS"
+
+# The shift must fail on a netlist whose first scan input pin is tied low
+test-scan-sim: $(BUILD)/scan/cells.v
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_NETLIST) > $(BUILD)/scan/broken.v
+	! cmp -s $(SCAN_NETLIST) $(BUILD)/scan/broken.v
+	! $(SIMULATE) -nospecify $(SCAN_SOURCES) $(BUILD)/scan/broken.v tb/isp_scan_tb.sv --top isp_scan_tb \
+		$$(awk '!/^#/ {n[$$1]++} END {for (c in n) printf "+length%d=%d ", c, n[c]}' $(SCAN_REPORT)) \
+		> $(BUILD)/scan/broken.log 2>&1
+	grep -q "chains broken" $(BUILD)/scan/broken.log
+	@echo "scan shift rejects the broken chain"
+
 # Lock, design and testbench checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
@@ -125,4 +152,4 @@ xcheck:
 # Everything CI runs, in order of cost
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
 
-.PHONY: placed-slack function xcheck ci equiv test-equiv
+.PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim

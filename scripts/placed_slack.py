@@ -19,9 +19,6 @@ if not match:
 slack_ps = float(match.group(1))
 print(f"placed slack: worst setup slack at the slow corner {slack_ps:.1f} ps")
 
-if slack_ps >= 0:
-    sys.exit(0)
-
 listed = False
 try:
     for line in open(pending_path):
@@ -29,6 +26,13 @@ try:
             listed = True
 except OSError:
     pass
+
+if slack_ps >= 0:
+    if listed:
+        print(f"placed slack: met, but still listed in {pending_path} under {key}; remove the row")
+        sys.exit(1)
+    sys.exit(0)
+
 if listed:
     print(f"placed slack: negative, listed in {pending_path} under {key}")
     sys.exit(0)
