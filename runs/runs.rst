@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner with ideal clocks before the clock tree. Cells are synthesized standard cells without the macros; area includes the macros.
+One row per run that decided something. Timing is at the slow corner with ideal clocks before the clock tree. Cells and area are those of the synthesized standard cells, without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,14 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - 31,652
      - r02
+   * - p05
+     - cdab961
+     - detailed placement with setup repair
+     - 156,668
+     - +8.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,039
+     - r04
