@@ -1,6 +1,6 @@
 // Sequencer of the transform path. Each pass issues its items in order as soon as their data is
 // in the array, which it learns by counting the results that have landed: the forward
-// horizontal pass from the first prediction beat on, the forward vertical pass once the
+// horizontal pass from the first residual beat on, the forward vertical pass once the
 // columns of an item are complete, the inverse vertical pass once its level beat is
 // dequantized, the inverse horizontal pass once every inverse vertical result is in.
 
@@ -9,16 +9,16 @@ module isp_xform_ctrl import isp_pkg::*; (
   input  logic rst,
   input  logic [2:0] strip_log2_width,
   input  logic [2:0] strip_log2_height,
-  input  logic pred_valid,
-  input  logic [1:0] pred_beat,
+  input  logic residual_valid,            // a residual beat is in the buffer
+  input  logic [1:0] residual_beat,
 
-  // residual operands of the forward horizontal pass
-  output logic residual_live,             // the beat arriving in this cycle
-  output logic [3:0] residual_beat,       // else this beat of the residual buffer, one-hot
-  output logic residual_upper,            // 8-point rows: the second row of the beat
+  // long engine operands: the array, or a beat of the residual buffer, one-hot, whose second
+  // row feeds lanes 0 to 7 where high (8-point rows)
+  output logic long_array,
+  output logic [3:0] residual_low,
+  output logic [3:0] residual_high,
 
   // long engine issue
-  output logic long_residual,
   output logic long_sixteen,
   output logic long_half,
   output logic [3:0] long_shift,
@@ -109,7 +109,7 @@ module isp_xform_ctrl import isp_pkg::*; (
   logic [2:0] dequantized_count;
   logic [3:0] inverse_v_done;
 
-  assign start = pred_valid && pred_beat == 2'd0;
+  assign start = residual_valid && residual_beat == 2'd0;
 
   // Forward horizontal items: one a cycle from the first beat on. The item that issues next is
   // kept in registers, item 0 while idle.
@@ -205,28 +205,29 @@ module isp_xform_ctrl import isp_pkg::*; (
 
   assign forward_h_row_next = sixteen_wide ? forward_h_item_next & (height - 4'd1) : forward_h_item_next;
 
+  // Long engine operand selects, registered whole so that each is one gate from the engine's
+  // input sums
+  logic long_residual_next;
+
+  assign long_residual_next = long_rows && residual_phase_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       forward_h_item <= '0;
       residual_phase <= 1'b1;
-      residual_live <= 1'b1;
-      residual_beat <= 4'd1;
-      residual_upper <= 1'b0;
+      long_array <= 1'b1;
+      residual_low <= '0;
+      residual_high <= '0;
     end else begin
       forward_h_item <= forward_h_item_next;
       residual_phase <= residual_phase_next;
-      if (!long_rows) begin
-        residual_live <= 1'b1;
-        residual_beat <= 4'd1 << forward_h_item_next[1:0];
-        residual_upper <= 1'b0;
-      end else if (sixteen_wide) begin
-        residual_live <= forward_h_item_next < height;
-        residual_beat <= 4'd1 << forward_h_row_next[1:0];
-        residual_upper <= 1'b0;
+      long_array <= !long_residual_next;
+      if (sixteen_wide) begin
+        residual_low <= {4{long_residual_next}} & (4'd1 << forward_h_row_next[1:0]);
+        residual_high <= '0;
       end else begin
-        residual_live <= forward_h_item_next == 4'd0;
-        residual_beat <= 4'd1 << forward_h_row_next[2:1];
-        residual_upper <= forward_h_row_next[0];
+        residual_low <= {4{long_residual_next && !forward_h_row_next[0]}} & (4'd1 << forward_h_row_next[2:1]);
+        residual_high <= {4{long_residual_next && forward_h_row_next[0]}} & (4'd1 << forward_h_row_next[2:1]);
       end
     end
   end
@@ -302,7 +303,6 @@ module isp_xform_ctrl import isp_pkg::*; (
     long_half = 1'b0;
     long_sixteen = sixteen_wide;
     long_shift = forward_h_shift;
-    long_residual = long_rows && residual_phase;
     if (long_rows) begin
       if (forward_h_issue) begin
         long_valid = 1'b1;

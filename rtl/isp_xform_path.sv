@@ -1,8 +1,9 @@
 // Transform path of a lane: residual, forward DST-VII or DCT-II by rows and columns,
 // quantization, dequantization and the inverse by columns and rows, on one long engine (8 and
 // 16 points), one short engine (2 and 4 points) and one transposition array shared by both
-// directions. isp_xform_ctrl starts the passes from the first prediction beat without
-// backpressure; the last inverse residual beat leaves at most 32 cycles after that beat.
+// directions. The residual of each prediction beat is registered first, and isp_xform_ctrl
+// starts the passes from it without backpressure. The last inverse residual beat leaves at most
+// 33 cycles after the first prediction beat.
 
 module isp_xform_path import isp_pkg::*; (
   input  logic clk,                       // compute-gated
@@ -55,11 +56,23 @@ module isp_xform_path import isp_pkg::*; (
     four_tall <= strip_log2_height == 3'd2;
   end
 
+  // Residual beats, registered in the buffer a cycle after the prediction beat
+  logic residual_valid;
+  logic [1:0] residual_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= pred_valid;
+    end
+    residual_beat <= pred_beat;
+  end
+
   // Sequencer
-  logic residual_live;
-  logic [3:0] residual_beat;
-  logic residual_upper;
-  logic long_residual;
+  logic long_array;
+  logic [3:0] residual_low;
+  logic [3:0] residual_high;
   logic long_sixteen;
   logic long_half;
   logic [3:0] long_shift;
@@ -93,12 +106,11 @@ module isp_xform_path import isp_pkg::*; (
     .rst(rst),
     .strip_log2_width(strip_log2_width),
     .strip_log2_height(strip_log2_height),
-    .pred_valid(pred_valid),
-    .pred_beat(pred_beat),
-    .residual_live(residual_live),
+    .residual_valid(residual_valid),
     .residual_beat(residual_beat),
-    .residual_upper(residual_upper),
-    .long_residual(long_residual),
+    .long_array(long_array),
+    .residual_low(residual_low),
+    .residual_high(residual_high),
     .long_sixteen(long_sixteen),
     .long_half(long_half),
     .long_shift(long_shift),
@@ -130,72 +142,39 @@ module isp_xform_path import isp_pkg::*; (
     .inverse_beat(inv_beat)
   );
 
-  // Residual of the arriving beat, by a parallel-prefix difference because the beat's first
-  // transform stage follows in the same cycle, and of the beats before it
-  function automatic logic [10:0] difference(logic [9:0] minuend, logic [9:0] subtrahend);
-    logic [10:0] a;
-    logic [10:0] b;
-    logic [10:0] carry_generate;
-    logic [10:0] carry_propagate;
-    logic [10:0] next_generate;
-    logic [10:0] next_propagate;
-    a = {1'b0, minuend};
-    b = ~{1'b0, subtrahend};
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    carry_generate[0] = carry_generate[0] | carry_propagate[0];
-    for (int distance = 1; distance < 11; distance = 2 * distance) begin
-      next_generate = carry_generate;
-      next_propagate = carry_propagate;
-      for (int i = distance; i < 11; i++) begin
-        next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
-        next_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
-      end
-      carry_generate = next_generate;
-      carry_propagate = next_propagate;
-    end
-    return a ^ b ^ {carry_generate[9:0], 1'b1};
-  endfunction
-
+  // Residual buffer, by beat. Strips of width 2 and 4 use a beat only in the cycle after it
+  // arrives, so each of their beats goes to word 0.
   logic signed [10:0] live [16];
   logic signed [10:0] residual_q [4][16];
+  logic [1:0] residual_word;
 
   for (genvar j = 0; j < 16; j++) begin : g_residual
-    assign live[j] = signed'(difference(orig_sample[10*j +: 10], pred_sample[10*j +: 10]));
+    assign live[j] = signed'({1'b0, orig_sample[10*j +: 10]}) - signed'({1'b0, pred_sample[10*j +: 10]});
   end
+
+  assign residual_word = eight_wide || sixteen_wide ? pred_beat : 2'd0;
 
   always_ff @(posedge clk) begin
     if (pred_valid) begin
-      residual_q[pred_beat] <= live;
+      residual_q[residual_word] <= live;
     end
   end
 
-  // Engine operands: the residual of the arriving beat, of a stored beat (for 8-point rows,
-  // lanes 0 to 7 may take the second row of the beat), or the array. The choices are
-  // registered, so each lane is a single AND-OR of its candidates.
+  // Engine operands: a residual beat (for 8-point rows, lanes 0 to 7 may take the second row of
+  // the beat) or the array. The choices are registered, so each lane is a single AND-OR of its
+  // candidates.
   logic [255:0] read_data;
   logic [255:0] long_operand;
   logic [255:0] short_operand;
-  logic long_live_low;
-  logic long_live_high;
-  logic [3:0] long_beat_low;
-  logic [3:0] long_beat_high;
-
-  assign long_live_low = long_residual && residual_live && !residual_upper;
-  assign long_live_high = long_residual && residual_live && residual_upper;
-  assign long_beat_low = {4{long_residual && !residual_live && !residual_upper}} & residual_beat;
-  assign long_beat_high = {4{long_residual && !residual_live && residual_upper}} & residual_beat;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_operand
     localparam int UPPER = lane < 8 ? lane + 8 : lane;
 
     always_comb begin
-      long_operand[16*lane +: 16] = read_data[16*lane +: 16] & {16{!long_residual}};
-      long_operand[16*lane +: 16] |= 16'(live[lane]) & {16{long_live_low}};
-      long_operand[16*lane +: 16] |= 16'(live[UPPER]) & {16{long_live_high}};
+      long_operand[16*lane +: 16] = read_data[16*lane +: 16] & {16{long_array}};
       for (int b = 0; b < 4; b++) begin
-        long_operand[16*lane +: 16] |= 16'(residual_q[b][lane]) & {16{long_beat_low[b]}};
-        long_operand[16*lane +: 16] |= 16'(residual_q[b][UPPER]) & {16{long_beat_high[b]}};
+        long_operand[16*lane +: 16] |= 16'(residual_q[b][lane]) & {16{residual_low[b]}};
+        long_operand[16*lane +: 16] |= 16'(residual_q[b][UPPER]) & {16{residual_high[b]}};
       end
     end
 
@@ -207,9 +186,9 @@ module isp_xform_path import isp_pkg::*; (
       if (!short_residual) begin
         short_operand[16*lane +: 16] = read_data[16*lane +: 16];
       end else if (short_four) begin
-        short_operand[16*lane +: 16] = 16'(live[FOUR_SOURCE]);
+        short_operand[16*lane +: 16] = 16'(residual_q[0][FOUR_SOURCE]);
       end else begin
-        short_operand[16*lane +: 16] = 16'(live[TWO_SOURCE]);
+        short_operand[16*lane +: 16] = 16'(residual_q[0][TWO_SOURCE]);
       end
     end
   end
