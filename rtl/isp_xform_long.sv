@@ -1,8 +1,10 @@
 // Long transform engine: eight outputs a cycle of a 16-point DST-VII (two cycles a vector) or
 // an 8-point one (a cycle a vector), forward matrix only, fed in permuted order for an inverse
 // pass. Most 16-point rows obey M[r][k] + M[r][9-k] = M[r][11+k], so an output needs only ten
-// constant multipliers on pairwise input sums and one multiplier of 77. The other rows use the
-// same multipliers on three-input sums, and the row of 77s takes five more multipliers of 77.
+// constant multiples of pairwise input sums and one of 77, and the other rows take the same
+// constants on three-input sums, or five more multiples of 77 for the row of 77s. Each adder row
+// of an output picks its signed-digit term by mode, so an output has only as many rows as its
+// busiest mode has digits.
 
 module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   input  logic clk,
@@ -57,35 +59,11 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     return NO_TERM;
   endfunction
 
-  // Slot carrying 8-point magnitude M8[0][i], chosen so the 8-point constants differ from the
-  // slot constants by few signed digits
-  function automatic int eight_slot(int i);
-    case (i)
-      0: return 1;
-      1: return 3;
-      2: return 5;
-      3: return 8;
-      4: return 9;
-      5: return 7;
-      6: return 10;
-      default: return 6;
-    endcase
-  endfunction
-
-  function automatic int slot_delta(int s);
-    for (int i = 0; i < 8; i++) begin
-      if (eight_slot(i) == s) begin
-        return m8(0, i) - slot_constant(s);
-      end
-    end
-    return 0;
-  endfunction
-
   function automatic int term(int coefficient, int source);
     return coefficient < 0 ? source + INVERTED : source;
   endfunction
 
-  // Term of slot s for output j: mode 0 and 1 are the 16-point halves, mode 2 is 8-point
+  // Term of slot s for output j in the 16-point half of mode 0 or 1
   function automatic int slot_term(int mode, int j, int s);
     int row;
     int found;
@@ -99,18 +77,6 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
 
     found = NO_TERM;
     used = '0;
-
-    // 8-point rows
-    if (mode == 2) begin
-      for (int n = 0; n < 8; n++) begin
-        for (int i = 0; i < 8; i++) begin
-          if (m8(0, i) == magnitude(m8(j, n)) && eight_slot(i) == s) begin
-            found = term(m8(j, n), SOURCE_X + n);
-          end
-        end
-      end
-      return found;
-    end
 
     row = j + 8 * mode;
 
@@ -183,18 +149,6 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     return found;
   endfunction
 
-  // Inverted sources are multiplied as ~v = -v - 1, so each output adds back its constants
-  function automatic int correction(int mode, int j);
-    int total;
-    total = 0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_term(mode, j, s) >= INVERTED) begin
-        total = total + slot_constant(s) + (mode == 2 ? slot_delta(s) : 0);
-      end
-    end
-    return total;
-  endfunction
-
   // Canonical signed digit at a bit position: -1, 0 or 1
   function automatic int csd_digit(int value, int position);
     int rest;
@@ -212,7 +166,7 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     return value < 0 ? -digit : digit;
   endfunction
 
-  // Significant bits of each source, and of a slot over its modes
+  // Significant bits of each source
   function automatic int source_width(int index);
     if (index >= SOURCE_D && index < SOURCE_D + 5) begin
       return 18;
@@ -223,58 +177,87 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     return 16;
   endfunction
 
-  function automatic int slot_width(int j, int s);
-    int width;
-    int found;
-    width = 16;
-    for (int mode = 0; mode < 3; mode++) begin
-      found = slot_term(mode, j, s);
-      if (found != NO_TERM && source_width(found % INVERTED) > width) begin
-        width = source_width(found % INVERTED);
-      end
-    end
-    return width;
-  endfunction
+  // Signed-digit terms of output j in a mode (0 and 1: the 16-point halves, 2: 8-point), highest
+  // positions first, packed: term t at [TERM_BITS*t +: TERM_BITS] is negative * 512 +
+  // position * 32 + source, with the term count and the constant of the terms above them. A
+  // negative term takes ~v = -v - 1, which is made up by adding 2^position. A term keeps only
+  // the significant bits of its source with the sign bit inverted, which adds
+  // 2^(width - 1 + position), taken away again by the constant.
+  localparam int TERM_BITS = 10;
+  localparam int MAX_TERMS = 32;
+  localparam int TABLE_BITS = TERM_BITS * MAX_TERMS + 40;
 
-  // Partial product rows of output j, packed: row r at bits [ROW_BITS*r +: ROW_BITS] is
-  // delta * 1024 + negative * 512 + slot * 16 + bit, the row count and the constant of the
-  // rows sit above them. A negative digit row is ~v << p, which is -(v << p) - 2^p. A row keeps
-  // only the significant bits of its slot, with the sign bit inverted, which takes away
-  // 2^(width - 1 + p) and saves the counters on the sign extension.
-  localparam int ROW_BITS = 11;
-  localparam int MAX_ROWS = 64;
-  localparam int TABLE_BITS = ROW_BITS * MAX_ROWS + 40;
-
-  function automatic logic [TABLE_BITS-1:0] row_table(int j);
+  function automatic logic [TABLE_BITS-1:0] term_table(int mode, int j);
     logic [TABLE_BITS-1:0] table_value;
-    bit [SLOTS-1:0] used;
     int count;
     int constant;
+    int found;
+    int coefficient;
+    int source;
     int digit;
     table_value = '0;
     count = 0;
     constant = 0;
-    for (int s = 0; s < SLOTS; s++) begin
-      used[s] = slot_term(0, j, s) != NO_TERM || slot_term(1, j, s) != NO_TERM || slot_term(2, j, s) != NO_TERM;
-    end
-    for (int delta = 0; delta < 2; delta++) begin
+    for (int p = DIGITS - 1; p >= 0; p--) begin
       for (int s = 0; s < SLOTS; s++) begin
-        for (int p = 0; p < DIGITS; p++) begin
-          digit = csd_digit(delta == 1 ? slot_delta(s) : slot_constant(s), p);
-          if (used[s] && digit != 0) begin
-            table_value[ROW_BITS*count +: ROW_BITS] = ROW_BITS'(1024 * delta + (digit < 0 ? 512 : 0) + 16 * s + p);
-            if (digit < 0) begin
-              constant = constant + (1 << p);
-            end
-            constant = constant - (1 << (slot_width(j, s) - 1 + p));
-            count++;
+        coefficient = 0;
+        source = 0;
+        if (mode == 2) begin
+          if (s < 8) begin
+            coefficient = m8(j, s);
+            source = SOURCE_X + s;
           end
+        end else begin
+          found = slot_term(mode, j, s);
+          if (found != NO_TERM) begin
+            coefficient = found >= INVERTED ? -slot_constant(s) : slot_constant(s);
+            source = found % INVERTED;
+          end
+        end
+        digit = csd_digit(coefficient, p);
+        if (digit != 0) begin
+          table_value[TERM_BITS*count +: TERM_BITS] = TERM_BITS'((digit < 0 ? 512 : 0) + 32 * p + source);
+          if (digit < 0) begin
+            constant = constant + (1 << p);
+          end
+          constant = constant - (1 << (source_width(source) - 1 + p));
+          count++;
         end
       end
     end
-    table_value[ROW_BITS*MAX_ROWS +: 8] = 8'(count);
-    table_value[ROW_BITS*MAX_ROWS+8 +: 32] = 32'(constant);
+    table_value[TERM_BITS*MAX_TERMS +: 8] = 8'(count);
+    table_value[TERM_BITS*MAX_TERMS+8 +: 32] = 32'(constant);
     return table_value;
+  endfunction
+
+  function automatic int term_count(logic [TABLE_BITS-1:0] table_value);
+    return int'(table_value[TERM_BITS*MAX_TERMS +: 8]);
+  endfunction
+
+  function automatic int term_constant(logic [TABLE_BITS-1:0] table_value);
+    return int'(signed'(table_value[TERM_BITS*MAX_TERMS+8 +: 32]));
+  endfunction
+
+  function automatic int term_info(logic [TABLE_BITS-1:0] table_value, int t);
+    return t < term_count(table_value) ? int'(table_value[TERM_BITS*t +: TERM_BITS]) : NO_TERM;
+  endfunction
+
+  // Adder row of a term, zero for no term
+  function automatic logic [SUM_BITS-1:0] term_row(logic [SUM_BITS-1:0] value, int info);
+    logic [SUM_BITS-1:0] bits;
+    logic [SUM_BITS-1:0] row_value;
+    int width;
+    row_value = '0;
+    if (info != NO_TERM) begin
+      width = source_width(info % 32);
+      bits = info >= 512 ? ~value : value;
+      for (int b = 0; b < width - 1; b++) begin
+        row_value[b] = bits[b];
+      end
+      row_value[width-1] = ~bits[width-1];
+      row_value = row_value << ((info / 32) % 16);
+    end
+    return row_value;
   endfunction
 
   // Rows left after some levels of 3:2 counters
@@ -390,16 +373,17 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_output
-    localparam logic [TABLE_BITS-1:0] ROW_TABLE = row_table(j);
-    localparam int ROWS = int'(ROW_TABLE[ROW_BITS*MAX_ROWS +: 8]) + 1;
+    localparam logic [TABLE_BITS-1:0] LOW_TERMS = term_table(0, j);
+    localparam logic [TABLE_BITS-1:0] HIGH_TERMS = term_table(1, j);
+    localparam logic [TABLE_BITS-1:0] EIGHT_TERMS = term_table(2, j);
+    localparam int SIXTEEN_ROWS = term_count(LOW_TERMS) > term_count(HIGH_TERMS) ? term_count(LOW_TERMS) : term_count(HIGH_TERMS);
+    localparam int ROWS = (SIXTEEN_ROWS > term_count(EIGHT_TERMS) ? SIXTEEN_ROWS : term_count(EIGHT_TERMS)) + 1;
     localparam int LEVELS = TREE_LEVELS;
     localparam int KEEP = rows_after(ROWS, LEVELS);
-    localparam int ROW_CONSTANT = int'(ROW_TABLE[ROW_BITS*MAX_ROWS+8 +: 32]);
-    localparam int OFFSET_LOW = correction(0, j) + ROW_CONSTANT;
-    localparam int OFFSET_HIGH = correction(1, j) + ROW_CONSTANT;
-    localparam int OFFSET_EIGHT = correction(2, j) + ROW_CONSTANT;
+    localparam int OFFSET_LOW = term_constant(LOW_TERMS);
+    localparam int OFFSET_HIGH = term_constant(HIGH_TERMS);
+    localparam int OFFSET_EIGHT = term_constant(EIGHT_TERMS);
 
-    logic signed [SUM_BITS-1:0] slot_operand [SLOTS];
     logic low_q;
     logic high_q;
     logic eight_q;
@@ -410,74 +394,24 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
       high_q <= sixteen_point && half;
       eight_q <= !sixteen_point;
     end
+
     logic [SUM_BITS-1:0] offset;
     logic [SUM_BITS-1:0] row [ROWS];
 
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      localparam int TERM_LOW = slot_term(0, j, s);
-      localparam int TERM_HIGH = slot_term(1, j, s);
-      localparam int TERM_EIGHT = slot_term(2, j, s);
-      localparam int INDEX_LOW = TERM_LOW < 0 ? 0 : TERM_LOW % INVERTED;
-      localparam int INDEX_HIGH = TERM_HIGH < 0 ? 0 : TERM_HIGH % INVERTED;
-      localparam int INDEX_EIGHT = TERM_EIGHT < 0 ? 0 : TERM_EIGHT % INVERTED;
-
-      logic signed [SUM_BITS-1:0] operand_low;
-      logic signed [SUM_BITS-1:0] operand_high;
-      logic signed [SUM_BITS-1:0] operand_eight;
-
-      if (TERM_LOW >= INVERTED) begin : g_low_inverted
-        assign operand_low = ~source[INDEX_LOW];
-      end else if (TERM_LOW >= 0) begin : g_low
-        assign operand_low = source[INDEX_LOW];
-      end else begin : g_low_none
-        assign operand_low = '0;
-      end
-
-      if (TERM_HIGH >= INVERTED) begin : g_high_inverted
-        assign operand_high = ~source[INDEX_HIGH];
-      end else if (TERM_HIGH >= 0) begin : g_high
-        assign operand_high = source[INDEX_HIGH];
-      end else begin : g_high_none
-        assign operand_high = '0;
-      end
-
-      if (TERM_EIGHT >= INVERTED) begin : g_eight_inverted
-        assign operand_eight = ~source[INDEX_EIGHT];
-      end else if (TERM_EIGHT >= 0) begin : g_eight
-        assign operand_eight = source[INDEX_EIGHT];
-      end else begin : g_eight_none
-        assign operand_eight = '0;
-      end
-
-      assign slot_operand[s] = ({SUM_BITS{low_q}} & operand_low) | ({SUM_BITS{high_q}} & operand_high)
-                             | ({SUM_BITS{eight_q}} & operand_eight);
-    end
-
-    // partial product rows
+    // partial product rows, one term of each mode
     for (genvar r = 0; r < ROWS - 1; r++) begin : g_row
-      localparam int INFO = int'(ROW_TABLE[ROW_BITS*r +: ROW_BITS]);
-      localparam int SLOT = (INFO / 16) % 32;
-      localparam int POSITION = INFO % 16;
-      localparam bit NEGATIVE = (INFO / 512) % 2 == 1;
-      localparam bit DELTA = INFO >= 1024;
-      localparam int WIDTH = slot_width(j, SLOT);
+      localparam int TERM_LOW = term_info(LOW_TERMS, r);
+      localparam int TERM_HIGH = term_info(HIGH_TERMS, r);
+      localparam int TERM_EIGHT = term_info(EIGHT_TERMS, r);
 
-      logic [SUM_BITS-1:0] gated;
-      logic [WIDTH-1:0] value;
+      logic [SUM_BITS-1:0] row_low;
+      logic [SUM_BITS-1:0] row_high;
+      logic [SUM_BITS-1:0] row_eight;
 
-      if (DELTA) begin : g_delta
-        assign gated = eight_q ? slot_operand[SLOT] : '0;
-      end else begin : g_constant
-        assign gated = slot_operand[SLOT];
-      end
-
-      if (NEGATIVE) begin : g_negative
-        assign value = ~gated[WIDTH-1:0];
-      end else begin : g_positive
-        assign value = gated[WIDTH-1:0];
-      end
-
-      assign row[r] = SUM_BITS'({~value[WIDTH-1], value[WIDTH-2:0]}) << POSITION;
+      assign row_low = term_row(source[TERM_LOW < 0 ? 0 : TERM_LOW % 32], TERM_LOW);
+      assign row_high = term_row(source[TERM_HIGH < 0 ? 0 : TERM_HIGH % 32], TERM_HIGH);
+      assign row_eight = term_row(source[TERM_EIGHT < 0 ? 0 : TERM_EIGHT % 32], TERM_EIGHT);
+      assign row[r] = ({SUM_BITS{low_q}} & row_low) | ({SUM_BITS{high_q}} & row_high) | ({SUM_BITS{eight_q}} & row_eight);
     end
 
     always_comb begin
