@@ -333,18 +333,27 @@ module isp_transpose import isp_pkg::*; (
     end
   end
 
-  // Decoded read, registered: the word of each bank and the bank of each engine lane
-  logic [1:0] bank_word [16];
-  logic [15:0] lane_bank [16];             // one-hot
+  // Decoded read, registered: the word of each bank and the bank of each engine lane, both
+  // one-hot
+  logic [3:0] read_word [16];
+  logic [15:0] lane_bank [16];
+  logic [15:0] bank_data_read [16];
 
   for (genvar b = 0; b < 16; b++) begin : g_read_word
     always_ff @(posedge clk) begin
       case (rotation_next)
-        2'd0: bank_word[b] <= base_next + word_part(part_next, b);
-        2'd1: bank_word[b] <= base_next + word_part(part_next, (b + 12) % 16);
-        2'd2: bank_word[b] <= base_next + word_part(part_next, (b + 8) % 16);
-        default: bank_word[b] <= base_next + word_part(part_next, (b + 4) % 16);
+        2'd0: read_word[b] <= 4'd1 << (base_next + word_part(part_next, b));
+        2'd1: read_word[b] <= 4'd1 << (base_next + word_part(part_next, (b + 12) % 16));
+        2'd2: read_word[b] <= 4'd1 << (base_next + word_part(part_next, (b + 8) % 16));
+        default: read_word[b] <= 4'd1 << (base_next + word_part(part_next, (b + 4) % 16));
       endcase
+    end
+
+    always_comb begin
+      bank_data_read[b] = '0;
+      for (int w = 0; w < 4; w++) begin
+        bank_data_read[b] = bank_data_read[b] | (entry[b][w] & {16{read_word[b][w]}});
+      end
     end
   end
 
@@ -387,7 +396,7 @@ module isp_transpose import isp_pkg::*; (
     always_comb begin
       read_data[16*lane +: 16] = '0;
       for (int b = 0; b < 16; b++) begin
-        read_data[16*lane +: 16] = read_data[16*lane +: 16] | (entry[b][bank_word[b]] & {16{lane_bank[lane][b]}});
+        read_data[16*lane +: 16] = read_data[16*lane +: 16] | (bank_data_read[b] & {16{lane_bank[lane][b]}});
       end
     end
   end

@@ -352,14 +352,15 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     shift_q <= scale_next;
   end
 
-  // Rounding offset of the pass
+  // Rounding offset of the pass, plus 2^(15 + shift), which moves the 16-bit output range to
+  // 0 .. 2^(16 + shift) so that the clipping needs only a zero test of the top bits
   logic [SUM_BITS-1:0] rounding;
 
   always_comb begin
     rounding = '0;
     for (int t = 0; t < SCALES; t++) begin
       if (shift_q[t]) begin
-        rounding = SUM_BITS'(1) << (scale_of(t) - 1);
+        rounding = (SUM_BITS'(1) << (scale_of(t) - 1)) + (SUM_BITS'(1) << (15 + scale_of(t)));
       end
     end
   end
@@ -467,7 +468,9 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     end
 
     // Final sum, scaling and clipping. The overflow of each shift is found from the sum
-    // itself, beside the shift, to keep the selects off the clipping path.
+    // itself, beside the shift, to keep the selects off the clipping path. The sum is offset
+    // by 2^(15 + shift), so its top bit marks a negative overflow and the output takes its
+    // bit 15 inverted.
     logic signed [SUM_BITS-1:0] sum;
     logic [15:0] shifted [SCALES];
     logic [SCALES-1:0] shift_overflow;
@@ -484,8 +487,8 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
     for (genvar t = 0; t < SCALES; t++) begin : g_shift
       localparam int SCALE = scale_of(t);
 
-      assign shifted[t] = 16'(sum >>> SCALE);
-      assign shift_overflow[t] = sum[SUM_BITS-1:15+SCALE] != {(SUM_BITS - 15 - SCALE){sum[SUM_BITS-1]}};
+      assign shifted[t] = {~sum[15+SCALE], sum[14+SCALE:SCALE]};
+      assign shift_overflow[t] = |sum[SUM_BITS-1:16+SCALE];
     end
 
     always_comb begin

@@ -142,6 +142,33 @@ module isp_xform_path import isp_pkg::*; (
     .inverse_beat(inv_beat)
   );
 
+  // Residual of the arriving beat, by a parallel-prefix difference because the prediction
+  // register may be placed far from the buffer
+  function automatic logic [10:0] difference(logic [9:0] minuend, logic [9:0] subtrahend);
+    logic [10:0] a;
+    logic [10:0] b;
+    logic [10:0] carry_generate;
+    logic [10:0] carry_propagate;
+    logic [10:0] next_generate;
+    logic [10:0] next_propagate;
+    a = {1'b0, minuend};
+    b = ~{1'b0, subtrahend};
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    carry_generate[0] = carry_generate[0] | carry_propagate[0];
+    for (int distance = 1; distance < 11; distance = 2 * distance) begin
+      next_generate = carry_generate;
+      next_propagate = carry_propagate;
+      for (int i = distance; i < 11; i++) begin
+        next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        next_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
+      carry_generate = next_generate;
+      carry_propagate = next_propagate;
+    end
+    return a ^ b ^ {carry_generate[9:0], 1'b1};
+  endfunction
+
   // Residual buffer, by beat. Strips of width 2 and 4 use a beat only in the cycle after it
   // arrives, so each of their beats goes to word 0.
   logic signed [10:0] live [16];
@@ -149,7 +176,7 @@ module isp_xform_path import isp_pkg::*; (
   logic [1:0] residual_word;
 
   for (genvar j = 0; j < 16; j++) begin : g_residual
-    assign live[j] = signed'({1'b0, orig_sample[10*j +: 10]}) - signed'({1'b0, pred_sample[10*j +: 10]});
+    assign live[j] = signed'(difference(orig_sample[10*j +: 10], pred_sample[10*j +: 10]));
   end
 
   assign residual_word = eight_wide || sixteen_wide ? pred_beat : 2'd0;
