@@ -65,7 +65,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - DR11
      - The loop table had quantization start after the inverse vertical pass needed it.
      - low
-     - Corrected to c16, the loop stays at 39 cycles.
+     - Corrected to c16, the loop stays at 39 cycles (40 since the residual register).
      - Loop latency of every strip shape measured in simulation
    * - R1
      - With a toggle handshake, a reset of one domain alone after an odd number of commits makes request and acknowledge differ, and the core copies a table nobody requested.

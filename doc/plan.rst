@@ -172,36 +172,36 @@ The lane's strip loop runs from a strip's first prediction to the reference set-
      - c6
    * - Residual and forward horizontal
      - long engine
-     - c3
-     - c13
+     - c4
+     - c14
    * - Forward vertical
      - short engine
-     - c14
-     - c19
+     - c15
+     - c20
    * - Quantization and dequantization
      - 16 a cycle
-     - c16
-     - c22
+     - c17
+     - c23
    * - Inverse vertical
      - short engine
-     - c19
-     - c24
+     - c20
+     - c25
    * - Inverse horizontal
      - long engine
-     - c25
-     - c35
+     - c26
+     - c36
    * - Reconstruction and boundary line
      - 16 a cycle
-     - c30
-     - c36
+     - c31
+     - c37
    * - Reference set-up for the next strip
      -
-     - c37
      - c38
+     - c39
 
-That is 39 cycles against 44, a margin of five cycles. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
+That is 40 cycles against 44, a margin of four cycles. The residual is registered before the engines, so the transform path starts one cycle after each prediction beat. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
 
-The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Each step after prediction therefore lands one or two cycles earlier in the strip period than in the table, and the loop stays within the 44 cycles.
+The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Counted from ``strip_go``, the worst strips (16x4 and 4x16) give their last inverse residual beat at c37 and their boundary line at c38, and the cost unit's done flag comes at c42, so the loop stays within the 44 cycles.
 
 A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 

@@ -113,10 +113,10 @@ module isp_lane_ctrl import isp_pkg::*; (
 
   // Cost clear
   // A candidate that exited late in a strip still has squared-error and rate beats in flight when
-  // the next round starts; they reach the cost unit up to about STRIP_PERIOD + 4 cycles after that
+  // the next round starts; they reach the cost unit up to about STRIP_PERIOD + 5 cycles after that
   // strip's start. The cost unit is therefore cleared three cycles after the new candidate's first
-  // strip_go, when the old beats are in and the new candidate's first level beat is still ten
-  // cycles away.
+  // strip_go, when the old beats are in and the new candidate's first level beat is still about
+  // ten cycles away.
   localparam int CLEAR_DELAY = 6;
 
   logic [CLEAR_DELAY-1:0] clear_pipe;

@@ -90,3 +90,5 @@ This run was made before the predictor was pipelined, when its first beat came a
      - 39
 
 The worst strips close in 39 cycles, the plan's figure, against the 44 allowed. The cost unit's done flag comes at c42, one cycle inside the period. Not measured again after the predictor change: the exact loop of each shape.
+
+The residual register (commit 7234127 and its parents on the transform path) moved every step after prediction one cycle later. Measured again for the worst strips (16x4 and 4x16) in a simulation with a probe bound into the lane, counting from ``strip_go``: the last inverse beat went from c36 to c37, the boundary line from c37 to c38 and the cost unit's done flag from c41 to c42, so the loop is 40 cycles in the plan's count and the period of 44 holds. All twelve testbench runs pass at that period, and the workload's ``block_cycles`` went from 1469 to 1476. The other shapes were not measured again.
