@@ -83,9 +83,11 @@ test-check-floorplan:
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
+# Placement picture; the small copy is the one committed as doc/images/placed.png
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
+	magick $(LAYOUT_DIR)/placed.png -resize 640x -colors 128 $(LAYOUT_DIR)/placed_small.png
 
 # Setup slack after detailed placement, held to the pending list
 placed-slack:

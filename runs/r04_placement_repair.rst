@@ -38,7 +38,16 @@ The repair step was first tried on the saved p03 placement. It took the worst sl
      - 18.6%
      - +8.7
      - 0
+   * - p06
+     - 149,924
+     - 161,627
+     - 64.0%
+     - 16.1%
+     - +14.1
+     - 0
 
 Timing is at SS with ideal clocks, scan flip-flops and clock gates in, 5% derates and 22 ps of setup uncertainty. Core 282.69 x 188.46 um at 61.96% starting utilization. The floorplan check and the scan shift through all 16 chains pass on p05's placed design, and its placed netlist was proved equal to the RTL.
 
-Not run on p05: the clock tree, hold, routing and sign-off timing with parasitics. The step has no hold repair, which waits for the clock tree.
+Run p06 added the transform path's changes (commit 52d98e3): the residual registered before the engines, the long engine's adder rows selected by mode (27 rows an output instead of 35), its clip tested on offset sums, and one-hot read words in the transposition array. Without the repair step these took the worst slack from -133.6 to -85.1 ps in a placement of their own; the long engine's adder tree and the array's read into it were then the worst paths. With the repair step p06 placed at +14.1 ps on a core of 279.88 x 186.57 um at 61.99%, and the design is 7,646 cells smaller than p03. The loop grew by one cycle (runs/r03).
+
+Not run on p05 and p06: the clock tree, hold, routing and sign-off timing with parasitics. The step has no hold repair, which waits for the clock tree.

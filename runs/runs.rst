@@ -94,3 +94,14 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - 31,039
      - r04
+   * - p06
+     - 52d98e3
+     - detailed placement with setup repair
+     - 149,924
+     - +14.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,418
+     - r04
