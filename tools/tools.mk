@@ -34,3 +34,6 @@ STDCELL_LIBS = $(foreach vt,RVT LVT SLVT,\
 define cell_models
 gatesyn models $(foreach lib,$(STDCELL_LIBS),--lib $(lib)) -o $(1) > $(1).log 2>&1 || (cat $(1).log; false)
 endef
+
+# Programs of this folder that CI checks for before it starts
+TOOL_PROGRAMS = gatesyn laypnr poppy eqcheck
