@@ -152,6 +152,6 @@ xcheck:
 	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
 
 # Everything CI runs, in order of cost
-ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
+ci: function xcheck test-check-floorplan place check-floorplan placed-slack scan-sim equiv early
 
 .PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim
