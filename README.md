@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Placement of isp_top](doc/images/placed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design has been synthesized, floorplanned and placed with scan and clock gates in, but no clock tree, routing or full sign-off run has been made. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (157,570 cells) is over what the sign-off command fits on this machine. Placed timing misses the clock by 134 ps. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design is synthesized, floorplanned and placed with scan and clock gates in, and placed timing meets the clock at the slow corner (run p06). The placed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. No clock tree, routing or full sign-off run has landed yet. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (149,924 cells) is over what the sign-off command fits on this machine. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
@@ -12,20 +12,21 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | placed WNS -133.6 ps, TNS -26.8 ns | p03 |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | placed WNS +14.1 ps, TNS 0 (ideal clocks, after the placement repair) | p06 |
 | APB clock | 100 MHz, asynchronous | constrained; not timed after placement | |
 | Hold at FF | closes | not run (no clock tree yet) | |
 | Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity | r01 |
-| Size | about 80,000 cells | 157,570 synthesized cells at one lane | p03 |
-| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload |
-| Outline | 3:2 at 62% starting utilization | core 282.7 x 188.5 um at 62.09%, 64.1% after placement | p03 |
-| SLVT share | at most 35% of cells | 22.5% of placed standard cells | p03 |
-| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p03 |
+| Size | about 80,000 cells | 149,924 synthesized cells at one lane | p06 |
+| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1476 cycles (largest interval between results), 20 over the one-lane bound | testbench run workload, commit 52d98e3 |
+| Outline | 3:2 at 62% starting utilization | core 279.9 x 186.6 um at 61.99%, 64.0% after placement | p06 |
+| SLVT share | at most 35% of cells | 16.1% of placed standard cells | p06 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p06 |
 | Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one of 825 flops on `pclk`) | p03 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift simulation passes through all of them | p06 |
+| Equivalence | netlist equal to the RTL | placed netlist proved equal (scan held off) | p06 |
 | IR drop | 3% per rail at 3 mW per SRAM | not run | |
 | Idle power | at most 15% of full load | not run | |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors | sign-off function checks |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars; coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 (coverage) |
 
 
 ## Building and testing
