@@ -111,6 +111,18 @@ test-equiv:
 		test $$? -ne 0
 	@echo "equivalence check rejects the changed netlist"
 
+# SLVT share and utilization of the last layout, and the rejection of a
+# layout with too many SLVT cells
+FIGURES_DEF ?= $(LAYOUT_DIR)/placed.def
+cell-figures:
+	python3 scripts/cell_figures.py $(FIGURES_DEF)
+
+test-cell-figures:
+	mkdir -p $(BUILD)
+	python3 scripts/cell_figures.py tests/cases/vt_bad/placed.def > $(BUILD)/vt_bad.txt; test $$? -eq 1
+	grep -q "SLVT share 50.0% of 4 cells is over 35%" $(BUILD)/vt_bad.txt
+	@echo "cell figures reject the SLVT-heavy case"
+
 # Scan shift through all 16 chains of the last layout netlist, with the chain
 # lengths from the stitching report
 SCAN_NETLIST ?= $(LAYOUT_DIR)/placed.v
@@ -152,6 +164,6 @@ xcheck:
 	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
 
 # Everything CI runs, in order of cost
-ci: function xcheck test-check-floorplan place check-floorplan placed-slack scan-sim equiv early
+ci: function xcheck test-check-floorplan test-cell-figures place check-floorplan placed-slack cell-figures scan-sim equiv early
 
-.PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim
+.PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
