@@ -293,7 +293,7 @@ The APB slave has no wait states. Registers change in the access phase (``apb_ps
 
 The ``clk`` bits reach STATUS through two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles. They are levels and never pulses.
 
-PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not 0, a write to STATUS or ID, a write to RATE while COMMIT_PENDING is 1, and a write of COMMIT = 1 while COMMIT_PENDING is 1. Read data is 0 on an error and on writes.
+PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not 0, a write to STATUS or ID, a write to RATE while COMMIT_PENDING is 1, and a write of COMMIT = 1 while COMMIT_PENDING is 1. Read data is 0 on an error and on writes. Outside the access phase of a transfer, ``apb_prdata`` and ``apb_pslverr`` are 0.
 
 Commit
 ------
