@@ -62,15 +62,18 @@ set sample_right [expr {$core_left + 4 * $sample_width + 2 * $sample_channel}]
 
 # Lane stores along the east edge
 # One facing pair per lane, the east macro flush with the east edge. The
-# channel is cut so that its rows are exactly 260 sites (14.04 um) long. Lane
-# stores spread from the south-east corner (lane 0) to the north-east corner
-# (last lane), so at two lanes both channels open toward the middle of the
-# east edge where the result packer sits.
+# channel is cut so that its rows are exactly 260 sites (14.04 um) long once
+# they stop short of both macros (MACRO_ROWS_HALO_X). Lane stores spread from
+# the south-east corner (lane 0) to the north-east corner (last lane), so at
+# two lanes both channels open toward the middle of the east edge where the
+# result packer sits.
 set lane_width 33.25
 set lane_height 46.8
+set row_halo $::env(MACRO_ROWS_HALO_X)
 set east_x [expr {$core_right - $lane_width}]
-set row_end [expr {$core_left + [down_to [expr {$east_x - $core_left}] $site_width]}]
-set west_x [expr {$row_end - ceil($shortest_row / $site_width) * $site_width - $lane_width}]
+set row_end [expr {$core_left + [down_to [expr {$east_x - $row_halo - $core_left}] $site_width]}]
+set row_start [expr {$row_end - ceil($shortest_row / $site_width) * $site_width}]
+set west_x [expr {$row_start - ceil($row_halo / $site_width) * $site_width - $lane_width}]
 set lane_left $west_x
 set previous_top {}
 for {set lane 0} {$lane < $lanes} {incr lane} {

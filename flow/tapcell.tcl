@@ -1,8 +1,10 @@
 # Row cuts around the macros, end caps and well taps
 #
-# Rows run right up to the west and east edges of the macros, because the lane
-# store channels hold rows of only 14.04 um and a shorter row would lose its
-# taps. Above and below each macro two rows stay empty.
+# Rows stop one site short of a macro's side (MACRO_ROWS_HALO_X). Run right
+# up to it, the M1 and M2 rails either touched the macro's obstructions or
+# ended 14 nm from them, because the macros are not a whole number of sites
+# wide, and the router's check marked every rail end. Above and below each
+# macro two rows stay empty.
 
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -10,5 +12,5 @@ tapcell \
     -distance 25 \
     -tapcell_master $tap_master \
     -endcap_master $tap_master \
-    -halo_width_x 0 \
-    -halo_width_y 0.54
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y)
