@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= $(CURDIR)/build
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 7
 SYNTH_DIR = $(BUILD)/synth
 NETLIST ?= $(SYNTH_DIR)/isp_top.v
 LAYOUT_DIR = $(BUILD)/layout
@@ -13,7 +13,7 @@ SIGNOFF_CONFIG ?= signoff/isp_top.toml
 RTL_PACKAGES = rtl/isp_pkg.sv $(filter-out rtl/isp_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: synth floorplan place early check-floorplan test-check-floorplan picture
+.PHONY: synth floorplan place cts grt route final early check-floorplan test-check-floorplan picture
 
 # Synthesis
 synth: $(SYNTH_DIR)/isp_top.v
@@ -34,6 +34,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
+GRT_SCRIPTS = flow/global_route_prepare.tcl
+ROUTE_SCRIPTS = $(ROUTE_TOOL_HOOK)
+FINAL_SCRIPTS = flow/final_report_prepare.tcl
 
 # The netlist enters the flow as its synthesis result. A new netlist, or a
 # changed script of a stage, clears that stage and all after it, so that the
@@ -54,6 +58,26 @@ $(LAYOUT_DIR)/place.inputs: $(PLACE_SCRIPTS)
 	rm -f $(RESULTS)/[3-6]_*
 	touch $@
 
+$(LAYOUT_DIR)/cts.inputs: $(CTS_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[4-6]_*
+	touch $@
+
+$(LAYOUT_DIR)/grt.inputs: $(GRT_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(LAYOUT_DIR)/route.inputs: $(ROUTE_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	touch $@
+
+$(LAYOUT_DIR)/final.inputs: $(FINAL_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/6_*
+	touch $@
+
 floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
 	$(ORFS) floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$(LAYOUT_DIR)/floorplan.def $(LAYOUT_SHELL) flow/write_def.tcl
@@ -61,6 +85,24 @@ floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
 place: floorplan $(LAYOUT_DIR)/place.inputs
 	$(ORFS) place
 	ODB=$(RESULTS)/3_place.odb DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_SHELL) flow/write_def.tcl
+
+# Clock tree, routing and the final layout, each stage saved as a database
+cts: place $(LAYOUT_DIR)/cts.inputs
+	$(ORFS) cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$(LAYOUT_DIR)/cts.def $(LAYOUT_SHELL) flow/write_def.tcl
+
+grt: cts $(LAYOUT_DIR)/grt.inputs
+	$(ORFS) grt
+
+route: grt $(LAYOUT_DIR)/route.inputs
+	$(ORFS) route
+
+# The final DEF, GDS and netlist go where the sign-off configuration reads them
+final: route $(LAYOUT_DIR)/final.inputs
+	$(ORFS) finish
+	cp -u $(RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp -u $(RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp -u $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff_early

@@ -21,6 +21,13 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# Timing is repaired at SS and FF together, since setup binds at SS and hold
+# at FF. The SRAMs have one typical view, which goes into both corners; the
+# SDC derates it by 10% either way.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -38,3 +45,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Timing repair waits for the tree, because the port delays count from the
+# mean clock arrival, which the SDC can place only once the tree stands. The
+# SDC path is passed on under a name of our own, since the flow clears
+# SDC_FILE before this stage.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+# Hold is repaired with 10 ps in hand, part of which routing takes back.
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_prepare.tcl
