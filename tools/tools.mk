@@ -11,7 +11,14 @@ endef
 # OpenROAD's commands. laypnr cannot read its own .odb back in openroad, so
 # every stage runs in laypnr and layouts leave the flow as DEF.
 LAYOUT_EXE = $(shell command -v laypnr)
-LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it. The
+# bound keeps the port registers near the mean arrival that the port budgets
+# count from.
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TOOL_ARGS='-max_skew 40'
+
+# Timing repair on the extracted routes, with laypnr's own command
+ROUTE_TOOL_HOOK = $(CURDIR)/tools/route_repair.tcl
+LAYOUT_FLOW_VARS += POST_DETAIL_ROUTE_TCL=$(ROUTE_TOOL_HOOK)
 
 # A laypnr session on a saved database, for the DEF export and the checks
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
