@@ -128,6 +128,33 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
 
+# Clock arrivals by branch on the routed layout, at both corners. The port
+# registers must lie within 30 ps of the mean arrival that the port budgets
+# count from.
+SKEW_LIMIT_PS ?= 30
+SKEW_DIR ?= $(BUILD)/clock_skew
+CLOCK_SKEW = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc \
+	ASYNC_PORTS="rst_n presetn" $(LAYOUT_SHELL) scripts/clock_skew.tcl
+
+clock-skew:
+	mkdir -p $(SKEW_DIR)
+	for corner in slow fast; do \
+		CORNER=$$corner LIMIT_PS=$(SKEW_LIMIT_PS) REPORT=$(SKEW_DIR)/$$corner.txt $(CLOCK_SKEW) \
+			> $(SKEW_DIR)/$$corner.log 2>&1; status=$$?; \
+		cat $(SKEW_DIR)/$$corner.txt 2>/dev/null || tail -5 $(SKEW_DIR)/$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+# The check must fail when a port register misses the limit: at 0 ps every
+# port register does.
+test-clock-skew:
+	mkdir -p $(SKEW_DIR)
+	CORNER=slow LIMIT_PS=0 REPORT=$(SKEW_DIR)/zero_limit.txt $(CLOCK_SKEW) > $(SKEW_DIR)/zero_limit.log 2>&1; \
+		test $$? -eq 1
+	grep -q "port registers more than 0 ps from the mean" $(SKEW_DIR)/zero_limit.txt
+	grep -qx "clock skew: FAIL" $(SKEW_DIR)/zero_limit.txt
+	@echo "clock skew check rejects a limit of 0 ps"
+
 # Setup slack after detailed placement, held to the pending list
 placed-slack:
 	python3 scripts/placed_slack.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/3_detailed_place.rpt signoff/pending
@@ -148,4 +175,4 @@ xcheck:
 # Everything CI runs, in order of cost
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
 
-.PHONY: placed-slack function xcheck ci
+.PHONY: placed-slack function xcheck ci clock-skew test-clock-skew
