@@ -128,6 +128,11 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
 
+# Routed layout picture for the documents, at 0.6 um a pixel to stay small
+routed-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=doc/images/routed.png RESOLUTION=0.6 \
+		openroad -exit -no_init scripts/picture.tcl
+
 # Clock arrivals by branch on the routed layout, at both corners. The port
 # registers must lie within 30 ps of the mean arrival that the port budgets
 # count from.
@@ -175,4 +180,4 @@ xcheck:
 # Everything CI runs, in order of cost
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
 
-.PHONY: placed-slack function xcheck ci clock-skew test-clock-skew
+.PHONY: placed-slack function xcheck ci routed-picture clock-skew test-clock-skew
