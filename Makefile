@@ -160,6 +160,22 @@ test-clock-skew:
 	grep -qx "clock skew: FAIL" $(SKEW_DIR)/zero_limit.txt
 	@echo "clock skew check rejects a limit of 0 ps"
 
+# Router violations and slack after routing, held to the pending list
+routed-checks:
+	python3 scripts/routed_checks.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/5_route_drc.rpt \
+		$(LAYOUT_DIR)/reports/asap7/isp_top/base/6_finish.rpt signoff/pending
+
+# The check must reject a routed design with violations and negative slack
+BAD_ROUTED = tests/cases/routed_bad
+test-routed-checks:
+	mkdir -p $(BUILD)
+	python3 scripts/routed_checks.py $(BAD_ROUTED)/5_route_drc.rpt $(BAD_ROUTED)/6_finish.rpt \
+		$(BAD_ROUTED)/pending > $(BUILD)/routed_bad.txt; test $$? -eq 1
+	grep -q "2 router violations left, not listed" $(BUILD)/routed_bad.txt
+	grep -q "worst setup slack -12.5 ps, 3 setup violations, not listed" $(BUILD)/routed_bad.txt
+	grep -q "1 hold violations, not listed" $(BUILD)/routed_bad.txt
+	@echo "routed checks reject the bad case"
+
 # Setup slack after detailed placement, held to the pending list
 placed-slack:
 	python3 scripts/placed_slack.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/3_detailed_place.rpt signoff/pending
@@ -180,4 +196,4 @@ xcheck:
 # Everything CI runs, in order of cost
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack early
 
-.PHONY: placed-slack function xcheck ci routed-picture clock-skew test-clock-skew
+.PHONY: placed-slack function xcheck ci routed-picture clock-skew test-clock-skew routed-checks test-routed-checks
