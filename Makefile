@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= $(CURDIR)/build
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 SYNTH_DIR = $(BUILD)/synth
 NETLIST ?= $(SYNTH_DIR)/isp_top.v
 LAYOUT_DIR = $(BUILD)/layout
@@ -13,7 +13,7 @@ SIGNOFF_CONFIG ?= signoff/isp_top.toml
 RTL_PACKAGES = rtl/isp_pkg.sv $(filter-out rtl/isp_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: synth floorplan place early check-floorplan test-check-floorplan picture
+.PHONY: synth floorplan place cts grt route final early check-floorplan test-check-floorplan picture
 
 # Synthesis
 synth: $(SYNTH_DIR)/isp_top.v
@@ -34,6 +34,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
+GRT_SCRIPTS = flow/global_route_prepare.tcl
+ROUTE_SCRIPTS = $(ROUTE_TOOL_HOOK)
+FINAL_SCRIPTS = flow/final_report_prepare.tcl
 
 # The netlist enters the flow as its synthesis result. A new netlist, or a
 # changed script of a stage, clears that stage and all after it, so that the
@@ -54,6 +58,26 @@ $(LAYOUT_DIR)/place.inputs: $(PLACE_SCRIPTS)
 	rm -f $(RESULTS)/[3-6]_*
 	touch $@
 
+$(LAYOUT_DIR)/cts.inputs: $(CTS_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[4-6]_*
+	touch $@
+
+$(LAYOUT_DIR)/grt.inputs: $(GRT_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(LAYOUT_DIR)/route.inputs: $(ROUTE_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	touch $@
+
+$(LAYOUT_DIR)/final.inputs: $(FINAL_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/6_*
+	touch $@
+
 floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
 	$(ORFS) floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$(LAYOUT_DIR)/floorplan.def $(LAYOUT_SHELL) flow/write_def.tcl
@@ -62,6 +86,24 @@ place: floorplan $(LAYOUT_DIR)/place.inputs
 	$(ORFS) place
 	ODB=$(RESULTS)/3_place.odb DEF=$(LAYOUT_DIR)/placed.def VERILOG=$(LAYOUT_DIR)/placed.v \
 		$(LAYOUT_SHELL) flow/write_def.tcl
+
+# Clock tree, routing and the final layout, each stage saved as a database
+cts: place $(LAYOUT_DIR)/cts.inputs
+	$(ORFS) cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$(LAYOUT_DIR)/cts.def $(LAYOUT_SHELL) flow/write_def.tcl
+
+grt: cts $(LAYOUT_DIR)/grt.inputs
+	$(ORFS) grt
+
+route: grt $(LAYOUT_DIR)/route.inputs
+	$(ORFS) route
+
+# The final DEF, GDS and netlist go where the sign-off configuration reads them
+final: route $(LAYOUT_DIR)/final.inputs
+	$(ORFS) finish
+	cp -u $(RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp -u $(RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp -u $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff_early
@@ -88,6 +130,54 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
 	magick $(LAYOUT_DIR)/placed.png -resize 640x -colors 128 $(LAYOUT_DIR)/placed_small.png
+
+# Routed layout picture for the documents, at 0.6 um a pixel to stay small
+routed-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=doc/images/routed.png RESOLUTION=0.6 \
+		openroad -exit -no_init scripts/picture.tcl
+
+# Clock arrivals by branch on the routed layout, at both corners. The port
+# registers must lie within 30 ps of the mean arrival that the port budgets
+# count from.
+SKEW_LIMIT_PS ?= 30
+SKEW_DIR ?= $(BUILD)/clock_skew
+CLOCK_SKEW = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc \
+	ASYNC_PORTS="rst_n presetn" $(LAYOUT_SHELL) scripts/clock_skew.tcl
+
+clock-skew:
+	mkdir -p $(SKEW_DIR)
+	for corner in slow fast; do \
+		CORNER=$$corner LIMIT_PS=$(SKEW_LIMIT_PS) REPORT=$(SKEW_DIR)/$$corner.txt $(CLOCK_SKEW) \
+			> $(SKEW_DIR)/$$corner.log 2>&1; status=$$?; \
+		cat $(SKEW_DIR)/$$corner.txt 2>/dev/null || tail -5 $(SKEW_DIR)/$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+# The check must fail when a port register misses the limit: at 0 ps every
+# port register does.
+test-clock-skew:
+	mkdir -p $(SKEW_DIR)
+	CORNER=slow LIMIT_PS=0 REPORT=$(SKEW_DIR)/zero_limit.txt $(CLOCK_SKEW) > $(SKEW_DIR)/zero_limit.log 2>&1; \
+		test $$? -eq 1
+	grep -q "port registers more than 0 ps from the mean" $(SKEW_DIR)/zero_limit.txt
+	grep -qx "clock skew: FAIL" $(SKEW_DIR)/zero_limit.txt
+	@echo "clock skew check rejects a limit of 0 ps"
+
+# Router violations and slack after routing, held to the pending list
+routed-checks:
+	python3 scripts/routed_checks.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/5_route_drc.rpt \
+		$(LAYOUT_DIR)/reports/asap7/isp_top/base/6_finish.rpt signoff/pending
+
+# The check must reject a routed design with violations and negative slack
+BAD_ROUTED = tests/cases/routed_bad
+test-routed-checks:
+	mkdir -p $(BUILD)
+	python3 scripts/routed_checks.py $(BAD_ROUTED)/5_route_drc.rpt $(BAD_ROUTED)/6_finish.rpt \
+		$(BAD_ROUTED)/pending > $(BUILD)/routed_bad.txt; test $$? -eq 1
+	grep -q "2 router violations left, not listed" $(BUILD)/routed_bad.txt
+	grep -q "worst setup slack -12.5 ps, 3 setup violations, not listed" $(BUILD)/routed_bad.txt
+	grep -q "1 hold violations, not listed" $(BUILD)/routed_bad.txt
+	@echo "routed checks reject the bad case"
 
 # Setup slack after detailed placement, held to the pending list
 placed-slack:
@@ -167,3 +257,4 @@ xcheck:
 ci: function xcheck test-check-floorplan test-cell-figures place check-floorplan placed-slack cell-figures scan-sim equiv early
 
 .PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
+.PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks
