@@ -184,7 +184,7 @@ placed-slack:
 	python3 scripts/placed_slack.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/3_detailed_place.rpt signoff/pending
 
 # Equivalence of the last layout netlist to the RTL
-EQUIV_NETLIST ?= $(LAYOUT_DIR)/placed.v
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/final.v
 equiv:
 	$(call prove_equal,$(EQUIV_NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv,$(RTL_FILES))
 
@@ -203,7 +203,7 @@ test-equiv:
 
 # SLVT share and utilization of the last layout, and the rejection of a
 # layout with too many SLVT cells
-FIGURES_DEF ?= $(LAYOUT_DIR)/placed.def
+FIGURES_DEF ?= $(LAYOUT_DIR)/final.def
 cell-figures:
 	python3 scripts/cell_figures.py $(FIGURES_DEF)
 
@@ -215,7 +215,7 @@ test-cell-figures:
 
 # Scan shift through all 16 chains of the last layout netlist, with the chain
 # lengths from the stitching report
-SCAN_NETLIST ?= $(LAYOUT_DIR)/placed.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/isp_top/base/scan_chains.txt
 SCAN_SOURCES = $(BUILD)/scan/cells.v tb/isp_cell_models.sv macros/*.sv
 
@@ -240,6 +240,16 @@ test-scan-sim: $(BUILD)/scan/cells.v
 	grep -q "chains broken" $(BUILD)/scan/broken.log
 	@echo "scan shift rejects the broken chain"
 
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
+# command, then the project's own checks on the final layout. The command's
+# memory grows with its parallel jobs, so they are held to SIGNOFF_JOBS.
+SIGNOFF_JOBS ?= 2
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/isp_top || status=$$?; \
+	$(MAKE) -k cell-figures clock-skew scan-sim equiv idle-power || status=1; \
+	exit $$status
+
 # Lock, design and testbench checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
@@ -254,7 +264,8 @@ xcheck:
 	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
 
 # Everything CI runs, in order of cost
-ci: function xcheck test-check-floorplan test-cell-figures place check-floorplan placed-slack cell-figures scan-sim equiv early
+ci: function xcheck test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
+	final routed-checks cell-figures clock-skew scan-sim equiv
 
 .PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
-.PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks
+.PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks signoff

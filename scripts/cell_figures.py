@@ -45,9 +45,14 @@ def main():
         if share > SLVT_LIMIT:
             failures.append("SLVT share %.1f%% of %d cells is over %.0f%%" % (share, cells, SLVT_LIMIT))
 
+    # Utilization of the logic and the macros; fill and decap cells only
+    # take up what is left
     if not failures:
-        print("utilization: %.2f%% of the core (cells and macros, taps left out)"
-              % utilization(design, masters))
+        logic = dict(design)
+        logic["components"] = {name: item for name, item in design["components"].items()
+                               if not PHYSICAL_ONLY.match(item[0])}
+        print("utilization: %.2f%% of the core (cells and macros; taps, fill and decaps left out)"
+              % utilization(logic, masters))
 
     for failure in failures[:20]:
         print("FAIL: " + failure)
