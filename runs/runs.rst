@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner with ideal clocks before the clock tree. Cells and area are those of the synthesized standard cells, without the macros.
+One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells and area are those of the synthesized standard cells, without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,14 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - 30,418
      - r04
+   * - p07
+     - 4fb2f9c (RTL of 52d98e3)
+     - detailed routing, GDS
+     - 149,924
+     - +8.6
+     - 0
+     - +8.0 ps
+     - 20 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,418
+     - r06
