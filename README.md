@@ -2,9 +2,9 @@
 
 Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the prediction process in `doc/prediction.rst`.
 
-![Placement of isp_top](doc/images/placed.png)
+![Routed layout of isp_top](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design is synthesized, floorplanned and placed with scan and clock gates in, and placed timing meets the clock at the slow corner (run p06). The placed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. No clock tree, routing or full sign-off run has landed yet. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (149,924 cells) is over what the sign-off command fits on this machine. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p07). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (149,924 cells) is over what the sign-off command fits on this machine. The throughput at one lane misses its bound by 20 cycles a block. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
@@ -12,21 +12,22 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | placed WNS +14.1 ps, TNS 0 (ideal clocks, after the placement repair) | p06 |
-| APB clock | 100 MHz, asynchronous | constrained; not timed after placement | |
-| Hold at FF | closes | not run (no clock tree yet) | |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +8.6 ps, TNS 0 (flow's extraction) | p07 |
+| APB clock | 100 MHz, asynchronous | routed, met in the same run | p07 |
+| Hold at FF | closes | worst +8.0 ps, no violations | p07 |
 | Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity | r01 |
 | Size | about 80,000 cells | 149,924 synthesized cells at one lane | p06 |
 | Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1476 cycles (largest interval between results), 20 over the one-lane bound | testbench run workload, commit 52d98e3 |
-| Outline | 3:2 at 62% starting utilization | core 279.9 x 186.6 um at 61.99%, 64.0% after placement | p06 |
-| SLVT share | at most 35% of cells | 16.1% of placed standard cells | p06 |
-| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p06 |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift simulation passes through all of them | p06 |
-| Equivalence | netlist equal to the RTL | placed netlist proved equal (scan held off) | p06 |
-| IR drop | 3% per rail at 3 mW per SRAM | not run | |
-| Idle power | at most 15% of full load | not run | |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars; coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 (coverage) |
+| Outline | 3:2 at 62% starting utilization | core 279.9 x 186.6 um at 61.99%; 65.9% of the core in cells and macros after routing | p07 |
+| SLVT share | at most 35% of cells | 18.4% of logic cells | p07 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p07 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; no router or antenna violation | p07 |
+| Clock tree | port registers within 30 ps of the mean arrival | worst +15.1 ps at SS, +11.3 ps at FF | p07 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p07 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p07 |
+| IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
+| Idle power | at most 15% of full load | not run yet | |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 |
 
 
 ## Building and testing
@@ -35,7 +36,9 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench and mutant checks, a four-state simulation after reset, synthesis, floorplan and placement at full size, the floorplan check (and its rejection of a bad case), the placed-slack check against `signoff/pending`, and the early sign-off run on the placed design. Other targets are `make synth`, `make floorplan`, `make place`, `make early`, `make picture` and `make function`. Everything is written under `build/`, which is never committed.
+It runs the sign-off command's lock, design, testbench and mutant checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL.
+
+`make signoff` rebuilds everything from a clean checkout to the GDS and runs the whole sign-off and the project's own checks. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew`, `make picture` and `make function`. Everything is written under `build/`, which is never committed.
 
 The project needs these programs on the machine:
 
@@ -50,11 +53,11 @@ The project needs these programs on the machine:
 | `rtl/` | SystemVerilog RTL, one module per file; `isp_pkg.sv` holds `LANES` and the shared constants |
 | `macros/` | Behavioural models of the two SRAM macros |
 | `model/` | Reference model (`isp_model_pkg`), bit-exact with the RTL |
-| `tb/` | Self-checking testbench (`isp_tb`, twelve runs) and the four-state check (`isp_xcheck_tb`) |
+| `tb/` | Self-checking testbench (`isp_tb`, twelve runs), the four-state check (`isp_xcheck_tb`), the scan shift (`isp_scan_tb`) and cell models for netlist simulation |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
-| `flow/` | Layout flow settings and hooks: floorplan, macros, pins, power grid, scan |
+| `flow/` | Layout flow settings and hooks: floorplan, macros, pins, power grid, scan, placement repair, clock tree, routing |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | Own checks: floorplan and scan targets, placed slack, layout picture |
+| `scripts/` | Own checks: floorplan and scan targets, placed slack, routed checks, SLVT share and utilization, clock skew, layout pictures |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, prediction rules, design review |
 | `runs/` | Run table and the records of the runs that decided something |
