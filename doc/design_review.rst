@@ -41,27 +41,27 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - Port budgets taken from the clock pin would leave only 260 to 330 ps of insertion delay for the port registers.
      - medium
      - Not a fault as stated: budgets count from the mean clock arrival. The real constraint was added: port registers arrive within 30 ps of the mean, and every port connects straight to a flip-flop.
-     - Sign-off ``clocks`` and ``sdc`` checks; own skew script (planned, first full pass)
+     - Clock check by branch (``make clock-skew``) on the routed run p07: port registers within +15.1 ps of the mean at SS and +11.3 ps at FF; early sign-off ``sdc`` check on p06
    * - DR7
      - A lane's two 64x256 macros cannot both sit at the east end of a band facing west.
      - high
      - Each lane store is a facing pair with a 14 um channel. With two lanes the stores sit in the north-east and south-east corners, channels opening toward the packer.
-     - Macro placement script, floorplan check and placement picture
+     - Macro placement script, floorplan check and layout pictures of p06 and p07; p07 routes with no router violation
    * - DR8
      - The sample store's 12 um channels are rows shorter than 14 um and get no taps, and two pairs do not fit the west third.
      - high
      - Channels of 16 um. The store spans about 99 um of the width in the north-west and lane logic extends under it.
-     - Tap rule in ``signoff run --early``; floorplan check
+     - Tap rule in ``signoff run --early`` on p06 (161,627 cells on a row with taps); floorplan check on p07
    * - DR9
      - With banks split only by column group, a block's 32 left references and a column strip come from one single-port macro.
      - medium
      - The bank of a word is (column group + row) mod 2.
-     - Testbench run ``workload`` (block_cycles figure)
+     - Testbench run ``workload`` (block_cycles figure, 1476 at commit 52d98e3, where the round sequencing and not the sample store sets the interval)
    * - DR10
      - If two lanes synthesize above about 110,000 cells, the rule "nearest 80,000 within 2 to 5" returns a count that sign-off cannot run.
      - medium
      - The lane count is the one nearest 80,000 cells whose netlist fits, going to 1 if two do not fit, and it is checked again at RTL freeze.
-     - First synthesis cell count in the run records
+     - First synthesis cell count in the run records (r01); rechecked at p06, where one lane is 149,924 cells and still over the capacity (``synthesis_capacity`` in the pending list)
    * - DR11
      - The loop table had quantization start after the inverse vertical pass needed it.
      - low
