@@ -54,11 +54,11 @@ The outer references are broadcast once per block. They never change during a bl
 Selection
 ~~~~~~~~~
 
-A round ends when every lane with a candidate has finished its last strip or has exited. Selection then takes three cycles. Among the lanes that finished without exiting, and the best so far, the lowest cost wins, and a tie goes to the lower candidate index. A best from an earlier round always has the lower index. The winning lane then swaps its working and best lane-store macros in one cycle, and every lane registers the new best cost one cycle later.
+A round ends when every lane with a candidate has finished its last strip or has exited. The next round does not wait for that: its first strip starts one period after the last strip of the round before, and the block controller holds the old round's candidates until their done flags come in. Selection then takes three cycles. Among the lanes that finished without exiting, and the best so far, the lowest cost wins, and a tie goes to the lower candidate index. A best from an earlier round always has the lower index. The winning lane then swaps its working and best lane-store macros in one cycle, and every lane registers the new best cost one cycle later.
 
 A lane exits when its running cost is strictly greater than its copy of the best cost. Costs only grow, so a lane that exits would have lost anyway, and an exit never changes the result.
 
-After the last round the result packer drains the winner's best macro to the ``res_`` port, and the next block can start at once. A round that would have a lane write a macro that is still being drained stalls at its start until the drain has read it.
+After the last round the result packer drains the winner's best macro to the ``res_`` port, and the next block can start at once. A round that would have a lane write a macro that is still being drained stalls at its start until the drain has read it. While a drain is pending, a round therefore starts only once the round before has been captured and its winner may swap.
 
 Numeric rules
 -------------
@@ -202,6 +202,8 @@ The lane's strip loop runs from a strip's first prediction to the reference set-
 That is 40 cycles against 44, a margin of four cycles. The residual is registered before the engines, so the transform path starts one cycle after each prediction beat. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
 
 The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Counted from ``strip_go``, the worst strips (16x4 and 4x16) give their last inverse residual beat at c37 and their boundary line at c38, and the cost unit's done flag comes at c42, so the loop stays within the 44 cycles.
+
+The done flag of a round's last strip therefore comes three cycles into the next round, which has started on its period. The costs are captured then, and they must be captured before the cost units clear for the new candidates, eight cycles into the round (six after the lanes see the candidate start, so that every late beat of an exited candidate is in). The winner swaps six cycles into the round. The old candidate has then written its last reconstruction beat, a cycle before the round started, and the new candidate's first level beat is still twelve or more cycles away.
 
 A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 

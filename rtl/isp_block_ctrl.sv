@@ -1,9 +1,10 @@
 // Block sequencing: takes jobs from the queue, gathers their samples and runs their rounds.
 // A job is staged as soon as its region is loaded, and its references and strip 0 are fetched
 // while the previous block finishes. Within a block we start every strip on all lanes at once,
-// STRIP_PERIOD cycles apart, and at the end of each round hand the costs to the selector, which
-// picks and swaps while the next round starts. The result goes to the packer, after which the
-// region is released if the job asks for it.
+// STRIP_PERIOD cycles apart, and the next round starts on that period too, while the lanes still
+// finish the round before. We hold that round's candidates and hand its costs to the selector
+// when the last done flag comes in, and the selector picks and swaps early in the new round.
+// The result goes to the packer, after which the region is released if the job asks for it.
 
 module isp_block_ctrl import isp_pkg::*; (
   input  logic clk,
@@ -158,18 +159,31 @@ module isp_block_ctrl import isp_pkg::*; (
   assign take = head_valid && !job_full && table_valid && region_loaded[head_region] && !region_hold[head_region];
   assign pop = take;
 
+  // candidates of the running round, and of the round still waiting for its capture
+  logic [LANES-1:0] start_valid;
+  logic [LANES-1:0][2:0] start_index;
+  logic [LANES-1:0][6:0] start_mode;
+  logic [LANES-1:0] start_split;
+  logic [LANES-1:0] held_valid;
+  logic [LANES-1:0][2:0] held_index;
+  logic [LANES-1:0][6:0] held_mode;
+  logic [LANES-1:0] held_split;
+  logic capture_due;
+
   // round bookkeeping
   logic last_round;
   logic [LANES-1:0] lane_finished;
   logic round_finished;
+  logic held_finished;
   logic swap_hazard;
 
   assign last_round = 5'(round_base) + 5'(LANES) >= 5'(blk_count);
-  assign lane_finished = ~cand_valid | lane_done | lane_exit;
+  assign lane_finished = ~start_valid | lane_done | lane_exit;
   assign round_finished = (&lane_finished) && (strip != '0 || timer >= 6'(DONE_BLANK));
+  assign held_finished = &(~held_valid | lane_done | lane_exit);
 
   // A lane that may win this round must not swap while the packer still reads its best macro.
-  assign swap_hazard = |(cand_valid & lane_done & ~lane_exit & drain_pending);
+  assign swap_hazard = |(start_valid & lane_done & ~lane_exit & drain_pending);
 
   // phase decisions
   logic load_block;
@@ -178,6 +192,8 @@ module isp_block_ctrl import isp_pkg::*; (
   logic start_round;
   logic start_any;
   logic end_round;
+  logic overlap;
+  logic capture_held;
   logic hand_off;
 
   assign load_block = phase == PHASE_NONE && job_full && gather_idle;
@@ -186,13 +202,22 @@ module isp_block_ctrl import isp_pkg::*; (
                        && timer >= 6'(STRIP_PERIOD) && bands_ready;
   assign end_round = ((phase == PHASE_STRIPS && round_finished) || phase == PHASE_ROUND_END) && !swap_hazard;
 
-  // The next round starts in the cycle its costs are captured. The swap then reaches the lane
-  // stores three cycles into the round, long before the first level is written.
-  assign start_round = ((end_round && !last_round) || phase == PHASE_NEXT_ROUND)
+  // The last strip of a round gives its done flags three cycles past the period, so we start the
+  // next round on the period and capture the held round when the flags come in. They must come
+  // before the cost units clear, eight cycles into the new round. The swap then reaches the lane
+  // stores about six cycles into the round, after the old candidate's last write and long before
+  // the new one's first. With a drain pending we wait for the costs as before, because the
+  // winner's swap may have to stall and the new candidate must not overwrite its levels.
+  assign overlap = phase == PHASE_STRIPS && !round_finished && strip == blk_last_strip && !last_round
+                   && drain_pending == '0;
+  assign start_round = ((end_round && !last_round) || phase == PHASE_NEXT_ROUND || overlap)
                        && timer >= 6'(STRIP_PERIOD) && bands_ready && band_strip == '0;
   assign start_any = start_round0 || start_strip || start_round;
   assign hand_off = phase == PHASE_RESULT && result_ready;
-  assign capture = end_round;
+
+  // Not in the cycle of the new round's start, when the candidate outputs show the new round
+  assign capture_held = capture_due && held_finished && !(st_valid && st_round);
+  assign capture = end_round || capture_held;
   assign result_valid = phase == PHASE_RESULT;
 
   always_ff @(posedge clk) begin
@@ -355,10 +380,10 @@ module isp_block_ctrl import isp_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_valid <= '0;
+      start_valid <= '0;
     end else if (start_round0 || start_round) begin
       for (int i = 0; i < LANES; i++) begin
-        cand_valid[i] <= 5'(next_base) + 5'(i) < 5'(blk_count);
+        start_valid[i] <= 5'(next_base) + 5'(i) < 5'(blk_count);
       end
     end
   end
@@ -366,10 +391,54 @@ module isp_block_ctrl import isp_pkg::*; (
   always_ff @(posedge clk) begin
     if (start_round0 || start_round) begin
       for (int i = 0; i < LANES; i++) begin
-        cand_index[i] <= 3'(next_base + 4'(i));
-        cand_mode[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) +: 7];
-        cand_split[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) + 7];
+        start_index[i] <= 3'(next_base + 4'(i));
+        start_mode[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) +: 7];
+        start_split[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) + 7];
       end
+    end
+  end
+
+  // The held copy follows the running round, and stops for an overlapped start until the
+  // capture. It is a cycle behind, which only the start cycle of a round can see.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_due <= 1'b0;
+    end else if (start_round && overlap) begin
+      capture_due <= 1'b1;
+    end else if (capture_held) begin
+      capture_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+    end else if (!capture_due) begin
+      held_valid <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!capture_due) begin
+      held_index <= start_index;
+      held_mode <= start_mode;
+      held_split <= start_split;
+    end
+  end
+
+  // The lanes take the candidates with the strip start of a round and the selector takes them
+  // with the capture, so the start cycle shows the new round and every other cycle the held one.
+  always_comb begin
+    if (st_valid && st_round) begin
+      cand_valid = start_valid;
+      cand_index = start_index;
+      cand_mode = start_mode;
+      cand_split = start_split;
+    end else begin
+      cand_valid = held_valid;
+      cand_index = held_index;
+      cand_mode = held_mode;
+      cand_split = held_split;
     end
   end
 
