@@ -205,7 +205,27 @@ The predictor decodes the candidate's mode and lays out its reference windows be
 
 The done flag of a round's last strip therefore comes three cycles into the next round, which has started on its period. The costs are captured then, and they must be captured before the cost units clear for the new candidates, eight cycles into the round (six after the lanes see the candidate start, so that every late beat of an exited candidate is in). The winner swaps six cycles into the round. The old candidate has then written its last reconstruction beat, a cycle before the round started, and the new candidate's first level beat is still twelve or more cycles away.
 
-A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
+A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold.
+
+In that case the block controller asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The store must be free for this. A strip's band is therefore asked for only from the fourth cycle of the strip, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes at the 27th cycle or later, after the band is in. The interval between the early result and the cold block's result then adds up as follows.
+
+.. list-table:: Interval after a block whose last round ends early
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Strip 0 and references of the next job, from the end of the early round to the first strip start
+     - 44
+   * - Selection and hand-off of the early result, which overlap them
+     - -4
+   * - Eight rounds of four strips
+     - 1408
+   * - Last done flag, selection and hand-off of the cold block
+     - 7
+   * - Between the two results
+     - 1455
+
+The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 
 Lane count and size
 -------------------

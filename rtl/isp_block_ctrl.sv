@@ -79,6 +79,12 @@ module isp_block_ctrl import isp_pkg::*; (
   // the last strip start of a block, once that strip's prediction has read them.
   localparam int REFS_FREE = 8;
 
+  // A strip's band is asked for only once the previous strip's last cost beats are in, at the
+  // fourth cycle of the strip. A round that every lane leaves on those beats then leaves no band
+  // in the store that is no longer wanted, and the next job's gathers start at once. The lanes'
+  // own first cost beats of a strip come at cycle 27 or later, after the band is done.
+  localparam int BAND_WAIT = 4;
+
   typedef enum logic [2:0] {
     PHASE_NONE,
     PHASE_PREP,
@@ -140,6 +146,7 @@ module isp_block_ctrl import isp_pkg::*; (
   logic [1:0] pending_kind;
   logic [1:0][1:0] pending_strip;
   logic gather_idle;
+  logic blk_gather_busy;
   logic last_half;
   logic [2:0] active_tail;
 
@@ -196,7 +203,7 @@ module isp_block_ctrl import isp_pkg::*; (
   logic capture_held;
   logic hand_off;
 
-  assign load_block = phase == PHASE_NONE && job_full && gather_idle;
+  assign load_block = phase == PHASE_NONE && job_full && !blk_gather_busy;
   assign start_round0 = phase == PHASE_PREP && blk_refs_done && bands_ready && !copy_due;
   assign start_strip = phase == PHASE_STRIPS && !round_finished && strip != blk_last_strip
                        && timer >= 6'(STRIP_PERIOD) && bands_ready;
@@ -445,15 +452,19 @@ module isp_block_ctrl import isp_pkg::*; (
   // which gather goes next
   logic want_refs;
   logic want_band;
+  logic blk_bands_over;
   logic want_job_bands;
   logic want_job_refs;
   logic issue;
 
   assign want_refs = phase == PHASE_PREP && refs_due;
-  assign want_band = (phase == PHASE_PREP || phase == PHASE_STRIPS || phase == PHASE_ROUND_END
-                      || phase == PHASE_NEXT_ROUND) && band_due;
+  assign want_band = band_due && (phase == PHASE_PREP || phase == PHASE_ROUND_END || phase == PHASE_NEXT_ROUND
+                                  || (phase == PHASE_STRIPS && !round_finished && timer >= 6'(BAND_WAIT)));
+
+  // The next job's strip 0 goes in the cycle that the last round is over
+  assign blk_bands_over = (blk_bands_finished && !band_due) || (phase == PHASE_STRIPS && round_finished && last_round);
   assign want_job_bands = job_full && !job_error && !job_bands_requested && phase != PHASE_NONE
-                          && phase != PHASE_PREP && blk_bands_finished && !band_due;
+                          && phase != PHASE_PREP && blk_bands_over;
   assign want_job_refs = job_full && !job_error && !job_refs_requested && phase != PHASE_NONE
                          && phase != PHASE_PREP && blk_bands_finished
                          && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE));
@@ -494,6 +505,9 @@ module isp_block_ctrl import isp_pkg::*; (
       end else if (gather_ready) begin
         gather_valid <= 1'b0;
       end
+      if (load_block) begin
+        gather_owner_job <= 1'b0;
+      end
     end
   end
 
@@ -511,6 +525,11 @@ module isp_block_ctrl import isp_pkg::*; (
   assign done_kind = pending_kind[0];
   assign done_strip = pending_strip[0];
   assign gather_idle = !gather_valid && outstanding == '0;
+
+  // A job is loaded while its own gathers are still in flight, and they then belong to the block.
+  // The block before must have none left, because their done pulses would count for this one.
+  assign blk_gather_busy = (gather_valid && !gather_owner_job) || (outstanding != '0 && !pending_owner_job[0])
+                           || (outstanding == 2'd2 && !pending_owner_job[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -530,6 +549,9 @@ module isp_block_ctrl import isp_pkg::*; (
       pending_owner_job[accept_slot] <= gather_owner_job;
       pending_kind[accept_slot] <= gather_kind;
       pending_strip[accept_slot] <= gather_strip;
+    end
+    if (load_block) begin
+      pending_owner_job <= '0;
     end
   end
 
@@ -569,11 +591,11 @@ module isp_block_ctrl import isp_pkg::*; (
       bands_ready <= 1'b0;
       blk_bands_finished <= 1'b0;
     end else if (load_block) begin
-      refs_due <= !job_refs_done;
-      blk_refs_done <= job_refs_done;
-      band_due <= !job_bands_done;
+      refs_due <= !job_refs_requested;
+      blk_refs_done <= job_refs_done || (gather_done && done_owner_job && !done_kind);
+      band_due <= !job_bands_requested;
       band_strip <= '0;
-      bands_ready <= job_bands_done;
+      bands_ready <= job_bands_done || (gather_done && done_owner_job && done_kind);
       blk_bands_finished <= 1'b0;
     end else begin
       if (issue && want_refs) begin
