@@ -1,10 +1,9 @@
 // Block sequencing: takes jobs from the queue, gathers their samples and runs their rounds.
 // A job is staged as soon as its region is loaded, and its references and strip 0 are fetched
 // while the previous block finishes. Within a block we start every strip on all lanes at once,
-// STRIP_PERIOD cycles apart, and the next round starts on that period too, while the lanes still
-// finish the round before. We hold that round's candidates and hand its costs to the selector
-// when the last done flag comes in, and the selector picks and swaps early in the new round.
-// The result goes to the packer, after which the region is released if the job asks for it.
+// STRIP_PERIOD cycles apart, the first strip of a round included, and hand a round's costs to
+// the selector when its last done flag comes in, a few cycles into the next round. The result
+// goes to the packer, after which the region is released if the job asks for it.
 
 module isp_block_ctrl import isp_pkg::*; (
   input  logic clk,
