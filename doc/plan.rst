@@ -54,11 +54,11 @@ The outer references are broadcast once per block. They never change during a bl
 Selection
 ~~~~~~~~~
 
-A round ends when every lane with a candidate has finished its last strip or has exited. Selection then takes three cycles. Among the lanes that finished without exiting, and the best so far, the lowest cost wins, and a tie goes to the lower candidate index. A best from an earlier round always has the lower index. The winning lane then swaps its working and best lane-store macros in one cycle, and every lane registers the new best cost one cycle later.
+A round ends when every lane with a candidate has finished its last strip or has exited. The next round does not wait for that: its first strip starts one period after the last strip of the round before, and the block controller holds the old round's candidates until their done flags come in. Selection then takes three cycles. Among the lanes that finished without exiting, and the best so far, the lowest cost wins, and a tie goes to the lower candidate index. A best from an earlier round always has the lower index. The winning lane then swaps its working and best lane-store macros in one cycle, and every lane registers the new best cost one cycle later.
 
 A lane exits when its running cost is strictly greater than its copy of the best cost. Costs only grow, so a lane that exits would have lost anyway, and an exit never changes the result.
 
-After the last round the result packer drains the winner's best macro to the ``res_`` port, and the next block can start at once. A round that would have a lane write a macro that is still being drained stalls at its start until the drain has read it.
+After the last round the result packer drains the winner's best macro to the ``res_`` port, and the next block can start at once. A round that would have a lane write a macro that is still being drained stalls at its start until the drain has read it. While a drain is pending, a round therefore starts only once the round before has been captured and its winner may swap.
 
 Numeric rules
 -------------
@@ -203,7 +203,29 @@ That is 40 cycles against 44, a margin of four cycles. The residual is registere
 
 The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Counted from ``strip_go``, the worst strips (16x4 and 4x16) give their last inverse residual beat at c37 and their boundary line at c38, and the cost unit's done flag comes at c42, so the loop stays within the 44 cycles.
 
-A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold. The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
+The done flag of a round's last strip therefore comes three cycles into the next round, which has started on its period. The costs are captured then, and they must be captured before the cost units clear for the new candidates, eight cycles into the round (six after the lanes see the candidate start, so that every late beat of an exited candidate is in). The winner swaps six cycles into the round. The old candidate has then written its last reconstruction beat, a cycle before the round started, and the new candidate's first level beat is still twelve or more cycles away.
+
+A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold.
+
+In that case the block controller asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The store must be free for this. A strip's band is therefore asked for only from the fourth cycle of the strip, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes at the 27th cycle or later, after the band is in. The interval between the early result and the cold block's result then adds up as follows.
+
+.. list-table:: Interval after a block whose last round ends early
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Strip 0 and references of the next job, from the end of the early round to the first strip start
+     - 44
+   * - Selection and hand-off of the early result, which overlap them
+     - -4
+   * - Eight rounds of four strips
+     - 1408
+   * - Last done flag, selection and hand-off of the cold block
+     - 7
+   * - Between the two results
+     - 1455
+
+The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 
 Lane count and size
 -------------------

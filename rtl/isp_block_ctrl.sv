@@ -1,9 +1,9 @@
 // Block sequencing: takes jobs from the queue, gathers their samples and runs their rounds.
 // A job is staged as soon as its region is loaded, and its references and strip 0 are fetched
 // while the previous block finishes. Within a block we start every strip on all lanes at once,
-// STRIP_PERIOD cycles apart, and at the end of each round hand the costs to the selector, which
-// picks and swaps while the next round starts. The result goes to the packer, after which the
-// region is released if the job asks for it.
+// STRIP_PERIOD cycles apart, the first strip of a round included, and hand a round's costs to
+// the selector when its last done flag comes in, a few cycles into the next round. The result
+// goes to the packer, after which the region is released if the job asks for it.
 
 module isp_block_ctrl import isp_pkg::*; (
   input  logic clk,
@@ -78,6 +78,12 @@ module isp_block_ctrl import isp_pkg::*; (
   // the last strip start of a block, once that strip's prediction has read them.
   localparam int REFS_FREE = 8;
 
+  // A strip's band is asked for only once the previous strip's last cost beats are in, at the
+  // fourth cycle of the strip. A round that every lane leaves on those beats then leaves no band
+  // in the store that is no longer wanted, and the next job's gathers start at once. The lanes'
+  // own first cost beats of a strip come at cycle 27 or later, after the band is done.
+  localparam int BAND_WAIT = 4;
+
   typedef enum logic [2:0] {
     PHASE_NONE,
     PHASE_PREP,
@@ -139,6 +145,7 @@ module isp_block_ctrl import isp_pkg::*; (
   logic [1:0] pending_kind;
   logic [1:0][1:0] pending_strip;
   logic gather_idle;
+  logic blk_gather_busy;
   logic last_half;
   logic [2:0] active_tail;
 
@@ -158,18 +165,31 @@ module isp_block_ctrl import isp_pkg::*; (
   assign take = head_valid && !job_full && table_valid && region_loaded[head_region] && !region_hold[head_region];
   assign pop = take;
 
+  // candidates of the running round, and of the round still waiting for its capture
+  logic [LANES-1:0] start_valid;
+  logic [LANES-1:0][2:0] start_index;
+  logic [LANES-1:0][6:0] start_mode;
+  logic [LANES-1:0] start_split;
+  logic [LANES-1:0] held_valid;
+  logic [LANES-1:0][2:0] held_index;
+  logic [LANES-1:0][6:0] held_mode;
+  logic [LANES-1:0] held_split;
+  logic capture_due;
+
   // round bookkeeping
   logic last_round;
   logic [LANES-1:0] lane_finished;
   logic round_finished;
+  logic held_finished;
   logic swap_hazard;
 
   assign last_round = 5'(round_base) + 5'(LANES) >= 5'(blk_count);
-  assign lane_finished = ~cand_valid | lane_done | lane_exit;
+  assign lane_finished = ~start_valid | lane_done | lane_exit;
   assign round_finished = (&lane_finished) && (strip != '0 || timer >= 6'(DONE_BLANK));
+  assign held_finished = &(~held_valid | lane_done | lane_exit);
 
   // A lane that may win this round must not swap while the packer still reads its best macro.
-  assign swap_hazard = |(cand_valid & lane_done & ~lane_exit & drain_pending);
+  assign swap_hazard = |(start_valid & lane_done & ~lane_exit & drain_pending);
 
   // phase decisions
   logic load_block;
@@ -178,21 +198,32 @@ module isp_block_ctrl import isp_pkg::*; (
   logic start_round;
   logic start_any;
   logic end_round;
+  logic overlap;
+  logic capture_held;
   logic hand_off;
 
-  assign load_block = phase == PHASE_NONE && job_full && gather_idle;
+  assign load_block = phase == PHASE_NONE && job_full && !blk_gather_busy;
   assign start_round0 = phase == PHASE_PREP && blk_refs_done && bands_ready && !copy_due;
   assign start_strip = phase == PHASE_STRIPS && !round_finished && strip != blk_last_strip
                        && timer >= 6'(STRIP_PERIOD) && bands_ready;
   assign end_round = ((phase == PHASE_STRIPS && round_finished) || phase == PHASE_ROUND_END) && !swap_hazard;
 
-  // The next round starts in the cycle its costs are captured. The swap then reaches the lane
-  // stores three cycles into the round, long before the first level is written.
-  assign start_round = ((end_round && !last_round) || phase == PHASE_NEXT_ROUND)
+  // The last strip of a round gives its done flags three cycles past the period, so we start the
+  // next round on the period and capture the held round when the flags come in. They must come
+  // before the cost units clear, eight cycles into the new round. The swap then reaches the lane
+  // stores about six cycles into the round, after the old candidate's last write and long before
+  // the new one's first. With a drain pending we wait for the costs as before, because the
+  // winner's swap may have to stall and the new candidate must not overwrite its levels.
+  assign overlap = phase == PHASE_STRIPS && !round_finished && strip == blk_last_strip && !last_round
+                   && drain_pending == '0;
+  assign start_round = ((end_round && !last_round) || phase == PHASE_NEXT_ROUND || overlap)
                        && timer >= 6'(STRIP_PERIOD) && bands_ready && band_strip == '0;
   assign start_any = start_round0 || start_strip || start_round;
   assign hand_off = phase == PHASE_RESULT && result_ready;
-  assign capture = end_round;
+
+  // Not in the cycle of the new round's start, when the candidate outputs show the new round
+  assign capture_held = capture_due && held_finished && !(st_valid && st_round);
+  assign capture = end_round || capture_held;
   assign result_valid = phase == PHASE_RESULT;
 
   always_ff @(posedge clk) begin
@@ -355,10 +386,10 @@ module isp_block_ctrl import isp_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_valid <= '0;
+      start_valid <= '0;
     end else if (start_round0 || start_round) begin
       for (int i = 0; i < LANES; i++) begin
-        cand_valid[i] <= 5'(next_base) + 5'(i) < 5'(blk_count);
+        start_valid[i] <= 5'(next_base) + 5'(i) < 5'(blk_count);
       end
     end
   end
@@ -366,25 +397,73 @@ module isp_block_ctrl import isp_pkg::*; (
   always_ff @(posedge clk) begin
     if (start_round0 || start_round) begin
       for (int i = 0; i < LANES; i++) begin
-        cand_index[i] <= 3'(next_base + 4'(i));
-        cand_mode[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) +: 7];
-        cand_split[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) + 7];
+        start_index[i] <= 3'(next_base + 4'(i));
+        start_mode[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) +: 7];
+        start_split[i] <= blk_candidates[8 * (3'(next_base + 4'(i))) + 7];
       end
+    end
+  end
+
+  // The held copy follows the running round, and stops for an overlapped start until the
+  // capture. It is a cycle behind, which only the start cycle of a round can see.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_due <= 1'b0;
+    end else if (start_round && overlap) begin
+      capture_due <= 1'b1;
+    end else if (capture_held) begin
+      capture_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+    end else if (!capture_due) begin
+      held_valid <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!capture_due) begin
+      held_index <= start_index;
+      held_mode <= start_mode;
+      held_split <= start_split;
+    end
+  end
+
+  // The lanes take the candidates with the strip start of a round and the selector takes them
+  // with the capture, so the start cycle shows the new round and every other cycle the held one.
+  always_comb begin
+    if (st_valid && st_round) begin
+      cand_valid = start_valid;
+      cand_index = start_index;
+      cand_mode = start_mode;
+      cand_split = start_split;
+    end else begin
+      cand_valid = held_valid;
+      cand_index = held_index;
+      cand_mode = held_mode;
+      cand_split = held_split;
     end
   end
 
   // which gather goes next
   logic want_refs;
   logic want_band;
+  logic blk_bands_over;
   logic want_job_bands;
   logic want_job_refs;
   logic issue;
 
   assign want_refs = phase == PHASE_PREP && refs_due;
-  assign want_band = (phase == PHASE_PREP || phase == PHASE_STRIPS || phase == PHASE_ROUND_END
-                      || phase == PHASE_NEXT_ROUND) && band_due;
+  assign want_band = band_due && (phase == PHASE_PREP || phase == PHASE_ROUND_END || phase == PHASE_NEXT_ROUND
+                                  || (phase == PHASE_STRIPS && !round_finished && timer >= 6'(BAND_WAIT)));
+
+  // The next job's strip 0 goes in the cycle that the last round is over
+  assign blk_bands_over = (blk_bands_finished && !band_due) || (phase == PHASE_STRIPS && round_finished && last_round);
   assign want_job_bands = job_full && !job_error && !job_bands_requested && phase != PHASE_NONE
-                          && phase != PHASE_PREP && blk_bands_finished && !band_due;
+                          && phase != PHASE_PREP && blk_bands_over;
   assign want_job_refs = job_full && !job_error && !job_refs_requested && phase != PHASE_NONE
                          && phase != PHASE_PREP && blk_bands_finished
                          && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE));
@@ -425,6 +504,9 @@ module isp_block_ctrl import isp_pkg::*; (
       end else if (gather_ready) begin
         gather_valid <= 1'b0;
       end
+      if (load_block) begin
+        gather_owner_job <= 1'b0;
+      end
     end
   end
 
@@ -442,6 +524,11 @@ module isp_block_ctrl import isp_pkg::*; (
   assign done_kind = pending_kind[0];
   assign done_strip = pending_strip[0];
   assign gather_idle = !gather_valid && outstanding == '0;
+
+  // A job is loaded while its own gathers are still in flight, and they then belong to the block.
+  // The block before must have none left, because their done pulses would count for this one.
+  assign blk_gather_busy = (gather_valid && !gather_owner_job) || (outstanding != '0 && !pending_owner_job[0])
+                           || (outstanding == 2'd2 && !pending_owner_job[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -461,6 +548,9 @@ module isp_block_ctrl import isp_pkg::*; (
       pending_owner_job[accept_slot] <= gather_owner_job;
       pending_kind[accept_slot] <= gather_kind;
       pending_strip[accept_slot] <= gather_strip;
+    end
+    if (load_block) begin
+      pending_owner_job <= '0;
     end
   end
 
@@ -500,11 +590,11 @@ module isp_block_ctrl import isp_pkg::*; (
       bands_ready <= 1'b0;
       blk_bands_finished <= 1'b0;
     end else if (load_block) begin
-      refs_due <= !job_refs_done;
-      blk_refs_done <= job_refs_done;
-      band_due <= !job_bands_done;
+      refs_due <= !job_refs_requested;
+      blk_refs_done <= job_refs_done || (gather_done && done_owner_job && !done_kind);
+      band_due <= !job_bands_requested;
       band_strip <= '0;
-      bands_ready <= job_bands_done;
+      bands_ready <= job_bands_done || (gather_done && done_owner_job && done_kind);
       blk_bands_finished <= 1'b0;
     end else begin
       if (issue && want_refs) begin
