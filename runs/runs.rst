@@ -116,3 +116,14 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - 0
      - 30,418
      - r06
+   * - p08
+     - 469c0e2
+     - detailed routing, GDS
+     - 156,153
+     - +7.4
+     - 0
+     - +7.9 ps
+     - 16 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,932
+     - r07
