@@ -23,8 +23,8 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 | Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p08 |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; no router or antenna violation | p08 |
 | Clock tree | port registers within 30 ps of the mean arrival | worst 11.1 ps at SS, 16.7 ps at FF | p08 |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p07 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p07 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p08 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p08 |
 | IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
 | Idle power | at most 15% of full load | not run yet | |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 |
