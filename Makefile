@@ -125,16 +125,18 @@ test-check-floorplan:
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
-# Placement picture; the small copy is the one committed as doc/images/placed.png
+# Placement picture; the small copy is doc/images/placed.png, from run p06
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
 		openroad -exit -no_init scripts/picture.tcl
 	magick $(LAYOUT_DIR)/placed.png -resize 640x -colors 128 $(LAYOUT_DIR)/placed_small.png
 
-# Routed layout picture for the documents, at 0.6 um a pixel to stay small
+# Routed layout picture for the documents, at 0.6 um a pixel and 64 colours
+# to stay small; doc/images/routed.png is this file from run p08
 routed-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=doc/images/routed.png RESOLUTION=0.6 \
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.6 \
 		openroad -exit -no_init scripts/picture.tcl
+	magick $(LAYOUT_DIR)/routed.png -colors 64 $(LAYOUT_DIR)/routed_small.png
 
 # Clock arrivals by branch on the routed layout, at both corners. The port
 # registers must lie within 30 ps of the mean arrival that the port budgets
