@@ -37,3 +37,13 @@ endef
 
 # Programs of this folder that CI checks for before it starts
 TOOL_PROGRAMS = gatesyn laypnr poppy eqcheck
+
+# Activity runs: the testbench on a netlist, compiled by Poppy's Verilator
+# front end with a SAIF dump (folder, top, sources, build threads). Names
+# that begin with an underscore are most of the netlist's, so they stay in.
+define build_activity_sim
+mkdir -p $(1)
+poppy verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(2) -j $(4) --Mdir $(1) -o activity_sim $(3) > $(1)/build.log 2>&1 \
+	|| (tail -20 $(1)/build.log; false)
+endef
