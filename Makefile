@@ -155,3 +155,75 @@ xcheck:
 ci: function xcheck test-check-floorplan place check-floorplan placed-slack scan-sim equiv early
 
 .PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim
+
+# Idle power: the testbench's workload and idle runs on the routed netlist,
+# each dumped over its own measured window, and idle against full-load
+# standard-cell power from the timing engine at the corner of the core clock
+POWER_DIR = $(BUILD)/power
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+POWER_SDC ?= $(RESULTS)/6_final.sdc
+POWER_CORNER ?= SS
+POWER_THREADS ?= 3
+POWER_PERIOD_NS = 0.7407
+POWER_IDLE_LIMIT = 0.15
+POWER_MIN_COVERAGE = 0.95
+POWER_SIM = $(POWER_DIR)/sim/activity_sim
+
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
+	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz) \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(POWER_CORNER)_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(POWER_CORNER)_nldm_220123.lib) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_64x256.lib
+
+POWER_SIM_SOURCES = $(RTL_PACKAGES) model/isp_model_pkg.sv tb/isp_tb_pkg.sv \
+	$(BUILD)/scan/cells.v tb/isp_cell_models.sv tb/isp_power_cells.sv macros/*.sv \
+	$(POWER_NETLIST) tb/isp_tb.sv tb/isp_power_tb.sv
+
+$(POWER_SIM): $(BUILD)/scan/cells.v $(POWER_NETLIST) $(RTL_PACKAGES) model/isp_model_pkg.sv \
+		$(wildcard tb/*.sv) $(wildcard macros/*.sv)
+	$(call build_activity_sim,$(POWER_DIR)/sim,isp_power_tb,$(POWER_SIM_SOURCES),$(POWER_THREADS))
+
+# Each test first runs whole, for its own checks and the window that it
+# prints, then again with the dump open over that window alone
+POWER_RUNS = workload idle
+
+$(POWER_RUNS:%=$(POWER_DIR)/%_run.log): $(POWER_DIR)/%_run.log: $(POWER_SIM)
+	$(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD_NS) > $@.part 2>&1 || (tail -20 $@.part; false)
+	mv $@.part $@
+
+$(POWER_RUNS:%=$(POWER_DIR)/%.saif): $(POWER_DIR)/%.saif: $(POWER_DIR)/%_run.log
+	$(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD_NS) +activity=$@ \
+		+window_begin_ns=$$(awk '$$2 == "$*_begin_ns" {print $$3}' $<) \
+		+window_end_ns=$$(awk '$$2 == "$*_end_ns" {print $$3}' $<) \
+		> $(POWER_DIR)/$*_dump.log 2>&1 || (tail -20 $(POWER_DIR)/$*_dump.log; rm -f $@; false)
+
+# Ratio of two runs (full load, idle) into a report folder; the log must end
+# in the script's own verdict
+define idle_power
+(POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	POWER_TOP=isp_top POWER_SCOPE=isp_power_tb/bench/dut POWER_REPORT_DIR=$(3) \
+	POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) POWER_MIN_COVERAGE=$(POWER_MIN_COVERAGE) \
+	POWER_FULL_WINDOW=$(1) POWER_FULL_RUN_LOG=$(POWER_DIR)/$(1)_run.log \
+	POWER_FULL_DUMP_LOG=$(POWER_DIR)/$(1)_dump.log POWER_FULL_SAIF=$(4) \
+	POWER_IDLE_WINDOW=$(2) POWER_IDLE_RUN_LOG=$(POWER_DIR)/$(2)_run.log \
+	POWER_IDLE_DUMP_LOG=$(POWER_DIR)/$(2)_dump.log POWER_IDLE_SAIF=$(5) \
+	sta -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(3).log 2>&1; \
+	status=$$?; grep -A12 -E "^standard cells" $(3).log; grep "IDLE POWER" $(3).log; \
+	test $$status -eq 0 && tail -1 $(3).log | grep -qx "IDLE POWER PASS")
+endef
+
+idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
+	$(call idle_power,workload,idle,$(POWER_DIR)/report,$(POWER_DIR)/workload.saif,$(POWER_DIR)/idle.saif)
+
+# The check must fail on the workload run given as the idle one, and on an
+# idle dump cut in half
+test-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
+	head -c $$(($$(stat -c %s $(POWER_DIR)/idle.saif) / 2)) $(POWER_DIR)/idle.saif > $(POWER_DIR)/idle_cut.saif
+	! $(call idle_power,workload,idle,$(POWER_DIR)/bad_cut,$(POWER_DIR)/workload.saif,$(POWER_DIR)/idle_cut.saif)
+	grep -q "idle_cut.saif is cut short" $(POWER_DIR)/bad_cut.log
+	! $(call idle_power,workload,workload,$(POWER_DIR)/bad_window,$(POWER_DIR)/workload.saif,$(POWER_DIR)/workload.saif)
+	grep -q "of full load, above 15.00%" $(POWER_DIR)/bad_window.log
+	@echo "idle power check rejects both bad inputs"
+
+.PHONY: idle-power test-idle-power

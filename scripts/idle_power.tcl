@@ -1,0 +1,213 @@
+# Idle against full-load standard-cell power on the routed netlist
+
+package require json
+
+proc fail {message} {
+    puts "IDLE POWER FAIL: $message"
+    exit 1
+}
+
+proc require_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc require_file {path} {
+    if {![file readable $path] || [file size $path] == 0} {
+        fail "cannot read $path"
+    }
+    return $path
+}
+
+# Window of a run from the testbench's FIGURE lines. The full run must pass,
+# and the dump run must have opened and stopped its dump on the same edges.
+proc run_window {window run_log dump_log} {
+    set stream [open [require_file $run_log] r]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^BENCH PASS$} $text]} {
+        fail "$run_log has no BENCH PASS"
+    }
+    foreach edge {begin end} {
+        if {![regexp -line "^FIGURE ${window}_${edge}_ns (\\d+)\$" $text -> figure($edge)]} {
+            fail "$run_log gives no ${window}_${edge}_ns"
+        }
+    }
+
+    set stream [open [require_file $dump_log] r]
+    set text [read $stream]
+    close $stream
+    foreach edge {begin end} {
+        if {![regexp -line "^ACTIVITY $edge (\\d+) ns\$" $text -> dumped]} {
+            fail "$dump_log does not say where its dump ${edge}s"
+        }
+        if {$dumped != $figure($edge)} {
+            fail "$dump_log has its dump $edge at $dumped ns, the window's at $figure($edge) ns"
+        }
+    }
+    if {$figure(end) <= $figure(begin)} {
+        fail "empty $window window in $run_log"
+    }
+    return [list $figure(begin) $figure(end)]
+}
+
+# Copy of the design's part of a SAIF file, with the window as its duration.
+# The dump counts toggles and high time from its opening, but writes its
+# duration from time zero, which would dilute every activity by the time
+# before the window. The scope is also cut out because the file holds the
+# testbench's packages, whose array names the reader rejects.
+proc window_activity {saif scope begin_ns end_ns copy} {
+    set input [open [require_file $saif] r]
+    set output [open $copy w]
+    set path {}
+    set copying 0
+    set found 0
+    set scale ""
+    while {[gets $input line] >= 0} {
+        set text [string trim $line]
+        if {$found == 0 && [regexp {^\(TIMESCALE\s*(\d+)\s*(fs|ps|ns)\)$} $text -> count unit]} {
+            set scale [expr {$count * [dict get {fs 1e-6 ps 1e-3 ns 1.0} $unit]}]
+        } elseif {$found == 0 && [regexp {^\(DURATION\s+(\d+)\)$} $text -> duration]} {
+            if {$scale eq ""} {
+                fail "$saif gives no time scale before its duration"
+            }
+            set dump_end [expr {$duration * $scale}]
+            if {abs($dump_end - $end_ns) > 0.001} {
+                fail "$saif ends at $dump_end ns, the window at $end_ns ns"
+            }
+            set window [expr {round(($end_ns - $begin_ns) / $scale)}]
+            puts $output "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
+            puts $output "(TIMESCALE $count$unit)\n(DURATION $window)"
+        } elseif {[string match "(INSTANCE *" $text] || $text eq "(NET"} {
+            lappend path [string trim [string range $text [string length "(INSTANCE"] end]]
+            if {$path eq $scope} {
+                set copying 1
+                incr found
+            }
+        } elseif {$text eq ")"} {
+            if {$copying && $path eq $scope} {
+                puts $output $line
+                set copying 0
+            }
+            set path [lrange $path 0 end-1]
+        }
+        if {$copying} {
+            puts $output $line
+        }
+    }
+    close $input
+    puts $output ")"
+    close $output
+    if {![info exists window]} {
+        fail "$saif has no duration"
+    }
+    if {$found != 1} {
+        fail "$saif holds the scope [join $scope /] $found times"
+    }
+    if {$copying || [llength $path] != 0} {
+        fail "$saif is cut short"
+    }
+}
+
+# Activity of both windows
+set build [require_env POWER_REPORT_DIR]
+file mkdir $build
+set scope [split [require_env POWER_SCOPE] /]
+foreach run {FULL IDLE} {
+    set window [require_env POWER_${run}_WINDOW]
+    lassign [run_window $window [require_env POWER_${run}_RUN_LOG] [require_env POWER_${run}_DUMP_LOG]] begin end
+    set activity($run) [file join $build [string tolower $run].saif]
+    window_activity [require_env POWER_${run}_SAIF] $scope $begin $end $activity($run)
+    set power($run,window) "$begin to $end ns"
+}
+
+# Design at the chosen corner
+foreach library [require_env POWER_LIBS] {
+    read_liberty [require_file $library]
+}
+read_verilog [require_file [require_env POWER_NETLIST]]
+link_design [require_env POWER_TOP]
+read_sdc [require_file [require_env POWER_SDC]]
+# The layout's constraints leave the test inputs free, the bench holds them low
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+read_spef [require_file [require_env POWER_SPEF]]
+
+set standard_cells [get_cells -filter "is_memory != 1 && is_macro != 1" *]
+set signal_pins [get_pins -of_objects $standard_cells -filter "direction != internal"]
+set all_pins [get_pins *]
+if {[llength $signal_pins] == 0} {
+    fail "no standard-cell pins in the netlist"
+}
+
+# Power of both runs
+foreach run {FULL IDLE} {
+    # Chunks of pins, since one long list takes the command quadratic time
+    for {set first 0} {$first < [llength $all_pins]} {incr first 10000} {
+        unset_power_activity -pins [lrange $all_pins $first [expr {$first + 9999}]]
+    }
+    read_saif -scope [lindex $scope end] $activity($run)
+    set report [file join $build [string tolower $run]_power.json]
+    report_power -format json -digits 6 > $report
+    set stream [open $report r]
+    set groups [json::json2dict [read $stream]]
+    close $stream
+    report_power -digits 4 > [file join $build [string tolower $run]_power.rpt]
+
+    # Pins that took their activity from the dump
+    set origins [dict create]
+    foreach pin $signal_pins {
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    set annotated [expr {[dict exists $origins saif] ? [dict get $origins saif] : 0}]
+    puts "$run activity origins of standard-cell pins: $origins"
+
+    foreach part {internal switching leakage total} {
+        set cells [expr {[dict get $groups Total $part] - [dict get $groups Macro $part]}]
+        if {![string is double -strict $cells] || $cells < 0} {
+            fail "$run $part power is $cells"
+        }
+        set power($run,$part) $cells
+    }
+    set power($run,clock) [dict get $groups Clock total]
+    set power($run,pins) $annotated
+    set power($run,coverage) [expr {double($annotated) / [llength $signal_pins]}]
+}
+
+# Ratio against the limit
+set limit [require_env POWER_IDLE_LIMIT]
+set minimum_coverage [require_env POWER_MIN_COVERAGE]
+if {$power(FULL,total) <= 0} {
+    fail "full-load standard-cell power is $power(FULL,total) W"
+}
+set ratio [expr {$power(IDLE,total) / $power(FULL,total)}]
+
+set labels {internal "internal power" switching "switching power" leakage "leakage power" \
+    total "total power" clock "of which clock network"}
+set lines {}
+lappend lines [format "%-32s %14s %14s" "standard cells" "full load" "idle"]
+lappend lines [format "%-32s %14s %14s" "window" $power(FULL,window) $power(IDLE,window)]
+foreach part {internal switching leakage total clock} {
+    lappend lines [format "%-32s %11.4f mW %11.4f mW" [dict get $labels $part] \
+        [expr {$power(FULL,$part) * 1e3}] [expr {$power(IDLE,$part) * 1e3}]]
+}
+lappend lines [format "%-32s %14d %14d" "pins with dumped activity" $power(FULL,pins) $power(IDLE,pins)]
+lappend lines [format "%-32s %13.2f%% %13.2f%%" "share of [llength $signal_pins] signal pins" \
+    [expr {100.0 * $power(FULL,coverage)}] [expr {100.0 * $power(IDLE,coverage)}]]
+lappend lines [format "idle ratio %.2f%%, limit %.2f%%" [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+set summary [join $lines \n]
+puts $summary
+set stream [open [file join $build idle_power.txt] w]
+puts $stream $summary
+close $stream
+
+foreach run {FULL IDLE} {
+    if {$power($run,coverage) < $minimum_coverage} {
+        fail "only [format %.1f [expr {100.0 * $power($run,coverage)}]]% of the pins have activity in the $run run"
+    }
+}
+if {$ratio > $limit} {
+    fail [format "idle standard-cell power is %.2f%% of full load, above %.2f%%" [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+}
+puts "IDLE POWER PASS"

@@ -1,0 +1,41 @@
+// Clock gate models for every ICG size and Vt that repair may leave in a routed netlist
+
+// Enable latch open while the clock is low, as in tb/isp_cell_models.sv
+`define ISP_POWER_CLOCK_GATE(NAME) \
+module NAME ( \
+  output logic GCLK, \
+  input  logic ENA, \
+  input  logic SE, \
+  input  logic CLK \
+); \
+  logic enable_latch; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable_latch = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latch; \
+endmodule
+
+`ISP_POWER_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`ISP_POWER_CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+`ISP_POWER_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`ISP_POWER_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+
+`undef ISP_POWER_CLOCK_GATE
