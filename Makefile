@@ -198,10 +198,17 @@ $(POWER_RUNS:%=$(POWER_DIR)/%.saif): $(POWER_DIR)/%.saif: $(POWER_DIR)/%_run.log
 		+window_end_ns=$$(awk '$$2 == "$*_end_ns" {print $$3}' $<) \
 		> $(POWER_DIR)/$*_dump.log 2>&1 || (tail -20 $(POWER_DIR)/$*_dump.log; rm -f $@; false)
 
+# The layout's constraints name the slow library in their driving cells
+POWER_CONSTRAINTS = $(POWER_DIR)/constraints_$(POWER_CORNER).sdc
+
+$(POWER_CONSTRAINTS): $(POWER_SDC)
+	mkdir -p $(POWER_DIR)
+	sed 's/_SS_nldm_/_$(POWER_CORNER)_nldm_/g' $< > $@
+
 # Ratio of two runs (full load, idle) into a report folder; the log must end
 # in the script's own verdict
 define idle_power
-(POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+(POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_CONSTRAINTS) POWER_SPEF=$(POWER_SPEF) \
 	POWER_TOP=isp_top POWER_SCOPE=isp_power_tb/bench/dut POWER_REPORT_DIR=$(3) \
 	POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) POWER_MIN_COVERAGE=$(POWER_MIN_COVERAGE) \
 	POWER_FULL_WINDOW=$(1) POWER_FULL_RUN_LOG=$(POWER_DIR)/$(1)_run.log \
@@ -213,12 +220,12 @@ define idle_power
 	test $$status -eq 0 && tail -1 $(3).log | grep -qx "IDLE POWER PASS")
 endef
 
-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
-	$(call idle_power,workload,idle,$(POWER_DIR)/report,$(POWER_DIR)/workload.saif,$(POWER_DIR)/idle.saif)
+idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_CONSTRAINTS)
+	$(call idle_power,workload,idle,$(POWER_DIR)/report_$(POWER_CORNER),$(POWER_DIR)/workload.saif,$(POWER_DIR)/idle.saif)
 
 # The check must fail on the workload run given as the idle one, and on an
 # idle dump cut in half
-test-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
+test-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_CONSTRAINTS)
 	head -c $$(($$(stat -c %s $(POWER_DIR)/idle.saif) / 2)) $(POWER_DIR)/idle.saif > $(POWER_DIR)/idle_cut.saif
 	! $(call idle_power,workload,idle,$(POWER_DIR)/bad_cut,$(POWER_DIR)/workload.saif,$(POWER_DIR)/idle_cut.saif)
 	grep -q "idle_cut.saif is cut short" $(POWER_DIR)/bad_cut.log

@@ -54,10 +54,10 @@ proc run_window {window run_log dump_log} {
 }
 
 # Copy of the design's part of a SAIF file, with the window as its duration.
-# The dump counts toggles and high time from its opening, but writes its
-# duration from time zero, which would dilute every activity by the time
-# before the window. The scope is also cut out because the file holds the
-# testbench's packages, whose array names the reader rejects.
+# The dump counts toggles and high time from its opening, but its duration
+# and low times from time zero, which would dilute every activity by the
+# time before the window. The scope is also cut out because the file holds
+# the testbench's packages, whose array names the reader rejects.
 proc window_activity {saif scope begin_ns end_ns copy} {
     set input [open [require_file $saif] r]
     set output [open $copy w]
@@ -78,6 +78,7 @@ proc window_activity {saif scope begin_ns end_ns copy} {
                 fail "$saif ends at $dump_end ns, the window at $end_ns ns"
             }
             set window [expr {round(($end_ns - $begin_ns) / $scale)}]
+            set before [expr {round($begin_ns / $scale)}]
             puts $output "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
             puts $output "(TIMESCALE $count$unit)\n(DURATION $window)"
         } elseif {[string match "(INSTANCE *" $text] || $text eq "(NET"} {
@@ -94,6 +95,18 @@ proc window_activity {saif scope begin_ns end_ns copy} {
             set path [lrange $path 0 end-1]
         }
         if {$copying} {
+            if {[regexp {^(\s*\(\S+) \(T0 (\d+)\) \(T1 (\d+)\) (.*) \(TC (\d+)\)\)$} $line -> name low high rest toggles]} {
+                set low [expr {$low - $before}]
+                if {$low < 0} {
+                    fail "$saif counts time before the window on $name"
+                }
+                # A net that is high when the dump opens counts one toggle,
+                # which would be the only activity of a net held high
+                if {$toggles == 1 && $high == $window} {
+                    set toggles 0
+                }
+                set line "$name (T0 $low) (T1 $high) $rest (TC $toggles))"
+            }
             puts $output $line
         }
     }
