@@ -9,9 +9,9 @@ module isp_power_tb;
   string activity_file = "activity.saif";
 
   // The dump opens at the window's start and the run stops at its end, so the
-  // toggle counts cover the window alone. The dump's duration still counts
-  // from time zero and is set to the window by the power script. Without a
-  // window the bench runs whole and dumps nothing.
+  // toggle counts cover the window alone. The dump's duration and low times
+  // still count from time zero, and the power script moves them to the
+  // window. Without a window the bench runs whole and dumps nothing.
   initial begin
     if ($value$plusargs("window_begin_ns=%f", begin_ns) && $value$plusargs("window_end_ns=%f", end_ns)) begin
       void'($value$plusargs("activity=%s", activity_file));
