@@ -204,6 +204,7 @@ module isp_tb;
   bit job_fire = 1'b0;
   bit job_reset_seen = 1'b0;
   int jobs_sent = 0;
+  longint job_accept_cycle = 0;
 
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -220,6 +221,7 @@ module isp_tb;
         if (job_beat == 1) begin
           void'(job_queue.pop_front());
           jobs_sent++;
+          job_accept_cycle = cycle;
           job_beat = 0;
         end else begin
           job_beat = 1;
@@ -264,11 +266,13 @@ module isp_tb;
     logic [63:0] beat1;
     int image;
     int table_index;
+    int other_table_index;
   } expected_entry_t;
 
   expected_entry_t expected_job[$];
   rate_table_t job_table;
   result_t current_result;
+  result_t other_result;
   int res_beat = 0;
   bit res_reset_seen = 1'b0;
   bit res_offer_open = 1'b0;
@@ -342,6 +346,17 @@ module isp_tb;
       fill_region(expected_job[0].image);
       job_table = table_history[expected_job[0].table_index];
       current_result = evaluate(decode_job(expected_job[0].beat0, expected_job[0].beat1), region_samples, job_table);
+
+      // Where the specification leaves the table of a job open, the other one may match instead
+      if (expected_job[0].other_table_index >= 0 && beat !== current_result.beat[0]) begin
+        job_table = table_history[expected_job[0].other_table_index];
+        other_result = evaluate(decode_job(expected_job[0].beat0, expected_job[0].beat1), region_samples, job_table);
+        if (beat === other_result.beat[0]) begin
+          note($sformatf("%s used table %0d, not %0d", job_name(expected_job[0]), expected_job[0].other_table_index,
+                         expected_job[0].table_index));
+          current_result = other_result;
+        end
+      end
       header_cycle.push_back(cycle);
       check_header(beat, expected_job[0], current_result.beat.size());
     end
@@ -702,6 +717,7 @@ module isp_tb;
     expected_entry.beat1 = beat1;
     expected_entry.image = image;
     expected_entry.table_index = table_history.size() - 1;
+    expected_entry.other_table_index = -1;
     expected_job.push_back(expected_entry);
   endfunction
 
@@ -799,6 +815,99 @@ module isp_tb;
     x0 = 16 * random_below(4);
     y0 = 16 * random_below(4);
     add_block(image, release_region, SIZE_16X16, x0, y0, 30, lambda_for_qp(30), 8, beat);
+  endfunction
+
+  // Every mode and split of one block position, costed by the model strip by strip, so that a
+  // test can pick a candidate that exits in a chosen strip against a chosen best
+  localparam int POOL_SIZE = 134;
+  logic [7:0] pool_code[POOL_SIZE];
+  int unsigned pool_prefix[POOL_SIZE][4];
+  int unsigned pool_last_term[POOL_SIZE][4];
+
+  function automatic void build_pool(input int image, input int size, input int x0, input int y0, input int qp,
+                                     input int lambda);
+    job_t job;
+    candidate_t costed;
+    int unsigned sum;
+    int beats;
+    fill_region(image);
+    for (int k = 0; k < POOL_SIZE; k++) begin
+      pool_code[k] = candidate(k % 67, 1'(k / 67));
+      job = decode_job(descriptor_beat0(0, image_region[image], 1'b0, x0 / 4, y0 / 4, size, qp, 1, lambda, 0),
+                       {56'(0), pool_code[k]});
+      costed = evaluate_candidate(job, region_samples, active_table, 0);
+      sum = 0;
+      for (int strip = 0; strip < 4; strip++) begin
+        pool_last_term[k][strip] = 0;
+        if (strip < job.strips) begin
+          sum = saturating_add(sum, longint'(costed.strip[strip].cost));
+          beats = costed.strip[strip].geometry.beats;
+          pool_last_term[k][strip] = costed.strip[strip].sse[beats - 1];
+          if (costed.strip[strip].weighted_rate[beats - 1] < pool_last_term[k][strip]) begin
+            pool_last_term[k][strip] = costed.strip[strip].weighted_rate[beats - 1];
+          end
+        end
+        pool_prefix[k][strip] = sum;
+      end
+    end
+  endfunction
+
+  // A best candidate, and a later one that passes its cost in strip `strip`: in the first quarter
+  // of that strip's cost (part 0), in the middle (part 1), only on its final beat (part 2) or anywhere (part 3)
+  function automatic bit find_exit_pair(input int strip, input int part, input int start, output int best,
+                                        output int late);
+    longint unsigned start_sum;
+    longint unsigned end_sum;
+    longint unsigned total;
+    bit fits;
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      best = (start + i) % POOL_SIZE;
+      total = pool_prefix[best][3];
+      for (int j = 0; j < POOL_SIZE; j++) begin
+        late = (start + 61 * j + 17) % POOL_SIZE;
+        start_sum = strip == 0 ? 0 : pool_prefix[late][strip - 1];
+        end_sum = pool_prefix[late][strip];
+        if (late == best || start_sum > total || end_sum <= total) begin
+          continue;
+        end
+        case (part)
+          0: fits = (total - start_sum) * 4 < end_sum - start_sum;
+          1: fits = (total - start_sum) * 4 >= end_sum - start_sum && (total - start_sum) * 4 < 3 * (end_sum - start_sum);
+          2: fits = end_sum - total <= pool_last_term[late][strip];
+          default: fits = 1'b1;
+        endcase
+        if (fits) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A third candidate that beats the best (wins) or loses to it
+  function automatic bit find_third(input int best, input int late, input bit wins, input int start, output int third);
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      third = (start + i) % POOL_SIZE;
+      if (third == best || third == late) begin
+        continue;
+      end
+      if (wins ? pool_prefix[third][3] < pool_prefix[best][3] : pool_prefix[third][3] > pool_prefix[best][3]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Round 0 evaluates `first` in every lane, round 1 `second` and round 2 `third`
+  function automatic logic [63:0] round_candidates(input int count, input int first, input int second, input int third);
+    logic [63:0] beat;
+    int round;
+    beat = random_candidates(count);
+    for (int k = 0; k < count; k++) begin
+      round = k / LANES;
+      beat[8 * k +: 8] = pool_code[round == 0 ? first : round == 1 ? second : third];
+    end
+    return beat;
   endfunction
 
   // sizes
@@ -915,6 +1024,73 @@ module isp_tb;
         split = random_below(2);
         beat = placed_candidates(count, good_index, good_mode, split);
         add_positioned_block(image, i == 11, size, 27, lambda_for_qp(27), count, beat);
+      end
+    end
+    wait_drained();
+    run_exit_rounds();
+  endtask
+
+  // Exits placed in chosen strips of chosen rounds, with the next job always queued. Scenarios
+  // that the costs of a natural image cannot give are placed on a column or row image, whose
+  // costs spread far more.
+  task automatic run_exit_rounds();
+    int exit_strip[11] = '{3, 3, 3, 1, 1, 0, 3, 3, 3, 2, 0};
+    int exit_part[11] = '{0, 2, 1, 1, 0, 3, 0, 1, 2, 2, 1};
+    bit third_wins[6] = '{1, 1, 0, 1, 0, 1};
+    bit placed[11] = '{default: 1'b0};
+    int image;
+    int best;
+    int late;
+    int third;
+    int count;
+    logic [63:0] beat;
+    res_ready_percent = 100;
+    for (int pass = 0; pass < 3; pass++) begin
+      if (placed.and() == 1'b1) begin
+        break;
+      end
+      image = add_image(pass == 0 ? IMAGE_NATURAL : pass == 1 ? IMAGE_COLUMNS : IMAGE_ROWS);
+      build_pool(image, SIZE_16X16, 16, 16, 30, lambda_for_qp(30));
+
+      // A round that ends early in the middle of a block, then a third round that must run in full
+      count = 2 * LANES + 1 > 8 ? 8 : 2 * LANES + 1;
+      for (int i = 0; i < 6; i++) begin
+        if (placed[i] || !find_exit_pair(exit_strip[i], exit_part[i], random_below(POOL_SIZE), best, late) ||
+            !find_third(best, late, third_wins[i], random_below(POOL_SIZE), third)) begin
+          continue;
+        end
+        placed[i] = 1'b1;
+        note($sformatf("round 1 exits in strip %0d (part %0d): costs %0d, %0d, %0d", exit_strip[i], exit_part[i],
+                       pool_prefix[best][3], pool_prefix[late][3], pool_prefix[third][3]));
+        add_block(image, 1'b0, SIZE_16X16, 16, 16, 30, lambda_for_qp(30), count,
+                  round_candidates(count, best, late, third));
+        if (i % 2 == 1) begin
+          add_random_block(image, 1'b0, SIZE_4X8 + random_below(2), 1);
+        end
+      end
+
+      // The last round of a block ends early at several points of its last strip
+      count = 2 * LANES;
+      for (int i = 6; i < 11; i++) begin
+        if (placed[i] || !find_exit_pair(exit_strip[i], exit_part[i], random_below(POOL_SIZE), best, late)) begin
+          continue;
+        end
+        placed[i] = 1'b1;
+        note($sformatf("last round exits in strip %0d (part %0d): costs %0d, %0d", exit_strip[i], exit_part[i],
+                       pool_prefix[best][3], pool_prefix[late][3]));
+        add_block(image, 1'b0, SIZE_16X16, 16, 16, 30, lambda_for_qp(30), count,
+                  round_candidates(count, best, late, late));
+        if (i == 8) begin
+          add_random_block(image, 1'b0, SIZE_8X8, 2);
+        end
+      end
+      beat = random_candidates(3);
+      add_positioned_block(image, 1'b1, SIZE_16X8, 30, lambda_for_qp(30), 3, beat);
+    end
+    for (int i = 0; i < 11; i++) begin
+      if (!placed[i]) begin
+        fail($sformatf("no candidates found for an exit in strip %0d, part %0d, %s", exit_strip[i], exit_part[i],
+                       i < 6 ? "round 1 of 3" : "last round"));
       end
     end
     wait_drained();
@@ -1227,6 +1403,50 @@ module isp_tb;
     wait_drained();
   endtask
 
+  // Cost of a job's candidates by the model, with the table now active
+  function automatic int unsigned model_cost(input int image, input logic [63:0] beat0, input logic [63:0] beat1,
+                                             input int index);
+    candidate_t costed;
+    fill_region(image);
+    costed = evaluate_candidate(decode_job(beat0, beat1), region_samples, active_table, index);
+    return costed.cost;
+  endfunction
+
+  // A block with a low best, straight followed by blocks whose every candidate costs more
+  task automatic run_best_reset();
+    int image;
+    int unsigned low;
+    int unsigned cheapest;
+    int count;
+    logic [63:0] beat;
+    expected_entry_t entry;
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 3; i++) begin
+      add_positioned_block(image, 1'b0, SIZE_16X16, 30, lambda_for_qp(24), 8, random_candidates(8));
+      entry = expected_job[expected_job.size() - 1];
+      low = COST_MAX;
+      for (int k = 0; k < 8; k++) begin
+        cheapest = model_cost(image, entry.beat0, entry.beat1, k);
+        low = cheapest < low ? cheapest : low;
+      end
+      count = i + 1;
+      beat = random_candidates(count);
+      add_positioned_block(image, i == 2, i == 2 ? SIZE_16X16 : SIZE_8X8, 30, 24'hff_ffff, count, beat);
+      entry = expected_job[expected_job.size() - 1];
+      cheapest = COST_MAX;
+      for (int k = 0; k < count; k++) begin
+        if (model_cost(image, entry.beat0, entry.beat1, k) < cheapest) begin
+          cheapest = model_cost(image, entry.beat0, entry.beat1, k);
+        end
+      end
+      note($sformatf("best %0d, then a block of %0d candidates costing %0d or more", low, count, cheapest));
+      if (cheapest <= low) begin
+        fail("the second block does not cost more than the best of the first");
+      end
+    end
+    wait_drained();
+  endtask
+
   // cost saturation and ties
   task automatic run_cost();
     int image;
@@ -1236,6 +1456,7 @@ module isp_tb;
     int qp;
     int lambda;
     res_ready_percent = 100;
+    run_best_reset();
 
     // identical candidates, where the lowest index must win
     image = add_image(IMAGE_NATURAL);
@@ -1316,6 +1537,20 @@ module isp_tb;
     add_block(image, 1'b0, SIZE_16X8, 0, 60, 30, 4000, 1, random_candidates(1));
     add_block(image, 1'b0, SIZE_4X8, 60, 60, 30, 4000, 1, random_candidates(1));
     add_random_block(image, 1'b1, SIZE_8X4, 1);
+    wait_drained();
+
+    // A malformed job straight between two good ones, behind blocks of every length
+    image = add_image(IMAGE_NATURAL);
+    wait_drained();
+    add_long_block(image, 1'b0);
+    add_block(image, 1'b0, SIZE_8X8, 8, 8, 30, 4000, 0, random_candidates(8));
+    add_random_block(image, 1'b0, SIZE_4X8, 1);
+    add_random_block(image, 1'b0, SIZE_16X16, 3);
+    add_block(image, 1'b0, 7, 0, 0, 30, 4000, 2, random_candidates(2));
+    add_random_block(image, 1'b0, SIZE_16X8, 5);
+    add_block(image, 1'b0, SIZE_16X16, 56, 0, 30, 4000, 1, random_candidates(1));
+    add_block(image, 1'b0, SIZE_16X16, 48, 48, 30, 4000, 4, random_candidates(4));
+    add_random_block(image, 1'b1, SIZE_8X4, 2);
 
     // a region released only by a malformed job
     image = add_image(IMAGE_NOISE);
@@ -1491,6 +1726,124 @@ module isp_tb;
       apb_expect(ADDRESS_RATE + 12'(4 * i), {20'h0, values[i]});
     end
     apb_expect(ADDRESS_CTRL, '0);
+    run_commit_boundary();
+  endtask
+
+  // Cycle count at the pclk edge that takes a write of CTRL.COMMIT
+  longint commit_write_cycle = 0;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CTRL && apb_pwdata[0]) begin
+      commit_write_cycle = cycle;
+    end
+  end
+
+  // Cold block latency, then commits that meet a block boundary with the next block queued
+  task automatic run_commit_boundary();
+    int offset[3] = '{40, 22, 12};
+    int image;
+    int first;
+    int old_index;
+    int new_index;
+    int bound;
+    longint cold;
+    longint accepted;
+    longint target;
+    longint start;
+    longint margin;
+    logic [11:0] steep[64];
+    logic [11:0] typical[64];
+    logic [31:0] status;
+    logic [31:0] previous;
+    expected_entry_t entry;
+    result_t old_result;
+    result_t new_result;
+    res_ready_percent = 100;
+    typical_table(typical);
+    for (int i = 0; i < 64; i++) begin
+      steep[i] = 12'(3 * int'(typical[i]) + 16 * (i % 16));
+    end
+
+    // cold block of eight 16x16 candidates on an idle engine with its region loaded
+    image = add_image(IMAGE_NATURAL);
+    wait_drained();
+    wait_cycles(100);
+    expect_status_bit(STATUS_ENGINE_BUSY, 1'b0, "ENGINE_BUSY before the cold block");
+    first = header_cycle.size();
+    add_long_block(image, 1'b0);
+    wait_drained();
+    cold = header_cycle[first] + 1 - job_accept_cycle;
+    bound = ((8 + LANES - 1) / LANES) * 176 + 48;
+    note($sformatf("cold block: %0d cycles from the second descriptor beat to the header, bound %0d", cold, bound));
+    $display("FIGURE cold_block_cycles %0d", cold);
+
+    // A commit written in the last strip of a block must reach the queued block that follows,
+    // since the copy is made at the boundary after the last selection and that block waits for it
+    for (int trial = 0; trial < 3; trial++) begin
+      write_shadow(trial % 2 == 0 ? steep : typical);
+      old_index = table_history.size() - 1;
+      first = header_cycle.size();
+      add_long_block(image, 1'b0);
+      add_positioned_block(image, 1'b0, SIZE_16X16, 30, lambda_for_qp(30), 2, random_candidates(2));
+      entry = expected_job[expected_job.size() - 1];
+      table_history.push_back(shadow_table);
+      new_index = table_history.size() - 1;
+      fill_region(image);
+      job_table = table_history[old_index];
+      old_result = evaluate(decode_job(entry.beat0, entry.beat1), region_samples, job_table);
+      job_table = table_history[new_index];
+      new_result = evaluate(decode_job(entry.beat0, entry.beat1), region_samples, job_table);
+      if (old_result.beat[0] === new_result.beat[0]) begin
+        fail("the two tables give the queued block the same header");
+      end
+      while (job_queue.size() == 2) begin
+        @(negedge clk);
+      end
+      accepted = job_accept_cycle;
+      target = accepted + cold - 7 - offset[trial];
+      while (cycle < target - 26) begin
+        @(negedge clk);
+      end
+      apb_write(ADDRESS_CTRL, 32'h1);
+      while (header_cycle.size() == first) begin
+        @(negedge clk);
+      end
+
+      // The next block starts about seven cycles before the header, and the request needs up to
+      // three more to cross. Close to that start the interface allows either table.
+      margin = header_cycle[first] + 1 - 7 - (commit_write_cycle + 3);
+      note($sformatf("commit written %0d cycles before the estimated start of the next block", margin + 3));
+      foreach (expected_job[i]) begin
+        if (expected_job[i].beat0 == entry.beat0) begin
+          expected_job[i].table_index = margin >= -8 ? new_index : old_index;
+          expected_job[i].other_table_index = margin >= -8 && margin < 4 ? old_index : -1;
+        end
+      end
+      wait_commit_rest(status);
+      set_active(shadow_table);
+      wait_drained();
+    end
+
+    // A commit under back-to-back blocks completes within a block and its handshake
+    for (int i = 0; i < 3; i++) begin
+      add_long_block(image, i == 2);
+    end
+    while (job_queue.size() == 3) begin
+      @(negedge clk);
+    end
+    wait_cycles(300);
+    read_status(previous);
+    start = cycle;
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_commit_rest(status);
+    note($sformatf("commit under traffic took %0d cycles with %0d results outstanding", cycle - start,
+                   expected_job.size()));
+    if (cycle - start > bound + 200 || status[STATUS_TABLE_GEN] == previous[STATUS_TABLE_GEN]) begin
+      fail($sformatf("commit under back-to-back blocks: %0d cycles, STATUS %h, bound %0d", cycle - start, status,
+                     bound + 200));
+    end
+    set_active(shadow_table);
+    wait_drained();
   endtask
 
   // mixed random traffic
