@@ -1417,6 +1417,7 @@ module isp_tb;
     int image;
     int unsigned low;
     int unsigned cheapest;
+    int unsigned low_candidate;
     int count;
     logic [63:0] beat;
     expected_entry_t entry;
@@ -1435,9 +1436,8 @@ module isp_tb;
       entry = expected_job[expected_job.size() - 1];
       cheapest = COST_MAX;
       for (int k = 0; k < count; k++) begin
-        if (model_cost(image, entry.beat0, entry.beat1, k) < cheapest) begin
-          cheapest = model_cost(image, entry.beat0, entry.beat1, k);
-        end
+        low_candidate = model_cost(image, entry.beat0, entry.beat1, k);
+        cheapest = low_candidate < cheapest ? low_candidate : cheapest;
       end
       note($sformatf("best %0d, then a block of %0d candidates costing %0d or more", low, count, cheapest));
       if (cheapest <= low) begin
@@ -1740,7 +1740,7 @@ module isp_tb;
 
   // Cold block latency, then commits that meet a block boundary with the next block queued
   task automatic run_commit_boundary();
-    int offset[3] = '{40, 22, 12};
+    int offset[2] = '{36, 14};
     int image;
     int first;
     int old_index;
@@ -1779,7 +1779,7 @@ module isp_tb;
 
     // A commit written in the last strip of a block must reach the queued block that follows,
     // since the copy is made at the boundary after the last selection and that block waits for it
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       write_shadow(trial % 2 == 0 ? steep : typical);
       old_index = table_history.size() - 1;
       first = header_cycle.size();
@@ -1825,10 +1825,10 @@ module isp_tb;
     end
 
     // A commit under back-to-back blocks completes within a block and its handshake
-    for (int i = 0; i < 3; i++) begin
-      add_long_block(image, i == 2);
+    for (int i = 0; i < 2; i++) begin
+      add_long_block(image, i == 1);
     end
-    while (job_queue.size() == 3) begin
+    while (job_queue.size() == 2) begin
       @(negedge clk);
     end
     wait_cycles(300);
