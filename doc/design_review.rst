@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. R3 to R10 come from a review of the change that starts each round on its strip period, made from the requirements and the plan alone, with each case then tested against the RTL. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,43 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - low
      - The references never change within a block and every receive gate is open for the whole block, so they are broadcast once per block.
      - Testbench runs ``partial`` and ``sizes``
+   * - R3
+     - Rounds starting on their period: a lane whose candidate exited in the last strip of a round could keep its stale exit flag into the next round, end that round at once and hold its compute gate closed for the new candidate.
+     - high
+     - None needed in the RTL: the testbench shows the next candidate evaluated in full. The exit that matters is that of the current candidate.
+     - Testbench run ``partial`` (N = 3 at 16x16, candidate 1 exiting early, midway and on the last beat of strip 3, candidate 2 winning)
+   * - R4
+     - Rounds starting on their period: the last selection of a block, broadcast seven cycles into the next block, could carry the old best cost into a block whose candidates all cost more, which would then exit and return no winner.
+     - high
+     - None needed in the RTL: the next block's result is its own. The check was seen to fail on a copy of the RTL whose selector keeps its best across a block start.
+     - Testbench run ``cost`` (an N = 8 block with a low best, then blocks of 8x8 N = 1, N = 2 and 16x16 N = 3 with far higher costs)
+   * - R5
+     - The specification gave no restart rule for a round that ends early in the middle of a block, whose strip 0 was never broadcast.
+     - medium
+     - The restart follows the rule for a block's last round: strip 0 is asked for when the round is over and the next round starts a period later.
+     - Testbench run ``partial`` (round 1 exiting in strip 0 and strip 1 of an N = 3 block)
+   * - R6
+     - "Ends early" was undefined for an exit late in the last strip or on its last beats, when the next job's gather may already be in the store.
+     - medium
+     - Results stay correct and in order for every exit point tried.
+     - Testbench run ``partial`` (two-round blocks queued back to back, last round exiting in strips 0, 2 and 3)
+   * - R7
+     - The overhead of 48 cycles leaves out the three cycles by which the last done flag follows the period, so a cold block misses the bound.
+     - medium
+     - Open: a cold 16x16 block of eight candidates on an idle engine takes 1466 cycles from its second descriptor beat to its result header, 10 over 1456 (``cold_block_cycles`` in the pending list).
+     - Testbench run ``apb`` (FIGURE cold_block_cycles)
+   * - R8
+     - The plan starts the next block on the period while the interface says a commit copies the table at the block boundary after the last selection and the next block waits for the copy; under back-to-back blocks a commit could starve.
+     - medium
+     - The interface and plan disagree for a request that reaches the core in the eight cycles around the next block's start; the specification is to be made one. A request four or more cycles earlier is used by the next block, and a commit under back-to-back traffic completes.
+     - Testbench run ``apb`` (commit in the last strip with the next block queued; commit under back-to-back blocks, completed in 1255 cycles)
+   * - R9
+     - A malformed job between two good ones could leave its header-only result before the result of the block ahead of it.
+     - low
+     - None needed in the RTL: results leave in job order.
+     - Testbench run ``malformed`` (a malformed job behind an eight-round block and behind shorter blocks)
+   * - R10
+     - The plan counts the same events from different origins (done flag at c42 after ``strip_go`` and three cycles into the round).
+     - low
+     - To be stated in one count in the plan.
+     - None
