@@ -38,4 +38,4 @@ Timing repair had moved an OR gate onto the net between ``res_ready`` and its po
 
 In p10 the first version inserted the buffers before the repair, which then resized no cell at all and ended at -51.6 ps, so the order was turned round. An earlier try of p10 also buffered the supply nets and the unread inputs, and failed at global routing with no pin access on the supply pins; both are left out now.
 
-p11 (commit 2ecf8c4 of the flow, RTL of 469c0e2) took 272 s from floorplan to GDS. It has 0 router violations, setup +10.8 ps at SS and hold +7.2 ps at FF by the flow's extraction, 41 gcell edges one track over the adjusted capacity with free tracks, SLVT 17.1% of logic cells, 65.60% of the core in cells and macros, and the port registers within 11.6 ps of the mean clock arrival. Its scan shift passes through all 16 chains and its routed netlist is proved equal to the RTL. The sign-off command's electrical check was not run on p11.
+p11 (commit cbe0a33, RTL of 469c0e2) took 272 s from floorplan to GDS. It has 0 router violations, setup +10.8 ps at SS and hold +7.2 ps at FF by the flow's extraction, 41 gcell edges one track over the adjusted capacity with free tracks, SLVT 17.1% of logic cells, 65.60% of the core in cells and macros, and the port registers within 11.6 ps of the mean clock arrival. Its scan shift passes through all 16 chains and its routed netlist is proved equal to the RTL. The sign-off command's electrical check was not run on p11.

@@ -127,3 +127,36 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - 0
      - 30,932
      - r07
+   * - p09
+     - flow of cbe0a33 in its first form
+     - detailed routing, GDS
+     - 156,153
+     - +6.3
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - 30,932
+     - r08
+   * - p10
+     - flow of cbe0a33 in its second form
+     - detailed routing, GDS
+     - 156,153
+     - +13.7 (placed -43.5)
+     - 0
+     - no violations
+     - not recorded
+     - 0
+     - 30,932
+     - r08
+   * - p11
+     - cbe0a33
+     - detailed routing, GDS
+     - 156,153
+     - +10.8
+     - 0
+     - +7.2 ps
+     - 41 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,932
+     - r08

@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p08). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is over what the sign-off command fits on this machine. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p11). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is over what the sign-off command fits on this machine. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
@@ -12,21 +12,21 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +7.4 ps, TNS 0 (flow's extraction) | p08 |
-| APB clock | 100 MHz, asynchronous | routed, met in the same run | p08 |
-| Hold at FF | closes | worst +7.9 ps, no violations | p08 |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +10.8 ps, TNS 0 (flow's extraction) | p11 |
+| APB clock | 100 MHz, asynchronous | routed, met in the same run | p11 |
+| Hold at FF | closes | worst +7.2 ps, no violations | p11 |
 | Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity | r01 |
 | Size | about 80,000 cells | 156,153 synthesized cells at one lane | p08 |
 | Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, commit 469c0e2 |
-| Outline | 3:2 at 62% starting utilization | die 286.2 x 192.2 um, core at 62.0% at the floorplan; 65.7% of the core in cells and macros after routing | p08 |
-| SLVT share | at most 35% of cells | 13.6% of logic cells | p08 |
-| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p08 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; no router or antenna violation | p08 |
-| Clock tree | port registers within 30 ps of the mean arrival | worst 11.1 ps at SS, 16.7 ps at FF | p08 |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p08 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p08 |
+| Outline | 3:2 at 62% starting utilization | die 286.2 x 192.2 um, core at 62.0% at the floorplan; 65.6% of the core in cells and macros after routing | p11 |
+| SLVT share | at most 35% of cells | 17.1% of logic cells | p11 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p11 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; no router or antenna violation | p11 |
+| Clock tree | port registers within 30 ps of the mean arrival | worst 11.6 ps at SS, 9.0 ps at FF | p11 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p11 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p11 |
 | IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
-| Idle power | at most 15% of full load | not run yet | |
+| Idle power | at most 15% of full load | 10.1% at SS (5.45 of 53.99 mW of standard-cell power, workload and idle runs on the routed netlist) | p08 |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 |
 
 
