@@ -252,9 +252,9 @@ signoff: final
 	$(MAKE) -k cell-figures clock-skew scan-sim equiv idle-power || status=1; \
 	exit $$status
 
-# Lock, design and testbench checks of the sign-off command
+# Lock, design, testbench, mutant and coverage checks of the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
 # Four-state check after reset: no control output unknown
 xcheck:

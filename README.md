@@ -26,7 +26,7 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p11 |
 | Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p11 |
 | IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
-| Idle power | at most 15% of full load | 10.1% at SS (5.45 of 53.99 mW of standard-cell power, workload and idle runs on the routed netlist) | p08 |
+| Idle power | at most 15% of full load | 11.2% at SS (6.01 of 53.86 mW of standard-cell power, workload and idle runs on the routed netlist) | p11 |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 |
 
 
@@ -36,7 +36,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench and mutant checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL.
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and runs the whole sign-off and the project's own checks. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew`, `make picture` and `make function`. Everything is written under `build/`, which is never committed.
 
