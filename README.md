@@ -27,7 +27,7 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 | Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p11 |
 | IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
 | Idle power | at most 15% of full load | 11.2% at SS (6.01 of 53.86 mW of standard-cell power, workload and idle runs on the routed netlist) | p11 |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commit b943e60 |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass, with directed cases for the review findings R3 to R9; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commits 469c0e2 and 3955d2d |
 
 
 ## Building and testing
