@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p11). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is over what the sign-off command fits on this machine. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p11). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is over what the sign-off command fits on this machine. A first whole sign-off run (r09, on p07) passed slack at both corners in both modes, power, LVS, grid, routing and equivalence, failed the VSS drop limit (3.60% against 3%), and was stopped before its DRC deck finished. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 | Clock tree | port registers within 30 ps of the mean arrival | worst 11.6 ps at SS, 9.0 ps at FF | p11 |
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p11 |
 | Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p11 |
-| IR drop | 3% per rail at 3 mW per SRAM | not run yet | |
+| IR drop | 3% per rail at 3 mW per SRAM | VSS 3.60% (open), VDD within 3%, in the whole sign-off run | r09, on p07 |
 | Idle power | at most 15% of full load | 11.2% at SS (6.01 of 53.86 mW of standard-cell power, workload and idle runs on the routed netlist) | p11 |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass, with directed cases for the review findings R3 to R9; mutants within the bars, 4 survivors that no port shows (runs/r05); coverage 99.5% of lines and 99.4% of branches | sign-off function checks, commits 469c0e2 and 3955d2d |
 
