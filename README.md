@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p11). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is over what the sign-off command fits on this machine. A first whole sign-off run (r09, on p07) passed slack at both corners in both modes, power, LVS, grid, routing and equivalence, failed the VSS drop limit (3.60% against 3%), and was stopped before its DRC deck finished. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree; the flow's own timing meets setup at SS and hold at FF with no router violations (run p11). The routed netlist is proved equal to the RTL, and a shift passes through all 16 scan chains. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and even the one-lane netlist (156,153 cells) is about twice the 80,000-cell estimate. A first whole sign-off run (r09, on p07) passed slack at both corners in both modes, power, LVS, grid, routing and equivalence, failed the VSS drop limit (3.60% against 3%), and was stopped before its DRC deck finished. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
