@@ -7,12 +7,7 @@ Before this, the flow repaired only slew, capacitance and fanout at placement, s
 
 The repair step was first tried on the saved p03 placement. It took the worst slack from -133.6 to -39.2 ps and TNS from -26.8 to -4.4 ns in 48 seconds, by resizing and Vt swaps of 52,000 cells and a net 300 buffers, and SLVT fell from 22.5% to 16.6% of the cells. In p05 the step is part of the placement stage:
 
-.. code-block:: text
-
-   final |    4333 |   28708 |     3495 |      0 |   276 |    -0.2% |   10.195 |        0.0 |      0 | ...
-   [INFO RSZ-0051] Resized 28708 instances: 2832 up, 0 up match, 1847 down, 24029 VT
-   worst slack max 8.71
-   tns max 0.00
+The repair's own summary counted 28,708 cells resized (24,029 of them Vt swaps), 3,495 buffers inserted and 4,333 removed, ending at +10.2 ps by its own estimate; the report after detailed placement gives the figures below. Excerpts of the tool's log are in tools/README.rst.
 
 .. list-table::
    :header-rows: 1

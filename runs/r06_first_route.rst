@@ -5,14 +5,7 @@ Run p07 took the RTL of p06 (commit 52d98e3) through the whole flow at commit 4f
 
 The clock tree takes the SRAM clock pins off their nets before it is built and hangs them on the register tree afterwards, estimates clock wires on M5 and bounds skew at 40 ps. Timing repair then runs at SS and FF together with the port delays placed against the built tree. After detailed routing one round of repair on the extracted routes held setup and hold. The router's final check first reported 1,048 violations on the M1 and M2 rails where rows ran up to the macros. Rows now stop one site short of a macro, and the check is clean.
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 418.0 - 446.6 ps, skew 28.5 ps, largest slew at a register 45.0 ps, wire 47518 um
-   [INFO RSZ-0032] Inserted 4727 hold buffers.
-   [INFO GRT-9010] 20 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
-   [INFO RCX-0910] Routed: setup slack 8.684, total 0.000, hold slack 7.972, pins at or over limits 0.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
+The tree reported a latency of 418.0 to 446.6 ps and 28.5 ps of skew, and 4,727 hold buffers went in at the clock tree stage. After detailed routing the repair on the extracted routes measured +8.7 ps of setup and +8.0 ps of hold, and the router and the antenna check counted no violation. Excerpts of the tools' logs are in tools/README.rst.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,4 @@ All twelve testbench runs and the four-state check pass, and the mutant check pa
 
 Run p08 took this RTL through the whole flow at 8 threads in 288 s: 156,153 synthesized cells (about 6,000 more than p06, most of it synthesis landing differently on an almost equal netlist), placed at +12.1 ps, routed at +7.4 ps setup (SS) and +7.9 ps hold (FF) by the flow's extraction, no router violation, SLVT 13.6% of logic cells, 65.68% of the core in cells and macros, die 286.20 x 192.24 um. The port registers lie within 16.7 ps of the mean clock arrival at both corners.
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 421.7 - 441.9 ps, skew 20.2 ps, largest slew at a register 37.6 ps, wire 47695 um
-   [INFO RCX-0910] Routed: setup slack 7.599, total 0.000, hold slack 7.874, pins at or over limits 0.
-   [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+The tree reported a latency of 421.7 to 441.9 ps with 20.2 ps of skew, the repair on the extracted routes +7.6 ps of setup and +7.9 ps of hold, and 16 gcell edges of global routing were one track over the adjusted capacity, each with free tracks.
