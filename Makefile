@@ -15,10 +15,26 @@ RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
 .PHONY: synth floorplan place cts grt route final early check-floorplan test-check-floorplan picture
 
+# Stage inputs are judged by content, not by date: a stamp holds the checksum
+# of a stage's input files and is rewritten only when it changes, so a fresh
+# checkout beside an old build/ reruns only the stages whose inputs changed.
+# The argument runs first whenever the checksum is new.
+define content_stamp
+@mkdir -p $(dir $@)
+@sum=$$(sha256sum $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then $(1) echo "$$sum" > $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth: $(SYNTH_DIR)/isp_top.v
 
-$(SYNTH_DIR)/isp_top.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) constraints/func.sdc tools/synth.tcl FORCE
+	$(call content_stamp)
+
+$(SYNTH_DIR)/isp_top.v: $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(CURDIR)/constraints/func.sdc,$(RTL_FILES))
 
@@ -42,41 +58,32 @@ FINAL_SCRIPTS = flow/final_report_prepare.tcl
 # The netlist enters the flow as its synthesis result. A new netlist, or a
 # changed script of a stage, clears that stage and all after it, so that the
 # flow restarts there.
-$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/func.sdc
+$(LAYOUT_DIR)/netlist.inputs: $(NETLIST) constraints/func.sdc FORCE
+	$(call content_stamp)
+
+$(RESULTS)/1_2_yosys.v: $(LAYOUT_DIR)/netlist.inputs
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/[1-6]_*
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 
-$(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/[2-6]_*
-	touch $@
+$(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/[2-6]_*;)
 
-$(LAYOUT_DIR)/place.inputs: $(PLACE_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/[3-6]_*
-	touch $@
+$(LAYOUT_DIR)/place.inputs: $(PLACE_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/[3-6]_*;)
 
-$(LAYOUT_DIR)/cts.inputs: $(CTS_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/[4-6]_*
-	touch $@
+$(LAYOUT_DIR)/cts.inputs: $(CTS_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/[4-6]_*;)
 
-$(LAYOUT_DIR)/grt.inputs: $(GRT_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	touch $@
+$(LAYOUT_DIR)/grt.inputs: $(GRT_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/5_* $(RESULTS)/6_*;)
 
-$(LAYOUT_DIR)/route.inputs: $(ROUTE_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	touch $@
+$(LAYOUT_DIR)/route.inputs: $(ROUTE_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*;)
 
-$(LAYOUT_DIR)/final.inputs: $(FINAL_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/6_*
-	touch $@
+$(LAYOUT_DIR)/final.inputs: $(FINAL_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/6_*;)
 
 floorplan: $(RESULTS)/1_2_yosys.v $(LAYOUT_DIR)/floorplan.inputs
 	$(ORFS) floorplan
