@@ -160,3 +160,14 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - 0
      - 30,932
      - r08
+   * - p12
+     - 7328128 flow on the netlist of p07 (RTL 52d98e3)
+     - detailed routing, GDS
+     - 149,924
+     - +7.1
+     - 0
+     - +9.4 ps
+     - 24 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,418
+     - r11
