@@ -15,7 +15,8 @@ module isp_job_queue import isp_pkg::*; (
   output logic [63:0] head_beat0,
   output logic [63:0] head_beat1,
   output logic head_malformed,
-  input  logic pop
+  input  logic pop,
+  output logic arriving
 );
 
   logic port_valid;
@@ -49,6 +50,10 @@ module isp_job_queue import isp_pkg::*; (
   end
 
   assign port_accepted = port_valid & port_ready;
+
+  // A beat in the port register keeps the engine awake, so the root gate is already open
+  // when the second beat completes the job.
+  assign arriving = port_accepted;
 
   // Field checks
   function automatic logic job_malformed(logic [63:0] beat0, logic [63:0] beat1);

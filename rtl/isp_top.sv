@@ -128,6 +128,7 @@ module isp_top import isp_pkg::*; (
   logic [63:0] head_beat1;
   logic head_malformed;
   logic pop;
+  logic job_arriving;
 
   isp_job_queue u_job_queue (
     .clk_front(clk),
@@ -141,7 +142,8 @@ module isp_top import isp_pkg::*; (
     .head_beat0(head_beat0),
     .head_beat1(head_beat1),
     .head_malformed(head_malformed),
-    .pop(pop)
+    .pop(pop),
+    .arriving(job_arriving)
   );
 
   // original samples
@@ -400,7 +402,7 @@ module isp_top import isp_pkg::*; (
     );
   end
 
-  // Idle means nothing queued, running, loading, pending or draining, and no commit waiting.
-  assign engine_busy = head_valid || block_busy || loader_busy || packer_busy || commit_busy;
+  // Idle means nothing arriving, queued, running, loading, pending or draining, and no commit waiting.
+  assign engine_busy = job_arriving || head_valid || block_busy || loader_busy || packer_busy || commit_busy;
 
 endmodule
