@@ -455,19 +455,23 @@ module isp_block_ctrl import isp_pkg::*; (
   logic want_job_bands;
   logic want_job_refs;
   logic issue;
+  logic issue_job_bands;
+  logic issue_job_refs;
 
   assign want_refs = phase == PHASE_PREP && refs_due;
   assign want_band = band_due && (phase == PHASE_PREP || phase == PHASE_ROUND_END || phase == PHASE_NEXT_ROUND
                                   || (phase == PHASE_STRIPS && !round_finished && timer >= 6'(BAND_WAIT)));
 
-  // The next job's strip 0 goes in the cycle that the last round is over
+  // The next job's strip 0 goes in the cycle that the last round is over. On an idle engine the
+  // staged job's gathers go out in the cycle that loads it, a cycle ahead of its PREP phase.
   assign blk_bands_over = (blk_bands_finished && !band_due) || (phase == PHASE_STRIPS && round_finished && last_round);
-  assign want_job_bands = job_full && !job_error && !job_bands_requested && phase != PHASE_NONE
-                          && phase != PHASE_PREP && blk_bands_over;
-  assign want_job_refs = job_full && !job_error && !job_refs_requested && phase != PHASE_NONE
-                         && phase != PHASE_PREP && blk_bands_finished
-                         && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE));
+  assign want_job_bands = job_full && !job_error && !job_bands_requested && phase != PHASE_PREP
+                          && (phase == PHASE_NONE || blk_bands_over);
+  assign want_job_refs = job_full && !job_error && !job_refs_requested && phase != PHASE_PREP
+                         && (phase == PHASE_NONE || (blk_bands_finished && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE))));
   assign issue = !gather_valid && outstanding != 2'd2 && (want_refs || want_band || want_job_bands || want_job_refs);
+  assign issue_job_bands = issue && !want_refs && !want_band && want_job_bands;
+  assign issue_job_refs = issue && !want_refs && !want_band && !want_job_bands;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -590,9 +594,9 @@ module isp_block_ctrl import isp_pkg::*; (
       bands_ready <= 1'b0;
       blk_bands_finished <= 1'b0;
     end else if (load_block) begin
-      refs_due <= !job_refs_requested;
+      refs_due <= !job_refs_requested && !issue_job_refs;
       blk_refs_done <= job_refs_done || (gather_done && done_owner_job && !done_kind);
-      band_due <= !job_bands_requested;
+      band_due <= !job_bands_requested && !issue_job_bands;
       band_strip <= '0;
       bands_ready <= job_bands_done || (gather_done && done_owner_job && done_kind);
       blk_bands_finished <= 1'b0;
@@ -651,10 +655,10 @@ module isp_block_ctrl import isp_pkg::*; (
       job_bands_requested <= 1'b0;
       job_bands_done <= 1'b0;
     end else begin
-      if (issue && !want_refs && !want_band && want_job_bands) begin
+      if (issue_job_bands) begin
         job_bands_requested <= 1'b1;
       end
-      if (issue && !want_refs && !want_band && !want_job_bands) begin
+      if (issue_job_refs) begin
         job_refs_requested <= 1'b1;
       end
       if (gather_done && done_owner_job) begin
