@@ -2,6 +2,8 @@
 // A capture pulse at the end of a round takes every lane's cost and flags, the next cycle
 // picks the round winner from all lane pairs at once, and the third cycle compares it with
 // the best so far. The winning lane's swap pulse and the new best come out in the fourth cycle.
+// select_done is raised in the third, so that the block controller offers the result in the same
+// cycle as the new best.
 
 module isp_selector import isp_pkg::*; (
   input  logic clk,
@@ -155,11 +157,11 @@ module isp_selector import isp_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       swap <= '0;
-      select_done <= 1'b0;
     end else begin
       swap <= round_wins ? round_winner : '0;
-      select_done <= round_valid;
     end
   end
+
+  assign select_done = round_valid;
 
 endmodule
