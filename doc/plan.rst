@@ -201,29 +201,67 @@ The lane's strip loop runs from a strip's first prediction to the reference set-
 
 That is 40 cycles against 44, a margin of four cycles. The residual is registered before the engines, so the transform path starts one cycle after each prediction beat. No stage can be added to the predictor, the engines or the transposition array without taking it from that margin. The squared error, rate and cost run beside the loop and finish a few cycles after the last reconstruction, inside the period.
 
-The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, so the lane starts a strip's pipeline (``strip_go``) three cycles after the block controller's strip start, with the strip's configuration in place two cycles earlier. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. Counted from ``strip_go``, the worst strips (16x4 and 4x16) give their last inverse residual beat at c37 and their boundary line at c38, and the cost unit's done flag comes at c42, so the loop stays within the 44 cycles.
+Cycles of a strip are counted from the block controller's strip start. Strip cycle 0 is the cycle in which ``st_valid`` is high at the block controller's output, and the lanes register it in cycle 1. The loop budget above counts from the lane's ``strip_go`` instead, which comes in strip cycle 4, so loop cycle cN is strip cycle N + 4.
 
-The done flag of a round's last strip therefore comes three cycles into the next round, which has started on its period. The costs are captured then, and they must be captured before the cost units clear for the new candidates, eight cycles into the round (six after the lanes see the candidate start, so that every late beat of an exited candidate is in). The winner swaps six cycles into the round. The old candidate has then written its last reconstruction beat, a cycle before the round started, and the new candidate's first level beat is still twelve or more cycles away.
+The predictor decodes the candidate's mode and lays out its reference windows before the strip's first prediction, which is why ``strip_go`` waits until cycle 4, with the strip's configuration in place from cycle 2. The predictor then delivers its beats from c4 to c7 and needs three cycles of reference set-up after the boundary line. The worst strips (16x4 and 4x16) give their last inverse residual beat at c37 and their boundary line at c38, and the cost unit's done flag comes at c42, which is strip cycle 46. The loop therefore stays within the 44 cycles.
 
-A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead of at most 48. The overhead covers the outer references and strip 0, three cycles of selection and one of swap. When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before, so the overhead is hidden. A round that ends early because every lane has exited leaves no such strip, and the next block then starts cold.
+The done flag of a round's last strip comes in cycle 2 of the next round, which has started on its period. The costs are captured in that cycle. They must be captured before the cost units clear for the new candidates in cycle 7, six cycles after the lanes see the candidate start, so that every late beat of an exited candidate is in. The winner's swap pulse comes in cycle 5 and takes effect at its end. The old candidate has then written its last reconstruction beat, in cycle -1, and the new candidate's first level beat is still twelve or more cycles away.
 
-In that case the block controller asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The store must be free for this. A strip's band is therefore asked for only from the fourth cycle of the strip, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes at the 27th cycle or later, after the band is in. The interval between the early result and the cold block's result then adds up as follows.
+Block latency is counted at the ports, as the testbench measures it. Between two results it runs from the cycle in which one header beat is taken at the ``res_`` port to the cycle in which the next one is taken. For a block on an idle engine it runs from the cycle in which its second descriptor beat is taken at the ``job_`` port to the cycle in which its header beat is taken. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. From its first strip start, a block of eight 16x16 candidates at one lane reaches its last strip start after 31 periods (1364 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 1415 cycles after the first strip start.
 
-.. list-table:: Interval after a block whose last round ends early
+How long the block waits for its first strip start depends on what came before it.
+
+.. list-table:: Eight 16x16 candidates at one lane
    :header-rows: 1
+   :widths: 52 24 24
+
+   * - Case
+     - First strip start
+     - Latency
+   * - Next job queued and loaded during the block before
+     - 1 cycle after the last header
+     - 1416
+   * - After a block whose last round ends early
+     - 39 cycles after the last header
+     - 1454
+   * - Idle engine
+     - 47 cycles after the second descriptor beat
+     - 1462
+
+When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that.
+
+A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
+
+On an idle engine the first descriptor beat already opens the root gate, so the job is staged in cycle 2 and its gathers go to the store as it is loaded. The steps of a cold block are as follows.
+
+.. list-table:: Block of eight 16x16 candidates on an idle engine
+   :header-rows: 1
+   :widths: 76 24
 
    * - Step
-     - Cycles
-   * - Strip 0 and references of the next job, from the end of the early round to the first strip start
-     - 44
-   * - Selection and hand-off of the early result, which overlap them
-     - -4
-   * - Eight rounds of four strips
-     - 1408
-   * - Last done flag, selection and hand-off of the cold block
-     - 7
-   * - Between the two results
-     - 1455
+     - Cycle
+   * - Second descriptor beat taken at the ``job_`` port
+     - 0
+   * - Job complete in the queue
+     - 1
+   * - Job staged, then loaded with its strip 0 band requested
+     - 2
+   * - Store reads, 16 for the band and 21 for the references
+     - 4 to 40
+   * - Done pulse of the last gather
+     - 45
+   * - First strip start
+     - 47
+   * - Last strip start
+     - 1411
+   * - Last done flag, costs captured
+     - 1457
+   * - Result offered to the packer
+     - 1460
+   * - Header beat taken at the ``res_`` port
+     - 1462
+
+The cold block is six cycles over the bound. The store's 42 cycles from taking the first request to the last done pulse, the 31 periods and the lane's 46 cycles to its done flag account for 1452 of the 1462 cycles. Each of the remaining ten is a single register stage (the queue, staging, the request, the ready flag, the strip start, three of selection, the port register and the cycle in which the header is taken), so this miss is left open (*Design review*, R7).
 
 The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
 
@@ -271,7 +309,7 @@ Clock gating is hierarchical, because gating only at the leaf banks cannot meet 
    * - Gate
      - Open while
    * - Root (``clk_core``)
-     - A job is queued or running, a region is loading, a result is pending or draining, or a commit is pending
+     - A descriptor beat is arriving, a job is queued or running, a region is loading, a result is pending or draining, or a commit is pending
    * - Lane receive
      - A block is active or a broadcast is under way (strip buffer, references, best copy)
    * - Lane compute
