@@ -298,7 +298,9 @@ PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not
 Commit
 ------
 
-Software writes the 64 RATE entries and then writes CTRL.COMMIT = 1. The engine copies the shadow table into its active table at the next block boundary, or at once when it is idle, and COMMIT_PENDING falls when the handshake is back at rest. A typical sequence is to poll STATUS until COMMIT_PENDING is 0 and TABLE_VALID is 1.
+Software writes the 64 RATE entries and then writes CTRL.COMMIT = 1. The engine copies the shadow table into its active table at the next block boundary, and COMMIT_PENDING falls when the handshake is back at rest. A typical sequence is to poll STATUS until COMMIT_PENDING is 0 and TABLE_VALID is 1.
+
+A block boundary runs from the second cycle after a block's last round is over (its last done flag is in, or every lane has exited) to the cycle before the next block's first strip start. An idle engine is always at a boundary, and it copies as soon as the request has opened its root clock gate. A block's first strip start waits while the core holds a request that it has not copied. A request that has passed the core's synchronizer by the cycle before that start is therefore copied no later than that cycle, and a copy in that very cycle moves the start one cycle later. A request that arrives after it waits for the end of the block's last round. Between two blocks the boundary lasts at least four cycles, so a commit completes under back-to-back traffic.
 
 The handshake is a four-phase level handshake. The ``pclk`` side raises a request and holds it until it sees the acknowledge. The core copies the table in one cycle when it sees the request, at a block boundary, with its acknowledge low, and then raises the acknowledge. It drops the acknowledge when the request has fallen. Both signals rest low, so a reset of either side alone returns them to rest without a copy nobody asked for. The shadow table cannot change while COMMIT_PENDING is 1, because writes to it are refused.
 
@@ -340,7 +342,7 @@ When requests meet
    * - CTRL.COMMIT written while a commit is pending
      - Refused with PSLVERR. The pending commit goes on.
    * - A commit while a block is being evaluated
-     - The copy waits for the block boundary after the block's last selection, and the next block waits for the copy. A block uses the rate table that is active at its first strip start.
+     - The copy waits for the block boundary after the block's last round, and the next block's first strip start waits for the copy. A block uses the rate table that is active at its first strip start.
    * - A commit during a core reset
      - The request stays up. The core copies the table after its reset ends, then TABLE_VALID rises and ``job_ready`` follows.
    * - A core reset during a commit
