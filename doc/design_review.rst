@@ -105,13 +105,13 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R7
      - The overhead of 48 cycles leaves out the three cycles by which the last done flag follows the period, so a cold block misses the bound.
      - medium
-     - Open: a cold 16x16 block of eight candidates on an idle engine takes 1466 cycles from its second descriptor beat to its result header, 10 over 1456 (``cold_block_cycles`` in the pending list).
+     - Partly fixed: the root gate now wakes on the first descriptor beat, an idle engine asks for the staged job's gathers as it loads it, and the result is offered in the cycle in which the best takes the last round. A cold 16x16 block of eight candidates then takes 1462 cycles from its second descriptor beat to its result header, 6 over 1456. The store's reads and the lane's loop set the rest, so the miss stays open (``cold_block_cycles`` in the pending list).
      - Testbench run ``apb`` (FIGURE cold_block_cycles)
    * - R8
      - The plan starts the next block on the period while the interface says a commit copies the table at the block boundary after the last selection and the next block waits for the copy; under back-to-back blocks a commit could starve.
      - medium
-     - The interface and plan disagree for a request that reaches the core in the eight cycles around the next block's start; the specification is to be made one. A request four or more cycles earlier is used by the next block, and a commit under back-to-back traffic completes.
-     - Testbench run ``apb`` (commit in the last strip with the next block queued; commit under back-to-back blocks, completed in 1255 cycles)
+     - Both documents now state what the RTL does. A block boundary runs from the second cycle after a block's last round is over to the cycle before the next block's first strip start, and that start waits for a request the core already holds, so a request through the core's synchronizer by then is used by the new block. The boundary lasts at least four cycles between blocks, so a commit does not starve.
+     - Testbench run ``apb`` (commit in the last strip with the next block queued; commit under back-to-back blocks, completed in 1215 cycles)
    * - R9
      - A malformed job between two good ones could leave its header-only result before the result of the block ahead of it.
      - low
@@ -120,5 +120,5 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R10
      - The plan counts the same events from different origins (done flag at c42 after ``strip_go`` and three cycles into the round).
      - low
-     - To be stated in one count in the plan.
-     - None
+     - The plan counts block timing in strip cycles from the block controller's strip start (``strip_go`` in cycle 4, the done flag in cycle 46, which is cycle 2 of the next round), and block latency at the ports as the testbench does, from header to header or from the second descriptor beat.
+     - Testbench runs ``workload`` (block_cycles 1454, after a round that ends early) and ``apb`` (cold_block_cycles 1462)
