@@ -17,8 +17,8 @@ Figures name their run (see `runs/runs.rst`). Placed timing is at the slow corne
 | Hold at FF | closes | worst +7.2 ps, no violations | p11 |
 | Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity | r01 |
 | Size | about 80,000 cells | 156,153 synthesized cells at one lane | p08 |
-| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, commit 469c0e2 |
-| The same block on an idle engine | 1456 at one lane, from the job to its result | 1466 cycles (open) | testbench run apb, commit 74cc0c0 |
+| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, commit 1a6248a |
+| The same block on an idle engine | 1456 at one lane, from the job to its result | 1462 cycles (open, 6 over) | testbench run apb, commit 1a6248a |
 | Outline | 3:2 at 62% starting utilization | die 286.2 x 192.2 um, core at 62.0% at the floorplan; 65.6% of the core in cells and macros after routing | p11 |
 | SLVT share | at most 35% of cells | 17.1% of logic cells | p11 |
 | Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p11 |
