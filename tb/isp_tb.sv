@@ -270,6 +270,7 @@ module isp_tb;
   } expected_entry_t;
 
   expected_entry_t expected_job[$];
+  model_runner model = new();
   rate_table_t job_table;
   result_t current_result;
   result_t other_result;
@@ -345,12 +346,12 @@ module isp_tb;
     if (res_beat == 0) begin
       fill_region(expected_job[0].image);
       job_table = table_history[expected_job[0].table_index];
-      current_result = evaluate(decode_job(expected_job[0].beat0, expected_job[0].beat1), region_samples, job_table);
+      current_result = model.evaluate_job(expected_job[0].beat0, expected_job[0].beat1, region_samples, job_table);
 
       // Where the specification leaves the table of a job open, the other one may match instead
       if (expected_job[0].other_table_index >= 0 && beat !== current_result.beat[0]) begin
         job_table = table_history[expected_job[0].other_table_index];
-        other_result = evaluate(decode_job(expected_job[0].beat0, expected_job[0].beat1), region_samples, job_table);
+        other_result = model.evaluate_job(expected_job[0].beat0, expected_job[0].beat1, region_samples, job_table);
         if (beat === other_result.beat[0]) begin
           note($sformatf("%s used table %0d, not %0d", job_name(expected_job[0]), expected_job[0].other_table_index,
                          expected_job[0].table_index));

@@ -24,6 +24,17 @@ package isp_tb_pkg;
     endfunction
   endclass
 
+  // Model calls from the clocked result sink go through this method, so that they stay out of
+  // line. Inlined there, their locals were cleared on every clock edge, which cost more than the
+  // design itself.
+  class model_runner;
+    function isp_model_pkg::result_t evaluate_job(logic [63:0] beat0, logic [63:0] beat1,
+                                                  const ref isp_model_pkg::region_t region,
+                                                  const ref isp_model_pkg::rate_table_t rate);
+      return isp_model_pkg::evaluate(isp_model_pkg::decode_job(beat0, beat1), region, rate);
+    endfunction
+  endclass
+
   // image kinds
   localparam int IMAGE_NATURAL = 0;
   localparam int IMAGE_NOISE = 1;
