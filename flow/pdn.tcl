@@ -22,12 +22,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # land on an M8 strap of the other net. Straps of 1 um and wider need 1 um of space.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 7.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 8.1
+# M7 carries the current from M8 down to M6. A stack straight from M6 to M9
+# left an M7 pad as wide as the M9 strap, over M7's widest legal wire
+# (0.64 um), so M7 gets straps of its own: 0.544 um under each M9 strap and
+# halfway between them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 10.8 -offset 8.628
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays above M6 break the cut spacing of V6 to V8 (45 to 57 nm),
-# so the cuts are spread to the widest pitch that any of them needs.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The kit's spacing of 34 nm between cuts is under the deck's 45 nm on V6 to
+# V8. V6 uses bars 288 nm long, hence the wide first pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM macros
