@@ -171,3 +171,36 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - 0
      - 30,418
      - r11
+   * - p13
+     - 7328128 flow, RTL 469c0e2
+     - detailed routing, GDS
+     - 156,153
+     - +4.5
+     - 0
+     - +8.7 ps
+     - 76 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,932
+     - r11, r12
+   * - p14
+     - 54365a8 (RTL freeze)
+     - detailed routing, GDS
+     - 155,556
+     - +11.8
+     - 0
+     - +6.7 ps
+     - 66 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,880
+     - r12
+   * - p15
+     - 3099539 (RTL of 54365a8)
+     - detailed routing, GDS, whole sign-off
+     - 155,556
+     - +14.8
+     - 0
+     - +9.7 ps
+     - 80 edges over adjusted capacity, none short of tracks
+     - 0
+     - 30,880
+     - r12
