@@ -279,6 +279,30 @@ ci: function xcheck test-check-floorplan test-cell-figures test-routed-checks pl
 .PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
 .PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks signoff
 
+# Hand-off views of the routed block: GDS, netlist, SPEF, SDC, the abstract
+# LEF and a Liberty timing model at SS and at FF. Each corner is written in a
+# session of its own, and from the SDC without its driving cell, which the
+# model would otherwise count into every arc.
+VIEWS_DIR = $(BUILD)/views
+views: final
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/isp_top.gds
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/isp_top.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/isp_top.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/isp_top.sdc
+	grep -v "set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/model.sdc
+	for corner in SS FF; do \
+		env CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_DIR)/model.sdc \
+			LIBERTY=$(VIEWS_DIR)/isp_top_$$corner.lib $$(test $$corner = SS && echo LEF=$(VIEWS_DIR)/isp_top.lef) \
+			$(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+		test -s $(VIEWS_DIR)/isp_top_$$corner.lib || exit 1; \
+	done
+	test -s $(VIEWS_DIR)/isp_top.lef
+	ls -l $(VIEWS_DIR)
+
+.PHONY: views
+
 # Idle power: the testbench's workload and idle runs on the routed netlist,
 # each dumped over its own measured window, and idle against full-load
 # standard-cell power from the timing engine at the corner of the core clock

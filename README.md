@@ -39,7 +39,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS and runs the whole sign-off and the project's own checks. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew`, `make picture` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
+`make signoff` rebuilds everything from a clean checkout to the GDS and runs the whole sign-off and the project's own checks. `make views` writes the hand-off views of the routed block to `build/views/`: the GDS, the netlist, the SPEF, the SDC, an abstract LEF and a Liberty timing model at SS and at FF, each corner from a session of its own. The SRAM macros have only a typical Liberty view, so the timing models' arcs through them are estimates. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew`, `make picture` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
 
 The project needs these programs on the machine:
 
