@@ -1039,15 +1039,21 @@ module isp_tb;
     int exit_part[11] = '{0, 2, 1, 1, 0, 3, 0, 1, 2, 2, 1};
     bit third_wins[6] = '{1, 1, 0, 1, 0, 1};
     bit placed[11] = '{default: 1'b0};
+    int follow_strip[5] = '{3, 2, 1, 0, 3};
+    int follow_part[5] = '{2, 2, 2, 2, 0};
+    bit followed[5] = '{default: 1'b0};
     int image;
     int best;
     int late;
     int third;
     int count;
+    int start;
+    int follow_count;
+    bit follow_split;
     logic [63:0] beat;
     res_ready_percent = 100;
     for (int pass = 0; pass < 3; pass++) begin
-      if (placed.and() == 1'b1) begin
+      if (placed.and() == 1'b1 && followed.and() == 1'b1) begin
         break;
       end
       image = add_image(pass == 0 ? IMAGE_NATURAL : pass == 1 ? IMAGE_COLUMNS : IMAGE_ROWS);
@@ -1085,8 +1091,40 @@ module isp_tb;
           add_random_block(image, 1'b0, SIZE_8X8, 2);
         end
       end
+
+      // Every size queued behind a last round that exits early: on the final cost beat of each
+      // strip, and early in the last one. The next block's first strip can start while the exited
+      // strip is still in the lane, so the first candidate after it takes the other split and a
+      // strip of another shape, except in the last 16x16, which keeps the split.
+      count = 2 * LANES;
+      for (int point = 0; point < 5; point++) begin
+        if (followed[point] || !find_exit_pair(follow_strip[point], follow_part[point], 0, best, late)) begin
+          continue;
+        end
+        followed[point] = 1'b1;
+        note($sformatf("last round exits in strip %0d (part %0d) from tag %0d, then every size", follow_strip[point],
+                       follow_part[point], next_tag));
+        for (int follow = 0; follow < 7; follow++) begin
+          start = random_below(POOL_SIZE);
+          void'(find_exit_pair(follow_strip[point], follow_part[point], start, best, late));
+          add_block(image, 1'b0, SIZE_16X16, 16, 16, 30, lambda_for_qp(30), count,
+                    round_candidates(count, best, late, late));
+          follow_count = (follow + point) % 2 == 0 ? 1 : 3;
+          follow_split = follow < 6 ? !pool_code[late][7] : pool_code[late][7];
+          beat = random_candidates(follow_count);
+          beat[7] = follow_split;
+          add_positioned_block(image, 1'b0, follow < 6 ? follow : SIZE_16X16, 30, lambda_for_qp(30), follow_count,
+                               beat);
+        end
+      end
       beat = random_candidates(3);
       add_positioned_block(image, 1'b1, SIZE_16X8, 30, lambda_for_qp(30), 3, beat);
+    end
+    for (int point = 0; point < 5; point++) begin
+      if (!followed[point]) begin
+        fail($sformatf("no candidates found for a last round that exits in strip %0d, part %0d, before every size",
+                       follow_strip[point], follow_part[point]));
+      end
     end
     for (int i = 0; i < 11; i++) begin
       if (!placed[i]) begin
