@@ -1,9 +1,9 @@
 // Block sequencing: takes jobs from the queue, gathers their samples and runs their rounds.
 // A job is staged as soon as its region is loaded, and its references and strip 0 are fetched
-// while the previous block finishes. Within a block we start every strip on all lanes at once,
-// STRIP_PERIOD cycles apart, the first strip of a round included, and hand a round's costs to
-// the selector when its last done flag comes in, a few cycles into the next round. The result
-// goes to the packer, after which the region is released if the job asks for it.
+// while the previous block finishes. We start every strip on all lanes at once, at least
+// STRIP_PERIOD cycles apart, the first strip of a round or a block included, and hand a round's
+// costs to the selector when its last done flag comes in, a few cycles into the next round. The
+// result goes to the packer, after which the region is released if the job asks for it.
 
 module isp_block_ctrl import isp_pkg::*; (
   input  logic clk,
@@ -203,7 +203,11 @@ module isp_block_ctrl import isp_pkg::*; (
   logic hand_off;
 
   assign load_block = phase == PHASE_NONE && job_full && !blk_gather_busy;
-  assign start_round0 = phase == PHASE_PREP && blk_refs_done && bands_ready && !copy_due;
+  // A block's first strip also waits a full period after the last strip start of the block
+  // before. A lane that exited in that strip still drains it for up to 46 cycles, and the new
+  // candidate's strip shape and cost clear must not come under its last rows and cost beats.
+  assign start_round0 = phase == PHASE_PREP && blk_refs_done && bands_ready && !copy_due
+                        && timer >= 6'(STRIP_PERIOD);
   assign start_strip = phase == PHASE_STRIPS && !round_finished && strip != blk_last_strip
                        && timer >= 6'(STRIP_PERIOD) && bands_ready;
   assign end_round = ((phase == PHASE_STRIPS && round_finished) || phase == PHASE_ROUND_END) && !swap_hazard;
