@@ -100,8 +100,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R6
      - "Ends early" was undefined for an exit late in the last strip or on its last beats, when the next job's gather may already be in the store.
      - medium
-     - Results stay correct and in order for every exit point tried.
-     - Testbench run ``partial`` (two-round blocks queued back to back, last round exiting in strips 0, 2 and 3)
+     - Fixed: a lane that exited in the last strip still drains it, so the next block's first strip now waits at least a period after that strip's start, as every other strip start does. Results then stay correct and in order for every exit point tried.
+     - Testbench run ``partial`` (two-round blocks queued back to back, last round exiting in strips 0, 2 and 3; a small block queued behind such a block, planned)
    * - R7
      - The overhead of 48 cycles leaves out the three cycles by which the last done flag follows the period, so a cold block misses the bound.
      - medium

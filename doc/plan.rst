@@ -207,6 +207,8 @@ The predictor decodes the candidate's mode and lays out its reference windows be
 
 The done flag of a round's last strip comes in cycle 2 of the next round, which has started on its period. The costs are captured in that cycle. They must be captured before the cost units clear for the new candidates in cycle 7, six cycles after the lanes see the candidate start, so that every late beat of an exited candidate is in. The winner's swap pulse comes in cycle 5 and takes effect at its end. The old candidate has then written its last reconstruction beat, in cycle -1, and the new candidate's first level beat is still twelve or more cycles away.
 
+A block's first strip also starts at least a period after the last strip start of the block before, whatever ended that block's last round. A lane that exited in that strip still runs it to cycle 46, and an earlier start would change the strip shape under its last inverse rows and let its late squared-error beats reach the new candidate's cost.
+
 Block latency is counted at the ports, as the testbench measures it. Between two results it runs from the cycle in which one header beat is taken at the ``res_`` port to the cycle in which the next one is taken. For a block on an idle engine it runs from the cycle in which its second descriptor beat is taken at the ``job_`` port to the cycle in which its header beat is taken. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. From its first strip start, a block of eight 16x16 candidates at one lane reaches its last strip start after 31 periods (1364 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 1415 cycles after the first strip start.
 
 How long the block waits for its first strip start depends on what came before it.
@@ -228,7 +230,7 @@ How long the block waits for its first strip start depends on what came before i
      - 47 cycles after the second descriptor beat
      - 1462
 
-When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that.
+When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 
 A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
 
