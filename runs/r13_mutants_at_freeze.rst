@@ -90,3 +90,5 @@ The stale squared error of mutant 12's case reaches the cost unit in the very cy
 We tried that case on a scratch copy of the testbench, in which the partial run follows each block whose last round exits with a one-candidate 4x8 or 8x4 block. The design fails it. One of the 53 results (tag 43, an 8x4 block) differs from the model in its cost (0x000e2a16 against 0x0000a9c2), its levels and its reconstruction, and the mutant gives the same errors. The RTL is frozen, so this was left to its owners with the scratch change above as the reproduction. It was not diagnosed further, and it was not added to the testbench, where it would fail on the design.
 
 The unbounded proof of the transform path was not attempted, because induction needs a depth of more than a strip period. Mutant 12 is equivalent at the ports only while the design keeps the rule above, and that rests on reasoning and on the twelve runs, not on proof.
+
+The case above, a block whose first strip starts before an exited strip has drained, turned out to be a fault of the design: a testbench variant with narrower blocks behind such an exit gave wrong results (r14). Since commit 3eba27c a block's first strip waits a full period, so the strip shape no longer changes under a running strip, and mutant 12 stays equivalent in use by the argument above without the exception.
