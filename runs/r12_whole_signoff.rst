@@ -12,7 +12,7 @@ On p07 (RTL of 52d98e3 against the newer RTL of the clone, as in r09) the run wa
 
 The stacks left an M7 pad as wide as the 1.6 um M9 strap, and their V6 bars of 288 nm stood 34 nm apart. The grid now has M7 straps of 0.544 um, joined to M6 by square cuts 48 nm apart (commit 3099539, run p15). The 50,242 markers of the 14 rules that stock blocks also break are not judged by the command.
 
-On p15 (commit 6e7fc47 for the configuration, RTL of the freeze at 54365a8) the whole run took 81 minutes. Every check passed except these:
+On p15 (started from commit 3099539, with the RTL of 54365a8) the whole run took 81 minutes. Every check passed except these:
 
 .. code-block:: text
 
