@@ -272,12 +272,12 @@ Lane count and size
 
 ``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells, or to 1 if two lanes do not fit. The plan's estimate of 43,000 cells a lane gave two lanes, but the first synthesis gave 245,751 cells at two lanes and 134,841 at one (run records r01). ``LANES`` is therefore 1. Once its paths were pipelined to meet the clock, the one-lane netlist grew to 157,570 cells (run p03). The predictor (about 45,000 cells) and the quantizer and dequantizer are the largest parts.
 
-The count was checked again at RTL freeze. The frozen RTL synthesizes to 155,556 cells at one lane (run p14), still about twice the estimate, so two lanes remain out of reach and ``LANES`` stays 1. The whole sign-off command does run on this size at two jobs or more (run records r09 and r12), so the capacity figure of 110,000 cells did not stop it.
+The count was checked again at RTL freeze. The frozen RTL synthesizes to 158,805 cells at one lane (run p16), still about twice the estimate, so two lanes remain out of reach and ``LANES`` stays 1. The whole sign-off command does run on this size at seven jobs, in about 80 minutes (run record r12), so the capacity figure of 110,000 cells did not stop it.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 54365a8, which brought the last block-start changes for the cold block. From then on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives these figures in run p14:
+The RTL is frozen at commit eea1c03. The freeze was first declared at 54365a8, after the block-start changes for the cold block, and eea1c03 adds the one fix that a failing testbench case called for since (run record r14). From then on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives these figures in run p16:
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +285,13 @@ The RTL is frozen at commit 54365a8, which brought the last block-start changes 
    * - Figure
      - Value
    * - Standard cells after synthesis
-     - 155,556, of which 24,182 flip-flops
+     - 158,805, of which 24,182 flip-flops
    * - Standard-cell area after scan insertion
-     - 24,104 um2 (22,341 synthesized and 1,763 for the scan flip-flops)
+     - 24,379 um2 (22,616 synthesized and 1,763 for the scan flip-flops)
    * - Macro area (four 256x128 and two 64x256 macros)
      - 8,730 um2
    * - Core at 62% utilization, 3:2
-     - 281.88 x 187.92 um (52,970 um2)
+     - 283.12 x 188.73 um (53,433 um2)
 
 Memories
 --------
