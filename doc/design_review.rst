@@ -41,27 +41,27 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - Port budgets taken from the clock pin would leave only 260 to 330 ps of insertion delay for the port registers.
      - medium
      - Not a fault as stated: budgets count from the mean clock arrival. The real constraint was added: port registers arrive within 30 ps of the mean, and every port connects straight to a flip-flop.
-     - Clock check by branch (``make clock-skew``) on the routed run p15 at the frozen RTL: port registers within 9.1 ps of the mean at SS and 17.6 ps at FF; sign-off ``sdc`` and ``clocks`` checks in the whole run r12
+     - Clock check by branch (``make clock-skew``) on the routed run p16 at the frozen RTL: port registers within 12.9 ps of the mean at SS and 9.4 ps at FF; sign-off ``sdc`` and ``clocks`` checks in the whole run r12 on p15 (8.0 ps at SS against the command's 37 ps)
    * - DR7
      - A lane's two 64x256 macros cannot both sit at the east end of a band facing west.
      - high
      - Each lane store is a facing pair with a 14 um channel. With two lanes the stores sit in the north-east and south-east corners, channels opening toward the packer.
-     - Macro placement script, floorplan check in CI and layout pictures; p15 at the frozen RTL routes with no router violation
+     - Macro placement script, floorplan check in CI and layout pictures; p16 at the frozen RTL routes with no router violation, and the DRC deck passes on p15 (r12)
    * - DR8
      - The sample store's 12 um channels are rows shorter than 14 um and get no taps, and two pairs do not fit the west third.
      - high
      - Channels of 16 um. The store spans about 99 um of the width in the north-west and lane logic extends under it.
-     - Tap rule in ``signoff run --early`` in CI; floorplan check in CI; p15 at the frozen RTL routes with the 16 um channels and no router violation
+     - Tap rule in ``signoff run --early`` in CI; floorplan check in CI; p16 at the frozen RTL routes with the 16 um channels and no router violation; sign-off ``placement`` check in r12
    * - DR9
      - With banks split only by column group, a block's 32 left references and a column strip come from one single-port macro.
      - medium
      - The bank of a word is (column group + row) mod 2.
-     - Testbench run ``workload``: 1454 cycles between results at commit 1a6248a, within 1456; the sample store's 42 cycles for a cold block's first gathers are in the cold-block table of the plan
+     - Testbench run ``workload``: 1454 cycles between results at commit eea1c03, within 1456; the sample store's 42 cycles for a cold block's first gathers are in the cold-block table of the plan
    * - DR10
      - If two lanes synthesize above about 110,000 cells, the rule "nearest 80,000 within 2 to 5" returns a count that sign-off cannot run.
      - medium
      - The lane count is the one nearest 80,000 cells whose netlist fits, going to 1 if two do not fit, and it is checked again at RTL freeze.
-     - First synthesis cell count in the run records (r01); rechecked at RTL freeze (p14): one lane is 155,556 cells, so ``LANES`` stays 1 (``synthesis_capacity`` in the pending list)
+     - First synthesis cell count in the run records (r01); rechecked at RTL freeze (p16): one lane is 158,805 cells, so ``LANES`` stays 1 (``synthesis_capacity`` in the pending list)
    * - DR11
      - The loop table had quantization start after the inverse vertical pass needed it.
      - low

@@ -204,3 +204,14 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - 0
      - 30,880
      - r12
+   * - p16
+     - eea1c03 (RTL freeze, block-start fix of r14)
+     - detailed routing, GDS, whole sign-off
+     - 158,805
+     - +3.4
+     - 0
+     - +6.1 ps
+     - 19 edges over adjusted capacity, none short of tracks
+     - 0
+     - 31,154
+     - r12, r14
