@@ -139,7 +139,7 @@ picture:
 	magick $(LAYOUT_DIR)/placed.png -resize 640x -colors 128 $(LAYOUT_DIR)/placed_small.png
 
 # Routed layout picture for the documents, at 0.6 um a pixel and 64 colours
-# to stay small; doc/images/routed.png is this file from run p15
+# to stay small; doc/images/routed.png is this file from run p16
 routed-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.6 \
 		openroad -exit -no_init scripts/picture.tcl
