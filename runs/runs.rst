@@ -178,7 +178,7 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - +4.5
      - 0
      - +8.7 ps
-     - 76 edges over adjusted capacity, none short of tracks
+     - 75 edges over adjusted capacity, none short of tracks
      - 0
      - 30,932
      - r11, r12
@@ -189,7 +189,7 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - +11.8
      - 0
      - +6.7 ps
-     - 66 edges over adjusted capacity, none short of tracks
+     - 64 edges over adjusted capacity, none short of tracks
      - 0
      - 30,880
      - r12
@@ -200,7 +200,7 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - +14.8
      - 0
      - +9.7 ps
-     - 80 edges over adjusted capacity, none short of tracks
+     - 68 edges over adjusted capacity, none short of tracks
      - 0
      - 30,880
      - r12
@@ -211,7 +211,7 @@ One row per run that decided something. Timing is at the slow corner, with ideal
      - +3.4
      - 0
      - +6.1 ps
-     - 19 edges over adjusted capacity, none short of tracks
+     - 12 edges over adjusted capacity, none short of tracks
      - 0
      - 31,154
      - r12, r14
