@@ -24,11 +24,17 @@ The specification limits idle standard-cell power to 15% of full load. ``make id
      - 4.12
      - 16.87, 1.20
      - 11.2%
-   * - p15 (RTL freeze)
+   * - p15 (RTL of 54365a8)
      - 54.62
      - 6.41
      - 4.59
      - 16.39, 1.14
      - 11.7%
+   * - p16 (RTL freeze at eea1c03)
+     - 52.05
+     - 5.23
+     - 3.37
+     - 15.93, 1.08
+     - 10.0%
 
 The root and lane gates take the clock network from 17 mW to 1.2 mW when the engine is idle, so leakage at the hot slow corner is most of what is left. 99.8% of the standard-cell signal pins took their activity from the dump. Glitch power is not counted, which lowers full load more than idle, and the macros' read data outputs are not annotated. SS was chosen as the only operating point that the specification names; at TT a trial route gave 4.9%. Each measurement takes about 21 minutes, so it runs in ``make signoff`` and not in CI.

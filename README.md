@@ -29,7 +29,7 @@ Figures name their run (see `runs/runs.rst`). p16 is the layout of the frozen RT
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p16 |
 | Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p16 |
 | IR drop | 3% per rail at 3 mW per SRAM | VDD 1.09%, VSS 1.23% | r12 (p15) |
-| Idle power | at most 15% of full load | 11.7% at SS (6.41 of 54.62 mW of standard-cell power, workload and idle runs on the routed netlist) | p15 |
+| Idle power | at most 15% of full load | 10.0% at SS (5.23 of 52.05 mW of standard-cell power, workload and idle runs on the routed netlist) | p16 |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass in 14 to 19 s of CPU, with directed cases for the review findings R3 to R9 and for blocks queued behind an early exit (r14); coverage 99.5% of lines and 99.4% of branches; mutants 90% and 80% of control, against bars of 85% and 70%, with the survivors in runs/r13 | sign-off function checks, r12 |
 
 
