@@ -30,30 +30,53 @@ On p15 (started from commit 3099539, with the RTL of 54365a8) the whole run took
 
 The three failures are pending rows for misses that the run found closed. The command reads the pending list when it starts, and the rows were removed while it ran (commits 6e7fc47 to 6e50783). The rtl and goals items stand in the pending list with their causes.
 
-.. list-table:: Figures of the whole run on p15
+A third whole run, on p16 (started from commit 8ba3dcc, with the frozen RTL of eea1c03 that fixes the block start of r14), took 83 minutes and ended open, with the same two items and no failure:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 2805 s
+           fail registers: 176 of 23666 registers' next states differ from the RTL: u_lane[0].u_lane_unit.u_predict_front.u_predictor.b_use_side[0] ... and 171 more
+   PASS  ir           2 of 2 items passed, 2908 s
+   PASS  drc          3 of 3 items passed, 3416 s
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_block_cycles: 1454 (at most 400)
+   SIGNOFF OPEN isp_top (not signed off): 26 passed; open: rtl, goals
+
+.. list-table:: Figures of the whole runs
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Setup slack, func, SS / TT / FF
-     - +19.5 / +141.1 / +183.8 ps
-   * - Hold slack, func, SS / TT / FF
-     - +23.1 / +15.6 / +9.5 ps
-   * - Port registers from the mean arrival, clk at SS
-     - 8.0 ps (limit 37 ps)
-   * - Clock slew at TT
-     - 30.8 ps (limit 60)
-   * - Static drop, VDD / VSS
-     - 1.09% / 1.23% (limit 3%)
+     - p15
+     - p16
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +19.5 / +141.1 / +183.8
+     - +7.1 / +127.0 / +187.1
+   * - Hold slack, func, SS / TT / FF (ps)
+     - +23.1 / +15.6 / +9.5
+     - +13.0 / +14.3 / +5.3
+   * - Port registers from the mean arrival, clk at SS / FF (ps, limit 37)
+     - 8.0 / not recorded
+     - 7.5 / 9.4
+   * - Clock slew at TT (ps, limit 60)
+     - 30.8
+     - 30.1
+   * - Static drop, VDD / VSS (limit 3%)
+     - 1.09% / 1.23%
+     - 1.13% / 1.23%
    * - DRC violations / markers of stock rules
      - 0 / 65,538
+     - 0 / 74,760
    * - Power of the workload at TT, macros at 3 mW each included
      - 102.7 mW
+     - 101.2 mW
    * - Coverage, lines / branches
      - 99.5% / 99.4%
-   * - Mutants caught, all / control
-     - 90% / 80% (bars 85% and 70%)
+     - 99.5% / 99.4%
+   * - Mutants caught, all / control (bars 85% and 70%)
+     - 90% / 80%
+     - 93.3% / 80%
    * - Utilization of the core
      - 66.1%
+     - 65.4%
 
-Not run in this record: the gate-level checks on the RTL of commit eea1c03, which fixes the block start of r14; that RTL is laid out in p16.
+The p16 run wrote its figures to ``runs/signoff.csv`` (``--record``), which later runs are compared with.

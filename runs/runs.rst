@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included (8,730 um2 at one lane).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included (8,730 um2 at one lane).
 
 .. list-table::
    :header-rows: 1

@@ -4,33 +4,33 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit eea1c03 (see the plan, RTL freeze). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its coverage and mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and the one-lane netlist (158,805 cells at the freeze) is about twice the 80,000-cell estimate. The whole sign-off command ran to its end on run p15 (run record r12): timing, clocks, constraints, power, drop, DRC, LVS, equivalence and the gate-level bench passed. Two items stay open there: the predictor's side-select registers, which the rtl check finds to differ from the RTL although the netlist is proved equal at the ports, and the throughput goal, which the locked limits state for four lanes. A block on an idle engine takes 1462 cycles, 6 over its bound. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** The RTL is frozen at commit eea1c03 (see the plan, RTL freeze). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its coverage and mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and the one-lane netlist (158,805 cells at the freeze) is about twice the 80,000-cell estimate. The whole sign-off command ran to its end on p16, the layout of the frozen RTL, and gave SIGNOFF OPEN (run record r12): timing in both modes at SS, TT and FF, clocks, constraints, power, drop, DRC, LVS, equivalence, the gate-level bench, coverage and mutants passed. Two items stay open: the predictor's side-select registers, which the rtl check finds to differ from the RTL although the netlist is proved equal at the ports, and the throughput goal, which the locked limits state for four lanes. A block on an idle engine takes 1462 cycles, 6 over its bound. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). p16 is the layout of the frozen RTL; r12 is the whole sign-off run on p15, which has the same flow and the RTL before the fix of r14.
+Figures name their run (see `runs/runs.rst`). p16 is the layout of the frozen RTL, and r12 holds the whole sign-off runs on it and on p15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup +19.5 ps at SS in the sign-off command, +141 ps at TT, +184 ps at FF | r12 (p15) |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup +7.1 ps at SS in the sign-off command, +127 ps at TT, +187 ps at FF | r12 (p16) |
 | | | routed WNS +3.4 ps, TNS 0 by the flow's extraction | p16 |
 | APB clock | 100 MHz, asynchronous | met in the same runs | r12, p16 |
-| Hold at FF | closes | +9.5 ps at FF in the sign-off command | r12 (p15) |
+| Hold at FF | closes | +5.3 ps at FF in the sign-off command | r12 (p16) |
 | | | +6.1 ps by the flow's extraction, no violations | p16 |
 | Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity; checked again at the freeze | r01, p16 |
 | Size | about 80,000 cells | 158,805 synthesized cells at one lane | p16 |
-| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, commit eea1c03 |
-| The same block on an idle engine | 1456 at one lane, from the job to its result | 1462 cycles (open, 6 over) | testbench run apb, commit eea1c03 |
+| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, r12 (p16, commit 8ba3dcc) |
+| The same block on an idle engine | 1456 at one lane, from the job to its result | 1462 cycles (open, 6 over) | testbench run apb, r12 (p16, commit 8ba3dcc) |
 | Outline | 3:2 at 62% starting utilization | die 287.4 x 193.1 um, core 283.1 x 188.7 um at 62.0% at the floorplan; 65.0% of the core in cells and macros after routing | p16 |
 | SLVT share | at most 35% of cells | 11.8% of logic cells | p16 |
 | Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p16 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; DRC deck clean | p16, r12 |
-| Clock tree | port registers within 30 ps of the mean arrival | worst 12.9 ps at SS, 9.4 ps at FF | p16 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; DRC deck clean | p16, r12 (p16) |
+| Clock tree | port registers within 30 ps of the mean arrival | worst 12.9 ps at SS, 9.4 ps at FF by the own check; 7.5 ps on `clk` in the sign-off command | p16, r12 (p16) |
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p16 |
 | Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p16 |
-| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.09%, VSS 1.23% | r12 (p15) |
+| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.13%, VSS 1.23% | r12 (p16) |
 | Idle power | at most 15% of full load | 10.0% at SS (5.23 of 52.05 mW of standard-cell power, workload and idle runs on the routed netlist) | p16 |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass in 14 to 19 s of CPU, with directed cases for the review findings R3 to R9 and for blocks queued behind an early exit (r14); coverage 99.5% of lines and 99.4% of branches; mutants 90% and 80% of control, against bars of 85% and 70%, with the survivors in runs/r13 | sign-off function checks, r12 |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass in 14 to 19 s of CPU, with directed cases for the review findings R3 to R9 and for blocks queued behind an early exit (r14); coverage 99.5% of lines and 99.4% of branches; mutants 93.3% and 80% of control, against bars of 85% and 70%, with the survivors in runs/r13 | sign-off function checks, r12 (p16) |
 
 
 ## Building and testing
