@@ -1,7 +1,7 @@
 package isp_pkg;
 
   // sizing
-  localparam int LANES = 1;
+  localparam int LANES = 2;
   localparam int STRIP_PERIOD = 44;
 
   // sample and coefficient widths

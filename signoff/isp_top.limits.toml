@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the 80,000-cell estimate; the lane count sets the real size
-cells = 160000
+# Planned size at two lanes, the accepted lane count nearest the 80,000-cell estimate:
+# about 300,000 cells from the measured one-lane netlist; the ceiling is set at twice that
+cells = 600000
 
 [timing]
 # Longest bound on a clock-domain crossing or an asynchronous input: one core period
@@ -97,7 +98,13 @@ top_supply_layer = "M9"
 # Assumed power of each SRAM macro for the drop analysis
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 3.0 }
 
-# Block throughput: cycles for a block of eight candidates at the planned four lanes
+# A block of eight candidates takes at most ceil(8 / LANES) x 176 + 48 cycles:
+# 4 x 176 + 48 = 752 at two lanes, between consecutive results under the sustained workload
 [[goal]]
 figure = "bench_block_cycles"
-max = 400
+max = 752
+
+# and on an idle engine, from the job to its result
+[[goal]]
+figure = "bench_cold_block_cycles"
+max = 752
