@@ -16,6 +16,12 @@ LAYOUT_EXE = $(shell command -v laypnr)
 # count from.
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TOOL_ARGS='-max_skew 40'
 
+# At two lanes the first repair after placement starts some 300 ps short
+# and, counting area at the default price, stops there (RSZ-9960, RSZ-9933).
+# Cell area is cheap at 62% utilization, so a percent of period is priced at
+# ten percent of area for every repair of the flow.
+LAYOUT_FLOW_VARS += PNR_AREA_PER_PERIOD=10
+
 # Timing repair on the extracted routes, with laypnr's own command
 ROUTE_TOOL_HOOK = $(CURDIR)/tools/route_repair.tcl
 LAYOUT_FLOW_VARS += POST_DETAIL_ROUTE_TCL=$(ROUTE_TOOL_HOOK)
