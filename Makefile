@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' \
 	$(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = tools/tools.mk flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 GRT_SCRIPTS = flow/global_route_prepare.tcl

@@ -8,13 +8,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test inputs
 # Scan is off in functional mode. The layout flow sets TEST_INPUTS_FREE and
-# leaves both inputs free, so that its repair also fixes hold on the shift paths.
+# leaves scan_en free, so that its repair also fixes hold on the shift paths.
+# scan_mode stays low in the flow too. It only selects the reset bypass, whose
+# path from rst_n to every flop has no hold check and ten nanoseconds in the
+# shift mode, but under the functional bound it spans the die at two lanes.
 if {![info exists ::env(TEST_INPUTS_FREE)]} {
     # scan_en low: clock gates follow their enables, flops take D
     set_case_analysis 0 [get_ports scan_en]
-    # scan_mode low: resets come through their synchronizers
-    set_case_analysis 0 [get_ports scan_mode]
 }
+# scan_mode low: resets come through their synchronizers
+set_case_analysis 0 [get_ports scan_mode]
 
 # Port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Placed layout coloured by unit, drawn from a DEF and the cell LEFs.
+
+Synthesis keeps hierarchical names only on registers and clock gates, so every
+other cell takes the unit that most of its neighbours on small nets have,
+spread out from the registers a few steps at a time."""
+
+import argparse
+import gzip
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# Unit groups, in the order they are tried
+GROUPS = [
+    ("lane 1", re.compile(r"^u_lane\\?\[1\\?\]"), (220, 60, 60)),
+    ("lane 0", re.compile(r"^u_lane\\?\[0\\?\]"), (50, 110, 220)),
+    ("selector and packer", re.compile(r"^u_(selector|result_packer)\b"), (240, 170, 20)),
+    ("sample store and front end",
+     re.compile(r"^u_(sample_store|sample_loader|job_queue|block_ctrl|apb_regs|config_cdc|rate_table|clock_reset)\b"),
+     (40, 160, 70)),
+]
+# Units inside one lane, in loop order, for --lane N
+LANE_UNITS = [
+    ("predictor and buffers", r"u_predict_front", (230, 60, 60)),
+    ("quantization", r"u_xform_path\.(u_quant|u_dequant)", (200, 200, 0)),
+    ("forward and inverse transforms", r"u_xform_path", (240, 150, 20)),
+    ("reconstruction", r"u_recon", (40, 170, 60)),
+    ("cost", r"u_cost", (40, 160, 200)),
+    ("lane control and store", r"[a-z]", (120, 60, 200)),
+]
+OTHER = (165, 165, 165)
+MACRO = (60, 60, 60)
+BACKGROUND = (255, 255, 255)
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as lef:
+            macro = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    units = 1000
+    die = None
+    components = []
+    nets = []
+    in_components = False
+    in_nets = False
+    pending = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            elif line.startswith("NETS"):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                pending += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                statement, pending = pending, ""
+                nets.append([inst for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement) if inst != "PIN"])
+            elif in_components:
+                pending += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                statement, pending = pending, ""
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+                place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+                if match and place:
+                    components.append((*match.groups(), int(place[1]), int(place[2]), place[3]))
+                elif match:
+                    components.append((*match.groups(), None, None, "N"))
+    if die is None:
+        sys.exit(f"{path}: no DIEAREA")
+    return units, die, components, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", help="PNG to draw; without it only the figures are printed")
+    parser.add_argument("--um-per-pixel", type=float, default=0.4)
+    parser.add_argument("--lane", type=int, help="colour the units of this lane instead")
+    args = parser.parse_args()
+    if args.lane is not None:
+        prefix = r"^u_lane\\?\[%d\\?\]\.u_lane_unit\." % args.lane
+        GROUPS[:] = [(label, re.compile(prefix + "(" + pattern + ")"), colour) for label, pattern, colour in LANE_UNITS]
+        GROUPS.append(("rest of the design", re.compile(r"^u_"), OTHER))
+
+    sizes = read_sizes(args.lef)
+    units, die, components, nets = read_def(args.def_path)
+    labels = {}
+    for name, *_ in components:
+        for index, (label, pattern, _) in enumerate(GROUPS):
+            if pattern.match(name):
+                labels[name] = index
+                break
+    neighbours = {}
+    for members in nets:
+        if 2 <= len(members) <= 16:
+            for member in members:
+                neighbours.setdefault(member, []).append(members)
+    for _ in range(12):
+        added = {}
+        for name, member_lists in neighbours.items():
+            if name in labels:
+                continue
+            votes = {}
+            for members in member_lists:
+                for other in members:
+                    if other in labels:
+                        votes[labels[other]] = votes.get(labels[other], 0) + 1
+            if votes:
+                added[name] = max(votes, key=votes.get)
+        if not added:
+            break
+        labels.update(added)
+    scale = 1.0 / (units * args.um_per_pixel)
+    width = int((die[2] - die[0]) * scale) + 1
+    height = int((die[3] - die[1]) * scale) + 1
+    pixels = bytearray(bytes(BACKGROUND) * width * height)
+    missing = set()
+
+    def paint(x0, y0, x1, y1, colour):
+        column0 = max(0, int((x0 - die[0]) * scale))
+        column1 = min(width, max(column0 + 1, int((x1 - die[0]) * scale)))
+        row0 = max(0, int((y0 - die[1]) * scale))
+        row1 = min(height, max(row0 + 1, int((y1 - die[1]) * scale)))
+        line = bytes(colour) * (column1 - column0)
+        for row in range(row0, row1):
+            start = ((height - 1 - row) * width + column0) * 3
+            pixels[start:start + len(line)] = line
+
+    counts = {label: [0, 0, 0.0] for label, _, _ in GROUPS}
+    counts["other"] = [0, 0, 0.0]
+    macros = []
+    for name, master, x, y, orientation in components:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        cell_width, cell_height = sizes[master]
+        placed = x is not None
+        if not placed:
+            x = y = 0
+        if orientation in ("N", "S", "FN", "FS"):
+            x1, y1 = x + cell_width * units, y + cell_height * units
+        else:
+            x1, y1 = x + cell_height * units, y + cell_width * units
+        if master.startswith("fakeram"):
+            macros.append((x, y, x1, y1))
+            continue
+        colour = OTHER
+        group = "other"
+        if name in labels and not name.startswith(("TAP_", "PHY_")):
+            group, _, colour = GROUPS[labels[name]]
+        if not name.startswith(("TAP_", "PHY_")):
+            figures = counts[group]
+            figures[0] += 1
+            figures[1] += master.startswith(("DFF", "SDF"))
+            figures[2] += cell_width * cell_height
+        if placed:
+            paint(x, y, x1, y1, colour)
+    for box in macros:
+        paint(*box, MACRO)
+
+    if missing:
+        sys.exit(f"no LEF size for {', '.join(sorted(missing))}")
+    if args.out:
+        with tempfile.NamedTemporaryFile(suffix=".ppm") as image:
+            image.write(b"P6 %d %d 255\n" % (width, height))
+            image.write(pixels)
+            image.flush()
+            subprocess.run(["magick", image.name, "-colors", "16", args.out], check=True)
+    print(f"{'unit':32} {'cells':>9} {'flops':>8} {'area um2':>10}")
+    for label, (cells, flops, area) in counts.items():
+        print(f"{label:32} {cells:9d} {flops:8d} {area:10.1f}")
+    total = [sum(figures[i] for figures in counts.values()) for i in range(3)]
+    print(f"{'total, taps left out':32} {total[0]:9d} {total[1]:8d} {total[2]:10.1f}")
+
+
+if __name__ == "__main__":
+    main()
