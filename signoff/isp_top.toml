@@ -1,5 +1,8 @@
 include = "signoff/isp_top.limits.toml"
 design = "design.json"
+# Two lanes are about 330,000 cells after layout, twice the one-lane block
+# whose whole run took 83 minutes, so every tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/synth/isp_top.v"
