@@ -84,6 +84,12 @@ module isp_block_ctrl import isp_pkg::*; (
   // own first cost beats of a strip come at cycle 27 or later, after the band is done.
   localparam int BAND_WAIT = 4;
 
+  // A block's first strip may start this many cycles after the store takes its strip 0 band,
+  // before the band's last beats are in. The store never stalls a request, and the predictor
+  // reads the last beat pair of a 16x16 column band in strip cycle 10, a cycle after it is
+  // written. Smaller bands are in earlier.
+  localparam int FIRST_BAND_LEAD = 12;
+
   typedef enum logic [2:0] {
     PHASE_NONE,
     PHASE_PREP,
@@ -148,6 +154,7 @@ module isp_block_ctrl import isp_pkg::*; (
   logic blk_gather_busy;
   logic last_half;
   logic [2:0] active_tail;
+  logic first_band_near;
 
   // head job decode
   logic head_region;
@@ -206,7 +213,7 @@ module isp_block_ctrl import isp_pkg::*; (
   // A block's first strip also waits a full period after the last strip start of the block
   // before. A lane that exited in that strip still drains it for up to 46 cycles, and the new
   // candidate's strip shape and cost clear must not come under its last rows and cost beats.
-  assign start_round0 = phase == PHASE_PREP && blk_refs_done && bands_ready && !copy_due
+  assign start_round0 = phase == PHASE_PREP && blk_refs_done && (bands_ready || first_band_near) && !copy_due
                         && timer >= 6'(STRIP_PERIOD);
   assign start_strip = phase == PHASE_STRIPS && !round_finished && strip != blk_last_strip
                        && timer >= 6'(STRIP_PERIOD) && bands_ready;
@@ -461,6 +468,7 @@ module isp_block_ctrl import isp_pkg::*; (
   logic issue;
   logic issue_job_bands;
   logic issue_job_refs;
+  logic job_refs_first;
 
   assign want_refs = phase == PHASE_PREP && refs_due;
   assign want_band = band_due && (phase == PHASE_PREP || phase == PHASE_ROUND_END || phase == PHASE_NEXT_ROUND
@@ -474,8 +482,13 @@ module isp_block_ctrl import isp_pkg::*; (
   assign want_job_refs = job_full && !job_error && !job_refs_requested && phase != PHASE_PREP
                          && (phase == PHASE_NONE || (blk_bands_finished && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE))));
   assign issue = !gather_valid && outstanding != 2'd2 && (want_refs || want_band || want_job_bands || want_job_refs);
-  assign issue_job_bands = issue && !want_refs && !want_band && want_job_bands;
-  assign issue_job_refs = issue && !want_refs && !want_band && !want_job_bands;
+
+  // On an idle engine the staged job's references go ahead of its strip 0 band. The first strip
+  // reads the references from its second cycle but the band only from its seventh, so it can start
+  // while the band is still on the bus.
+  assign job_refs_first = phase == PHASE_NONE && want_job_refs;
+  assign issue_job_bands = issue && !want_refs && !want_band && want_job_bands && !job_refs_first;
+  assign issue_job_refs = issue && !want_refs && !want_band && (!want_job_bands || job_refs_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,7 +509,7 @@ module isp_block_ctrl import isp_pkg::*; (
           gather_owner_job <= 1'b0;
           gather_kind <= 1'b1;
           gather_strip <= band_strip;
-        end else if (want_job_bands) begin
+        end else if (issue_job_bands) begin
           gather_owner_job <= 1'b1;
           gather_kind <= 1'b1;
           gather_strip <= '0;
@@ -505,7 +518,7 @@ module isp_block_ctrl import isp_pkg::*; (
           gather_kind <= 1'b0;
           gather_strip <= '0;
         end
-        if (!want_refs && (want_band || want_job_bands)) begin
+        if ((!want_refs && want_band) || issue_job_bands) begin
           gather_half <= !last_half;
           last_half <= !last_half;
         end
@@ -561,6 +574,47 @@ module isp_block_ctrl import isp_pkg::*; (
       pending_owner_job <= '0;
     end
   end
+
+  // Lead of the first strip on its band. The store takes a block's strip 0 band either as the
+  // staged job's, which is then the last band it takes before the load, or in the PREP phase.
+  logic band_accept;
+  logic job_band_taken;
+  logic first_band_taken;
+  logic [3:0] first_band_count;
+
+  assign band_accept = accept && gather_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_band_taken <= 1'b0;
+    end else if (take) begin
+      job_band_taken <= 1'b0;
+    end else if (band_accept && gather_owner_job) begin
+      job_band_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_band_taken <= 1'b0;
+    end else if (load_block) begin
+      first_band_taken <= job_band_taken || (band_accept && gather_owner_job);
+    end else if (phase == PHASE_PREP && band_accept) begin
+      first_band_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_band_count <= '0;
+    end else if (band_accept) begin
+      first_band_count <= 4'(FIRST_BAND_LEAD - 2);
+    end else if (first_band_count != '0) begin
+      first_band_count <= first_band_count - 4'd1;
+    end
+  end
+
+  assign first_band_near = first_band_taken && first_band_count == '0;
 
   // Geometry is loaded with the request and held until the store takes it. A job's own strip 0
   // and references are fetched while the block before it still runs, so they use the staged job.
