@@ -272,11 +272,26 @@ xcheck:
 		|| (tail -20 $(BUILD)/xcheck/xcheck.log; false)
 	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
 
+# The testbench's runs with the strip buffer check bound into the lanes. It
+# holds the first strip's lead on its band (block control, FIRST_BAND_LEAD).
+BAND_CHECK_RUNS = test=sizes test=modes test=partial test=park test=core_reset test=apb_reset \
+	test=cost test=malformed test=workload test=idle test=apb test=random,seed=7
+band-check:
+	mkdir -p $(BUILD)/band_check
+	for run in $(BAND_CHECK_RUNS); do \
+		$(SIMULATE) $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
+			-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+			model/isp_model_pkg.sv tb/isp_tb_pkg.sv tb/isp_tb.sv tb/isp_band_check.sv --top isp_tb \
+			$$(echo +$$run | sed 's/,/ +/g') > $(BUILD)/band_check/$$run.log 2>&1 \
+			|| { tail -5 $(BUILD)/band_check/$$run.log; exit 1; }; \
+		tail -1 $(BUILD)/band_check/$$run.log | grep -qx "BENCH PASS" || exit 1; \
+	done
+
 # Everything CI runs, in order of cost
-ci: function xcheck test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
+ci: function xcheck band-check test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
 	final routed-checks cell-figures clock-skew scan-sim equiv
 
-.PHONY: placed-slack function xcheck ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
+.PHONY: placed-slack function xcheck band-check ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
 .PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks signoff
 
 # Hand-off views of the routed block: GDS, netlist, SPEF, SDC, the abstract
