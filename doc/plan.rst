@@ -209,11 +209,11 @@ The done flag of a round's last strip comes in cycle 2 of the next round, which 
 
 A block's first strip also starts at least a period after the last strip start of the block before, whatever ended that block's last round. A lane that exited in that strip still runs it to cycle 46, and an earlier start would change the strip shape under its last inverse rows and let its late squared-error beats reach the new candidate's cost.
 
-Block latency is counted at the ports, as the testbench measures it. Between two results it runs from the cycle in which one header beat is taken at the ``res_`` port to the cycle in which the next one is taken. For a block on an idle engine it runs from the cycle in which its second descriptor beat is taken at the ``job_`` port to the cycle in which its header beat is taken. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. From its first strip start, a block of eight 16x16 candidates at one lane reaches its last strip start after 31 periods (1364 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 1415 cycles after the first strip start.
+Block latency is counted at the ports, as the testbench measures it. Between two results it runs from the cycle in which one header beat is taken at the ``res_`` port to the cycle in which the next one is taken. For a block on an idle engine it runs from the cycle in which its second descriptor beat is taken at the ``job_`` port to the cycle in which its header beat is taken. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. At two lanes a block of eight 16x16 candidates runs four rounds of four strips. From its first strip start it reaches its last strip start after 15 periods (660 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 711 cycles after the first strip start. The bound for this block is ``4 * 176 + 48 = 752`` cycles.
 
 How long the block waits for its first strip start depends on what came before it.
 
-.. list-table:: Eight 16x16 candidates at one lane
+.. list-table:: Eight 16x16 candidates at two lanes
    :header-rows: 1
    :widths: 52 24 24
 
@@ -222,21 +222,23 @@ How long the block waits for its first strip start depends on what came before i
      - Latency
    * - Next job queued and loaded during the block before
      - 1 cycle after the last header
-     - 1416
+     - 712
    * - After a block whose last round ends early
      - 39 cycles after the last header
-     - 1454
+     - 750
    * - Idle engine
-     - 47 cycles after the second descriptor beat
-     - 1462
+     - 36 cycles after the second descriptor beat
+     - 747
+
+The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The middle row is worked out below. It was not measured at two lanes, because no block of the workload run ends its last round early at this lane count.
 
 When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 
 A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
 
-On an idle engine the first descriptor beat already opens the root gate, so the job is staged in cycle 2 and its gathers go to the store as it is loaded. The steps of a cold block are as follows.
+On an idle engine the first descriptor beat already opens the root gate, so the job is staged in cycle 2 and its gathers go to the store as it is loaded. Here the references go first and the strip 0 band follows. The first strip needs its references from strip cycle 2, when the predictor lays out its reference windows, but its band only from strip cycle 7, when the predictor's first beat reads the strip buffer. The block's first strip therefore starts once the references are in and 12 cycles after the store has taken the band request (``FIRST_BAND_LEAD``), while the band is still on the bus. The store never stalls a request, so every band beat reaches the lanes at a fixed distance from that cycle. The steps of a cold block are as follows.
 
-.. list-table:: Block of eight 16x16 candidates on an idle engine
+.. list-table:: Block of eight 16x16 candidates on an idle engine, two lanes
    :header-rows: 1
    :widths: 76 24
 
@@ -246,26 +248,36 @@ On an idle engine the first descriptor beat already opens the root gate, so the 
      - 0
    * - Job complete in the queue
      - 1
-   * - Job staged, then loaded with its strip 0 band requested
+   * - Job staged, then loaded with its references requested
      - 2
-   * - Store reads, 16 for the band and 21 for the references
-     - 4 to 40
-   * - Done pulse of the last gather
-     - 45
+   * - Store reads, 21 for the references
+     - 4 to 24
+   * - Store takes the strip 0 band request
+     - 24
+   * - Store reads, 16 for the band (8 row, then 8 column beats)
+     - 25 to 40
+   * - Done pulse of the references
+     - 29
    * - First strip start
-     - 47
+     - 36
+   * - Last column band beat written into the lanes, then read by the predictor
+     - 45, 46
    * - Last strip start
-     - 1411
+     - 696
    * - Last done flag, costs captured
-     - 1457
+     - 742
    * - Result offered to the packer
-     - 1460
+     - 745
    * - Header beat taken at the ``res_`` port
-     - 1462
+     - 747
 
-The cold block is six cycles over the bound. The store's 42 cycles from taking the first request to the last done pulse, the 31 periods and the lane's 46 cycles to its done flag account for 1452 of the 1462 cycles. Each of the remaining ten is a single register stage (the queue, staging, the request, the ready flag, the strip start, three of selection, the port register and the cycle in which the header is taken), so this miss is left open (*Design review*, R7).
+The cold block is five cycles within its bound of 752. The store takes 21 cycles for the references and then the lead of 12 cycles, the 15 periods and the lane's 46 cycles to its done flag make 739 of the 747 cycles, and the other eight are single register stages (the queue, staging, the request, three of selection, the port register and the cycle in which the header is taken). At one lane the same block missed its bound by six cycles (*Design review*, R7).
 
-The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes. At one lane, the count chosen below, eight 16x16 candidates take at most ``8 * 176 + 48 = 1456`` cycles between consecutive results.
+The lead has no margin for a 16x16 block. A strip reads one strip beat (two bus beats) a cycle from strip cycle 7, and the column band's last beat pair is written in strip cycle 9 and read in strip cycle 10. The row band goes first and is in by strip cycle 2. Smaller blocks have shorter bands, which are in at least two cycles before they are read. A strip that read a beat before it arrived would take the samples of an older strip, which the testbench may not see when both strips come from the same place in the image. An assertion therefore checks every strip buffer read against the last band request taken for its half (``make band-check``, all twelve testbench runs). At a lead of 11 cycles it fails in the ``apb`` run, which passes on its own.
+
+When the next job is queued, its band still goes first, because it is asked for during the last strip of the block before and the next block's first strip waits a period after that strip's start in any case.
+
+The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes.
 
 Lane count and size
 -------------------
