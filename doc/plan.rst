@@ -224,17 +224,17 @@ How long the block waits for its first strip start depends on what came before i
      - 1 cycle after the last header
      - 712
    * - After a block whose last round ends early
-     - 39 cycles after the last header
-     - 750
+     - 39 or 40 cycles after the last header
+     - 750 or 751
    * - Idle engine
      - 36 cycles after the second descriptor beat
      - 747
 
-The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The middle row is worked out below. It was not measured at two lanes, because no block of the workload run ends its last round early at this lane count.
+The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes, and the middle row comes from the same run with seeds 1 to 24, whose largest intervals lie between 743 and 751 cycles.
 
 When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 
-A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
+A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. A round can also end on the last cost beats of a strip, one to three cycles after the next strip has started. The next block's first strip then waits for the period that follows that start, up to 40 cycles after the header (751 cycles between results, workload seed 5). The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
 
 On an idle engine the first descriptor beat already opens the root gate, so the job is staged in cycle 2 and its gathers go to the store as it is loaded. Here the references go first and the strip 0 band follows. The first strip needs its references from strip cycle 2, when the predictor lays out its reference windows, but its band only from strip cycle 7, when the predictor's first beat reads the strip buffer. The block's first strip therefore starts once the references are in and 12 cycles after the store has taken the band request (``FIRST_BAND_LEAD``), while the band is still on the bus. The store never stalls a request, so every band beat reaches the lanes at a fixed distance from that cycle. The steps of a cold block are as follows.
 
