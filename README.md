@@ -56,7 +56,7 @@ The project needs these programs on the machine:
 | `rtl/` | SystemVerilog RTL, one module per file; `isp_pkg.sv` holds `LANES` and the shared constants |
 | `macros/` | Behavioural models of the two SRAM macros |
 | `model/` | Reference model (`isp_model_pkg`), bit-exact with the RTL |
-| `tb/` | Self-checking testbench (`isp_tb`, twelve runs), the four-state check (`isp_xcheck_tb`), the scan shift (`isp_scan_tb`) and cell models for netlist simulation |
+| `tb/` | Self-checking testbench (`isp_tb`, twelve runs), the four-state check (`isp_xcheck_tb`), the strip buffer check (`isp_band_check`, bound in by `make band-check`), the scan shift (`isp_scan_tb`) and cell models for netlist simulation |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | Layout flow settings and hooks: floorplan, macros, pins, power grid, scan, placement repair, clock tree, routing |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
