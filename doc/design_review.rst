@@ -105,8 +105,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R7
      - The overhead of 48 cycles leaves out the three cycles by which the last done flag follows the period, so a cold block misses the bound.
      - medium
-     - Partly fixed: the root gate now wakes on the first descriptor beat, an idle engine asks for the staged job's gathers as it loads it, and the result is offered in the cycle in which the best takes the last round. A cold 16x16 block of eight candidates then takes 1462 cycles from its second descriptor beat to its result header, 6 over 1456. The store's reads and the lane's loop set the rest, so the miss stays open (``cold_block_cycles`` in the pending list).
-     - Testbench run ``apb`` (FIGURE cold_block_cycles)
+     - Fixed at two lanes: the root gate wakes on the first descriptor beat, an idle engine asks for the staged job's references as it loads it and for the strip 0 band after them, the first strip starts 12 cycles after the store takes that band, and the result is offered in the cycle in which the best takes the last round. A cold 16x16 block of eight candidates takes 747 cycles from its second descriptor beat to its result header, within 752 (run record r16). At one lane it had stayed 6 cycles over.
+     - Testbench run ``apb`` (FIGURE cold_block_cycles), and ``make band-check`` for the first strip's lead on its band
    * - R8
      - The plan starts the next block on the period while the interface says a commit copies the table at the block boundary after the last selection and the next block waits for the copy; under back-to-back blocks a commit could starve.
      - medium
