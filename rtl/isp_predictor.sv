@@ -617,7 +617,7 @@ module isp_predictor import isp_pkg::*; (
   logic [5:0] weight_second [16];
   logic [2:0] weight_third [16];
   logic [18:0] weight_bias [16];
-  logic weight_use_side [16];
+  logic [15:0] weight_use_side;
   logic [2:0] weight_shift_side [16];
   logic [2:0] weight_shift_top [16];
 
@@ -752,7 +752,9 @@ module isp_predictor import isp_pkg::*; (
   logic [5:0] b_coefficient_second [16];
   logic [2:0] b_coefficient_third [16];
   logic [18:0] b_bias [16];
-  logic b_use_side [16];
+  // The side selects are packed, so that bit j is lane j for every reader. Flattened to bits, an
+  // unpacked array of single bits puts lane 15 at bit 0, under the name of lane 0's register.
+  logic [15:0] b_use_side;
   logic [2:0] b_shift_side [16];
   logic [2:0] b_shift_top [16];
 
