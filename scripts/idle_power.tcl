@@ -124,6 +124,159 @@ proc window_activity {saif scope begin_ns end_ns copy} {
     }
 }
 
+# Pins, functions and leakage groups of every cell in the Liberty files
+proc read_leakage_states {libraries} {
+    set cells [dict create]
+    foreach library $libraries {
+        set stream [open [require_file $library] r]
+        if {[string match *.gz $library]} {
+            zlib push gunzip $stream
+        }
+        set scale 1e-12
+        set name ""
+        while {[gets $stream line] >= 0} {
+            set text [string trim $line]
+            if {[regexp {^cell \("?([^")]+)"?\) \{} $text -> next]} {
+                if {$name ne ""} {
+                    dict set cells $name $cell
+                }
+                set name $next
+                set cell [dict create scale $scale inputs {} outputs {} functions {} power_pins {} groups {} cell_leakage {}]
+                set pin ""
+                set supply_pin ""
+                set group ""
+            } elseif {[regexp {^leakage_power_unit : "?1(pW|nW|uW|mW)"?;} $text -> unit]} {
+                set scale [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3} $unit]
+            } elseif {$name eq ""} {
+                continue
+            } elseif {$group ne ""} {
+                if {[regexp {^value : ([-0-9.eE+]+);} $text -> value]} {
+                    dict set group value $value
+                } elseif {[regexp {^when : "([^"]*)";} $text -> when]} {
+                    dict set group when $when
+                } elseif {[regexp {^related_pg_pin : "?(\w+)"?;} $text -> supply]} {
+                    dict set group supply $supply
+                } elseif {$text eq "\}"} {
+                    dict lappend cell groups $group
+                    set group ""
+                }
+            } elseif {$text eq "leakage_power () \{"} {
+                set group [dict create value 0 when "" supply ""]
+            } elseif {[regexp {^pg_pin \("?(\w+)"?\)} $text -> supply_pin]} {
+                set pin ""
+            } elseif {$supply_pin ne "" && $text eq "pg_type : primary_power;"} {
+                dict lappend cell power_pins $supply_pin
+            } elseif {[regexp {^pin \("?(\w+)"?\)} $text -> pin]} {
+                set supply_pin ""
+            } elseif {$pin ne "" && [regexp {^direction : (\w+);} $text -> direction]} {
+                if {$direction eq "input"} {
+                    dict lappend cell inputs $pin
+                } else {
+                    dict lappend cell outputs $pin
+                }
+            } elseif {$pin ne "" && [regexp {^function : "([^"]*)";} $text -> function]} {
+                dict set cell functions $pin $function
+            } elseif {[regexp {^cell_leakage_power : ([-0-9.eE+]+);} $text -> value]} {
+                dict set cell cell_leakage $value
+            }
+        }
+        if {$name ne ""} {
+            dict set cells $name $cell
+        }
+        close $stream
+    }
+    return $cells
+}
+
+# Tcl form of a Liberty expression over the array state
+proc state_expression {expression} {
+    regsub -all {[A-Za-z_]\w*} [string map {* & + |} $expression] {$state(&)} result
+    return $result
+}
+
+# Leakage of each combination of the free pins, bit i of the index giving
+# pin i. Outputs with a function of the inputs follow them, outputs of a
+# stored state are free pins of their own.
+proc state_table {cell} {
+    set inputs [dict get $cell inputs]
+    set computed {}
+    foreach output [dict get $cell outputs] {
+        if {[dict exists $cell functions $output]} {
+            set function [dict get $cell functions $output]
+            set names [regexp -all -inline {[A-Za-z_]\w*} $function]
+            if {[llength [lmap name $names {if {$name in $inputs} continue; set name}]] == 0} {
+                lappend computed $output [state_expression $function]
+            }
+        }
+    }
+    set free $inputs
+    set conditions {}
+    set unconditional {}
+    foreach group [dict get $cell groups] {
+        set supply [dict get $group supply]
+        if {$supply ne "" && $supply ni [dict get $cell power_pins]} {
+            continue
+        }
+        set when [dict get $group when]
+        if {$when eq ""} {
+            lappend unconditional [dict get $group value]
+            continue
+        }
+        foreach name [regexp -all -inline {[A-Za-z_]\w*} $when] {
+            if {$name ni $free && ![dict exists $computed $name]} {
+                lappend free $name
+            }
+        }
+        lappend conditions [state_expression $when] [dict get $group value]
+    }
+    if {[llength $unconditional] > 0} {
+        set default [tcl::mathop::+ {*}$unconditional]
+    } elseif {[dict get $cell cell_leakage] ne ""} {
+        set default [dict get $cell cell_leakage]
+    } else {
+        set default 0.0
+    }
+
+    set scale [dict get $cell scale]
+    set table {}
+    for {set index 0} {$index < (1 << [llength $free])} {incr index} {
+        set bit 0
+        foreach name $free {
+            set state($name) [expr {($index >> $bit) & 1}]
+            incr bit
+        }
+        foreach {output function} $computed {
+            set state($output) [expr $function]
+        }
+        set leakage 0.0
+        set matched 0
+        foreach {condition value} $conditions {
+            if {[expr $condition]} {
+                set leakage [expr {$leakage + $value}]
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            set leakage $default
+        }
+        lappend table [expr {$leakage * $scale}]
+    }
+    return [list $free $table]
+}
+
+# Mean of a table over independent pins with the given duties, last pin first
+proc mean_leakage {table duties} {
+    foreach duty [lreverse $duties] {
+        set half [expr {[llength $table] / 2}]
+        set next {}
+        foreach low [lrange $table 0 [expr {$half - 1}]] high [lrange $table $half end] {
+            lappend next [expr {$low + $duty * ($high - $low)}]
+        }
+        set table $next
+    }
+    return [lindex $table 0]
+}
+
 # Activity of both windows
 set build [require_env POWER_REPORT_DIR]
 file mkdir $build
@@ -152,6 +305,31 @@ set signal_pins [get_pins -of_objects $standard_cells -filter "direction != inte
 set all_pins [get_pins *]
 if {[llength $signal_pins] == 0} {
     fail "no standard-cell pins in the netlist"
+}
+
+# Leakage states of the standard cells and the pins that select them
+set leakage_states [read_leakage_states [require_env POWER_LIBS]]
+set leakage_cells {}
+foreach cell $standard_cells {
+    set master [get_property $cell ref_name]
+    if {![info exists state_tables($master)]} {
+        if {![dict exists $leakage_states $master]} {
+            fail "no leakage states for $master"
+        }
+        set state_tables($master) [state_table [dict get $leakage_states $master]]
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        set cell_pins([get_property $pin lib_pin_name]) $pin
+    }
+    set pins {}
+    foreach name [lindex $state_tables($master) 0] {
+        if {![info exists cell_pins($name)]} {
+            fail "[get_full_name $cell] has no pin $name"
+        }
+        lappend pins $cell_pins($name)
+    }
+    array unset cell_pins
+    lappend leakage_cells $master $pins
 }
 
 # Power of both runs
@@ -183,6 +361,20 @@ foreach run {FULL IDLE} {
         }
         set power($run,$part) $cells
     }
+
+    # Leakage from the input duties, each output following its function. The
+    # engine weighs a leakage state by the product of the duties of all pins
+    # in its condition, outputs included, which under load drops much of the
+    # state space (a full adder whose states leak 93 to 155 nW got 35 nW).
+    set leakage 0.0
+    foreach {master pins} $leakage_cells {
+        set duties [lmap pin $pins {lindex [get_property $pin activity] 1}]
+        set leakage [expr {$leakage + [mean_leakage [lindex $state_tables($master) 1] $duties]}]
+    }
+    set power($run,engine_leakage) $power($run,leakage)
+    set power($run,total) [expr {$power($run,total) - $power($run,leakage) + $leakage}]
+    set power($run,leakage) $leakage
+
     set power($run,clock) [dict get $groups Clock total]
     set power($run,pins) $annotated
     set power($run,coverage) [expr {double($annotated) / [llength $signal_pins]}]
@@ -197,11 +389,11 @@ if {$power(FULL,total) <= 0} {
 set ratio [expr {$power(IDLE,total) / $power(FULL,total)}]
 
 set labels {internal "internal power" switching "switching power" leakage "leakage power" \
-    total "total power" clock "of which clock network"}
+    total "total power" clock "of which clock network" engine_leakage "leakage as the engine gives it"}
 set lines {}
 lappend lines [format "%-32s %14s %14s" "standard cells" "full load" "idle"]
 lappend lines [format "%-32s %14s %14s" "window" $power(FULL,window) $power(IDLE,window)]
-foreach part {internal switching leakage total clock} {
+foreach part {internal switching leakage total clock engine_leakage} {
     lappend lines [format "%-32s %11.4f mW %11.4f mW" [dict get $labels $part] \
         [expr {$power(FULL,$part) * 1e3}] [expr {$power(IDLE,$part) * 1e3}]]
 }
