@@ -215,3 +215,25 @@ Runs
      - 0
      - 31,154
      - r12, r14
+   * - s03
+     - ad5027a (two lanes)
+     - synthesis
+     - 287,305
+     - -43 (estimate)
+     -
+     - not run
+     - not run
+     - not run
+     - 53,257
+     - r16
+   * - s04
+     - 59dadce (two lanes, cold block start)
+     - synthesis
+     - 287,711
+     - -55 (estimate)
+     -
+     - not run
+     - not run
+     - not run
+     - 53,325
+     - r16
