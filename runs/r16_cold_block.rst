@@ -49,7 +49,7 @@ The estimate's worst path is the same in both, from ``u_xform_path.u_ctrl.invers
 
 A further change was tried and not kept. After a last round that ends early, the next job's band went first and its references right after, and the references could also go first there. That took 4 of the 24 workload seeds from 750 or 751 cycles between results to 739 or 740. The largest interval stayed at 751, because it comes from a round that ends on the last cost beats of a strip, one cycle after the next strip has started. The next block's first strip then waits for the period after that start (r14), whatever order the gathers take. That worst case lies one cycle inside its bound and is unchanged by this run.
 
-On the RTL of 59dadce the sign-off command's ``lock``, ``design``, ``bench`` and ``mutants`` checks pass, the mutants with 29 of 30 caught over all modules and 17 of 20 in control logic. None of the four survivors lies in the block controller. The four-state check (``make xcheck``) passes. Gate-level simulation, equivalence and the layout were not run on this RTL.
+On the RTL of 59dadce the sign-off command's ``lock``, ``design``, ``bench`` and ``mutants`` checks pass, the mutants with 29 of 30 caught over all modules and 17 of 20 in control logic. None of the four survivors lies in the block controller. The coverage check passes too. It lists two new uncovered points in the block controller, the block's own reference request in the PREP phase (lines 504 and 662). The cold path used to ask for its references that way, and now asks for them as the staged job's in the cycle that loads it. The PREP request remains for a job that is loaded while its band request still waits for the store, which the runs do not reach. The four-state check (``make xcheck``) passes. Gate-level simulation, equivalence and the layout were not run on this RTL.
 
 .. code-block:: text
 
