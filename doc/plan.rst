@@ -282,9 +282,37 @@ The requirement's figure of 400 cycles for eight 16x16 candidates holds at four 
 Lane count and size
 -------------------
 
-``LANES`` is set to the count whose synthesized netlist lies nearest 80,000 cells while fitting the sign-off capacity of about 110,000 cells, or to 1 if two lanes do not fit. The plan's estimate of 43,000 cells a lane gave two lanes, but the first synthesis gave 245,751 cells at two lanes and 134,841 at one (run records r01). ``LANES`` is therefore 1. Once its paths were pipelined to meet the clock, the one-lane netlist grew to 157,570 cells (run p03). The predictor (about 45,000 cells) and the quantizer and dequantizer are the largest parts.
+``LANES`` is 2. The requirements accept 2 to 5 lanes, and two is the count in that range whose netlist lies nearest the 80,000-cell estimate. The estimate assumed about 43,000 cells a lane, far cheaper arithmetic than a 16-sample beat a cycle needs, and the first synthesis already gave 245,751 cells at two lanes (run record r01). Once its paths were pipelined for the clock, a lane grew to about 135,000 cells, so the planned size is about 300,000 cells, and the locked ceiling of 600,000 is twice that.
 
-The count was checked again at RTL freeze. The frozen RTL synthesizes to 158,805 cells at one lane (run p16), still about twice the estimate, so two lanes remain out of reach and ``LANES`` stays 1. The whole sign-off command does run on this size at seven jobs, in about 80 minutes (run record r12), so the capacity figure of 110,000 cells did not stop it.
+An earlier rule set ``LANES`` to 1 where two lanes did not fit a sign-off capacity of about 110,000 cells. That rule is not in the requirements, and the capacity figure did not hold either, since the whole sign-off command ran to its end on the 170,000-cell one-lane layout in 83 minutes at seven jobs (run record r12). Nothing is padded and no function is cut to reach a size.
+
+At two lanes the synthesized netlist divides as follows (run record r19, figures after scan insertion, with the cells that synthesis leaves unnamed given to the unit of their neighbours).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - Lane 0
+     - 135,072
+     - 19,995
+     - 20,921
+   * - Lane 1
+     - 135,405
+     - 19,995
+     - 20,987
+   * - Sample store, loader, job queue, block controller, APB and rate table
+     - 14,058
+     - 3,539
+     - 2,504
+   * - Selector and result packer
+     - 2,271
+     - 718
+     - 409
+
+Inside a lane the predictor with its strip and reference buffers takes about 58,000 cells, the two transform engines with the transposition array about 42,500, quantization and dequantization about 19,600 and reconstruction about 10,000.
 
 RTL freeze
 ----------
