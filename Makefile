@@ -132,18 +132,25 @@ test-check-floorplan:
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
-# Placement picture; the small copy is doc/images/placed.png, from run p06
+# Placement pictures coloured by unit, with the cells, flip-flops and area by
+# unit; doc/images/placed.png and placed_lane1.png are these files from run p18
+CELL_LEFS = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+	asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/placed.def IMAGE=$(LAYOUT_DIR)/placed.png \
-		openroad -exit -no_init scripts/picture.tcl
-	magick $(LAYOUT_DIR)/placed.png -resize 640x -colors 128 $(LAYOUT_DIR)/placed_small.png
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) \
+		--out $(LAYOUT_DIR)/placed.png > $(LAYOUT_DIR)/units_placed.txt
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) --lane 1 \
+		--out $(LAYOUT_DIR)/placed_lane1.png > $(LAYOUT_DIR)/units_lane1_placed.txt
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) > $(LAYOUT_DIR)/units_synth.txt
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) --lane 0 > $(LAYOUT_DIR)/units_lane0_synth.txt
 
-# Routed layout picture for the documents, at 0.6 um a pixel and 64 colours
-# to stay small; doc/images/routed.png is this file from run p16
+# Routed layout pictures, at 0.3 um a pixel for reading and a small copy for
+# the README; doc/images/routed.png and routed_small.png are these from run p18
 routed-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.6 \
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.3 \
 		openroad -exit -no_init scripts/picture.tcl
-	magick $(LAYOUT_DIR)/routed.png -colors 64 $(LAYOUT_DIR)/routed_small.png
+	magick $(LAYOUT_DIR)/routed.png -resize 640x -colors 64 $(LAYOUT_DIR)/routed_small.png
+	magick $(LAYOUT_DIR)/routed.png -colors 128 $(LAYOUT_DIR)/routed.png
 
 # Clock arrivals by branch on the routed layout, at both corners. The port
 # registers must lie within 30 ps of the mean arrival that the port budgets

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included (8,730 um2 at one lane).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,25 @@ Runs
      - not run
      - 53,325
      - r16
+   * - p17
+     - 976d61d (RTL of ad5027a, two lanes)
+     - detailed routing, GDS; partial sign-off stopped for memory
+     - 287,305
+     - +0.6 (placed +4.5)
+     - 0
+     - +9.2 ps
+     - 60 edges over adjusted capacity, none short of tracks
+     - 0
+     - 53,257
+     - r19
+   * - p18
+     - cb6d86d (two lanes, RTL of r16 and r17)
+     - detailed routing, GDS
+     - 290,921
+     - +0.7 (placed -15.2)
+     - 0
+     - +9.7 ps
+     - 55 edges over adjusted capacity, none short of tracks
+     - 0
+     - 53,723
+     - r19
