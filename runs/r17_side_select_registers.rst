@@ -53,7 +53,7 @@ Fix
      - 16 of 16 equal, the same pairing
    * - rtl check
      - 176 of 23,666 registers differ (r12, p16, one lane)
-     - not run
+     - none of the side selects or pred_sample bits among its points; 2108 of 42,840 registers of the transform paths fail (two lanes, layout of d8693a4)
    * - Synthesized cells, two lanes
      - 287,305 (44,247 registers)
      - 285,288 (44,247 registers)
@@ -72,3 +72,14 @@ Layout and rtl check
 --------------------
 
 The layout of d8693a4 at two lanes (``make final``, 16.5 minutes) closed in the flow's own finish report with a worst setup slack of +0.7 ps and a worst hold slack of +9.4 ps, with no violation left by the router, at 67% utilization. Its sign-off timing was not run.
+
+``signoff run signoff/isp_top.toml --only rtl -j 2`` on that layout took 42 minutes and ended open. The side selects and the ``pred_sample`` bits are no longer among its points, 293 of 293 outputs are proved equal to the RTL, and the predictor's remaining points are left to the random runs.
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 2447 s
+           fail registers: 2108 of 42840 registers' next states differ from the RTL: u_lane[0].u_lane_unit.u_xform_path.inverse_q[11][0], ... and 2103 more
+           note: 2168 registers of the RTL have no partner: u_lane[1].u_lane_unit.u_xform_path.u_short.sum_q[15][44], ...
+           note: 2168 registers of the final netlist have no partner: u_lane[0].u_lane_unit.u_xform_path.u_long.source[0][0], ...
+
+The 2108 registers are all in the transform paths of both lanes (``partial_q`` of the long transform, ``x`` of the short one, ``inverse_q`` and the quantizer's digit and sign registers), and each lane has 1,084 register bits without a partner on either side. In the netlist they are ``u_long.source`` (489 bits), ``u_transpose.entry`` (592) and three bits of ``u_short.sum_q``. In the RTL they are 29 bits of ``source`` and 460 bits named after the long transform's ``row_low``, ``row_eight`` and ``row_high``, the same ``entry`` and ``sum_q`` bits with one index fewer. The whole run on p15 (one lane) paired all of these. These modules are not touched by this change, and their RTL is the same as at p16, so this failure is new at two lanes. Its cause is not settled, and the rtl item stays in the pending list with the new figure.
