@@ -258,11 +258,13 @@ test-scan-sim: $(BUILD)/scan/cells.v
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, then the project's own checks on the final layout. The command's
-# memory grows with its parallel jobs, so they are held to SIGNOFF_JOBS.
-SIGNOFF_JOBS ?= 2
+# own process holds about 26 GB at two lanes, and every parallel job adds its
+# tool's memory, so the jobs are held to SIGNOFF_JOBS.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/isp_top || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/isp_top || status=$$?; \
 	$(MAKE) -k cell-figures clock-skew scan-sim equiv idle-power || status=1; \
 	exit $$status
 

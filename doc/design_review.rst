@@ -60,8 +60,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - DR10
      - If two lanes synthesize above about 110,000 cells, the rule "nearest 80,000 within 2 to 5" returns a count that sign-off cannot run.
      - medium
-     - The lane count is the one nearest 80,000 cells whose netlist fits, going to 1 if two do not fit, and it is checked again at RTL freeze.
-     - First synthesis cell count in the run records (r01); rechecked at RTL freeze (p16): one lane is 158,805 cells, so ``LANES`` stays 1 (``synthesis_capacity`` in the pending list)
+     - Corrected. The first fix, one lane where two do not fit, left the accepted range of 2 to 5, and the capacity figure did not hold (the whole sign-off ran on 170,000 cells, r12). ``LANES`` is 2, the count in range nearest 80,000 cells, and the planned size is about 300,000 cells.
+     - Two-lane synthesis and layout (r19, p18: 290,921 cells); whole sign-off run at two lanes (r20)
    * - DR11
      - The loop table had quantization start after the inverse vertical pass needed it.
      - low

@@ -286,7 +286,7 @@ Lane count and size
 
 An earlier rule set ``LANES`` to 1 where two lanes did not fit a sign-off capacity of about 110,000 cells. That rule is not in the requirements, and the capacity figure did not hold either, since the whole sign-off command ran to its end on the 170,000-cell one-lane layout in 83 minutes at seven jobs (run record r12). Nothing is padded and no function is cut to reach a size.
 
-At two lanes the synthesized netlist divides as follows (run record r19, figures after scan insertion, with the cells that synthesis leaves unnamed given to the unit of their neighbours).
+At two lanes the frozen netlist divides as follows (run record r19, run p18, figures after scan insertion, with the cells that synthesis leaves unnamed given to the unit of their neighbours).
 
 .. list-table::
    :header-rows: 1
@@ -296,28 +296,28 @@ At two lanes the synthesized netlist divides as follows (run record r19, figures
      - Flip-flops
      - Area (um2)
    * - Lane 0
-     - 135,072
+     - 136,874
      - 19,995
-     - 20,921
+     - 21,147
    * - Lane 1
-     - 135,405
+     - 136,477
      - 19,995
-     - 20,987
+     - 21,123
    * - Sample store, loader, job queue, block controller, APB and rate table
-     - 14,058
-     - 3,539
-     - 2,504
+     - 14,558
+     - 3,545
+     - 2,575
    * - Selector and result packer
-     - 2,271
+     - 2,225
      - 718
      - 409
 
-Inside a lane the predictor with its strip and reference buffers takes about 58,000 cells, the two transform engines with the transposition array about 42,500, quantization and dequantization about 19,600 and reconstruction about 10,000.
+Inside a lane the predictor with its strip and reference buffers takes about 59,000 cells, the two transform engines with the transposition array about 42,700, quantization and dequantization about 19,500 and reconstruction about 10,400.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit eea1c03. The freeze was first declared at 54365a8, after the block-start changes for the cold block, and eea1c03 adds the one fix that a failing testbench case called for since (run record r14). From then on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives these figures in run p16:
+The RTL is frozen at two lanes at commit cb6d86d. The one-lane freeze at eea1c03 was reopened for the lane count, and the two-lane RTL adds two changes since: the cold block's references go ahead of its first band (run record r16), and the predictor's side selects are packed vectors (run record r17). From here on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives these figures in run p18, and they fix the outline:
 
 .. list-table::
    :header-rows: 1
@@ -325,13 +325,15 @@ The RTL is frozen at commit eea1c03. The freeze was first declared at 54365a8, a
    * - Figure
      - Value
    * - Standard cells after synthesis
-     - 158,805, of which 24,182 flip-flops
+     - 290,921, of which 44,253 flip-flops
    * - Standard-cell area after scan insertion
-     - 24,379 um2 (22,616 synthesized and 1,763 for the scan flip-flops)
-   * - Macro area (four 256x128 and two 64x256 macros)
-     - 8,730 um2
+     - 45,376 um2 (42,150 synthesized and 3,226 for the scan flip-flops)
+   * - Macro area (four 256x128 and four 64x256 macros)
+     - 11,842 um2
    * - Core at 62% utilization, 3:2
-     - 283.12 x 188.73 um (53,433 um2)
+     - 372.222 x 248.130 um (92,359 um2)
+   * - Die, with a margin of 2.16 um
+     - 376.542 x 252.450 um (95,058 um2)
 
 Memories
 --------
