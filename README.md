@@ -2,36 +2,35 @@
 
 Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the prediction process in `doc/prediction.rst`.
 
-![Routed layout of isp_top](doc/images/routed.png)
+![Routed layout of isp_top](doc/images/routed_small.png)
 
-**Status: not signed off.** The RTL is frozen at commit eea1c03 (see the plan, RTL freeze). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model in the sign-off command, as do its coverage and mutant checks. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations. One lane is implemented (`LANES = 1`), because the first synthesis gave 245,751 cells at two lanes, and the one-lane netlist (158,805 cells at the freeze) is about twice the 80,000-cell estimate. The whole sign-off command ran to its end on p16, the layout of the frozen RTL, and gave SIGNOFF OPEN (run record r12): timing in both modes at SS, TT and FF, clocks, constraints, power, drop, DRC, LVS, equivalence, the gate-level bench, coverage and mutants passed. Two items stay open: the predictor's side-select registers, which the rtl check finds to differ from the RTL although the netlist is proved equal at the ports, and the throughput goal, which the locked limits state for four lanes. A block on an idle engine takes 1462 cycles, 6 over its bound. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL is frozen at two lanes at commit cb6d86d (see the plan, *RTL freeze*). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations, and meets setup at SS and hold at FF by the flow's extraction (run p18). The whole sign-off run at two lanes is recorded in `runs/` once it has run to its end. Until then the sign-off figures below are those of the one-lane layout p16 (run record r12), marked as such. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). p16 is the layout of the frozen RTL, and r12 holds the whole sign-off runs on it and on p15.
+Figures name their run (see `runs/runs.rst`). p18 is the layout of the two-lane RTL freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup +7.1 ps at SS in the sign-off command, +127 ps at TT, +187 ps at FF | r12 (p16) |
-| | | routed WNS +3.4 ps, TNS 0 by the flow's extraction | p16 |
-| APB clock | 100 MHz, asynchronous | met in the same runs | r12, p16 |
-| Hold at FF | closes | +5.3 ps at FF in the sign-off command | r12 (p16) |
-| | | +6.1 ps by the flow's extraction, no violations | p16 |
-| Lanes | planned 4, accepted 2 to 5 | 1, because two lanes do not fit the sign-off capacity; checked again at the freeze | r01, p16 |
-| Size | about 80,000 cells | 158,805 synthesized cells at one lane | p16 |
-| Block of eight 16x16 candidates | 400 cycles at four lanes; 8 x 176 + 48 = 1456 at one lane | 1454 cycles (largest interval between results) | testbench run workload, r12 (p16, commit 8ba3dcc) |
-| The same block on an idle engine | 1456 at one lane, from the job to its result | 1462 cycles (open, 6 over) | testbench run apb, r12 (p16, commit 8ba3dcc) |
-| Outline | 3:2 at 62% starting utilization | die 287.4 x 193.1 um, core 283.1 x 188.7 um at 62.0% at the floorplan; 65.0% of the core in cells and macros after routing | p16 |
-| SLVT share | at most 35% of cells | 11.8% of logic cells | p16 |
-| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p16 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; DRC deck clean | p16, r12 (p16) |
-| Clock tree | port registers within 30 ps of the mean arrival | worst 12.9 ps at SS, 9.4 ps at FF by the own check; 7.5 ps on `clk` in the sign-off command | p16, r12 (p16) |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk`, one on `pclk`); shift passes through all of them on the routed netlist | p16 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p16 |
-| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.13%, VSS 1.23% | r12 (p16) |
-| Idle power | at most 15% of full load | 10.0% at SS (5.23 of 52.05 mW of standard-cell power, workload and idle runs on the routed netlist) | p16 |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass in 14 to 19 s of CPU, with directed cases for the review findings R3 to R9 and for blocks queued behind an early exit (r14); coverage 99.5% of lines and 99.4% of branches; mutants 93.3% and 80% of control, against bars of 85% and 70%, with the survivors in runs/r13 | sign-off function checks, r12 (p16) |
-
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +0.7 ps, TNS 0 by the flow's extraction | p18 |
+| | | one lane: setup +7.1 ps at SS in the sign-off command, +127 ps at TT, +187 ps at FF | r12 (p16) |
+| APB clock | 100 MHz, asynchronous | met in the same runs | p18, r12 |
+| Hold at FF | closes | +9.7 ps by the flow's extraction, no violations | p18 |
+| Placed setup at SS, before the clock tree | no worse than -37 ps | -15.2 ps | p18 |
+| Lanes | planned 4, accepted 2 to 5 | 2, the count in range nearest the 80,000-cell estimate | r19 |
+| Size | about 80,000 cells (estimate); planned about 300,000 at two lanes | 290,921 synthesized cells, 44,253 flip-flops | p18 |
+| Block of eight 16x16 candidates | ceil(8 / 2) x 176 + 48 = 752 cycles between results | 712 cycles (largest interval between results, default seed); 750 or 751 over workload seeds 1 to 24 | testbench run workload, r16 |
+| The same block on an idle engine | 752, from the job to its result | 747 cycles | testbench run apb, r16 |
+| Outline | 3:2 at 62% starting utilization | die 376.5 x 252.5 um (95,058 um2), core 372.2 x 248.1 um at 61.95% at the floorplan; 66.3% of the core in cells and macros after routing | p18 |
+| SLVT share | at most 35% of cells | 20.1% of logic cells | p18 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p18 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9 | p18 |
+| Clock tree | port registers within 30 ps of the mean arrival | worst +11.5 ps at SS, -12.3 ps at FF by the own check | p18 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 825 on `pclk`); shift passes through all of them on the routed netlist | p18 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal (scan held off) | p18 |
+| IR drop | 3% per rail at 3 mW per SRAM | one lane: VDD 1.13%, VSS 1.23% | r12 (p16) |
+| Idle power | at most 15% of full load | 10.47% at SS (11.35 of 108.41 mW of standard-cell power, workload and idle runs on the routed netlist, leakage from each cell's input states as r18 gives the cause) | p18 |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass at two lanes; coverage and mutants pass at two lanes in the CI run of the function checks | CI dry run of f3a7d08 |
 
 ## Building and testing
 
