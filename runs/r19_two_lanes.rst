@@ -108,3 +108,21 @@ Checks on p18
      - equivalent, scan held off, in about 3 minutes
 
 A partial sign-off run on p17 with four jobs (lock, design, size, structure, equiv and the layout and timing checks) was stopped by the kernel after 12 minutes. The sign-off command's own process held 26 GB when the machine ran out of memory, with other jobs holding about 17 GB. The design, size, structure and equiv checks had passed by then. The whole run on p18 therefore has the machine to itself.
+
+Idle power on p18
+-----------------
+
+``make idle-power`` on p18 (workload and idle runs of the testbench on the routed netlist, SAIF windows from the runs' own markers, SS corner, leakage from each cell's input states as run record r18 describes):
+
+::
+
+   standard cells                        full load           idle
+   window                           2321 to 18575 ns 2491 to 6935 ns
+   internal power                       63.9756 mW      1.2603 mW
+   switching power                      35.6675 mW      1.1313 mW
+   leakage power                         8.7707 mW      8.9549 mW
+   total power                         108.4139 mW     11.3466 mW
+   leakage as the engine gives it        6.1151 mW      8.9463 mW
+   idle ratio 10.47%, limit 15.00%
+
+Idle leakage still lies slightly above full-load leakage, by 0.18 mW. That is the real part that r18 found at one lane: with the clock gates closed, almost every scan flip-flop holds its clock low through the idle window, and an SDFHx1 leaks about 30% more in that state. The engine's own leakage figure for full load (6.12 mW) is low for the reason r18 gives.
