@@ -206,6 +206,12 @@ module isp_tb;
   int jobs_sent = 0;
   longint job_accept_cycle = 0;
 
+  // Port cycles of every job in order, for cases that prove their situation from port timing.
+  // They are kept only in runs without a core reset, where job n gives result n.
+  longint accept_list[$];
+  longint header_list[$];
+  longint last_beat_list[$];
+
   always @(negedge clk) begin
     if (!rst_n) begin
       if (!job_reset_seen) begin
@@ -222,6 +228,7 @@ module isp_tb;
           void'(job_queue.pop_front());
           jobs_sent++;
           job_accept_cycle = cycle;
+          accept_list.push_back(cycle);
           job_beat = 0;
         end else begin
           job_beat = 1;
@@ -267,6 +274,8 @@ module isp_tb;
     int image;
     int table_index;
     int other_table_index;
+    bit planned;
+    int hold_after_header;
   } expected_entry_t;
 
   expected_entry_t expected_job[$];
@@ -279,6 +288,7 @@ module isp_tb;
   bit res_offer_open = 1'b0;
   logic [255:0] res_offer_data = '0;
   int results_checked = 0;
+  int res_hold_cycles = 0;
   int error_results = 0;
   int winner_count[8] = '{default: 0};
   longint header_cycle[$];
@@ -359,6 +369,8 @@ module isp_tb;
         end
       end
       header_cycle.push_back(cycle);
+      header_list.push_back(cycle);
+      res_hold_cycles = expected_job[0].hold_after_header;
       check_header(beat, expected_job[0], current_result.beat.size());
     end
     model_beat = current_result.beat[res_beat];
@@ -381,6 +393,8 @@ module isp_tb;
     end
     res_beat++;
     if (res_beat == current_result.beat.size()) begin
+      last_beat_list.push_back(cycle);
+      situations_reached(expected_job[0]);
       void'(expected_job.pop_front());
       res_beat = 0;
       results_checked++;
@@ -405,7 +419,10 @@ module isp_tb;
       if (res_valid_forbidden && res_valid !== 1'b0) begin
         fail("res_valid is high with no job given");
       end
-      res_ready = !res_hold_low && res_random.next() % 100 < res_ready_percent;
+      res_ready = !res_hold_low && res_hold_cycles == 0 && res_random.next() % 100 < res_ready_percent;
+      if (res_hold_cycles > 0) begin
+        res_hold_cycles--;
+      end
       if (res_valid === 1'b1 && res_ready) begin
         check_beat(res_data);
       end
@@ -692,6 +709,7 @@ module isp_tb;
 
   // stimulus
   int next_tag = 0;
+  int jobs_added = 0;
   bit reserved_noise = 1'b0;
 
   function automatic int add_image(input int kind);
@@ -719,7 +737,10 @@ module isp_tb;
     expected_entry.image = image;
     expected_entry.table_index = table_history.size() - 1;
     expected_entry.other_table_index = -1;
+    expected_entry.planned = 1'b0;
+    expected_entry.hold_after_header = 0;
     expected_job.push_back(expected_entry);
+    jobs_added++;
   endfunction
 
   function automatic void add_block(input int image, input bit release_region, input int size, input int x0, input int y0,
@@ -911,6 +932,185 @@ module isp_tb;
     return beat;
   endfunction
 
+  // Directed two-lane situations. The model predicts which of them a job reaches when the job is
+  // added, the result sink confirms the port side when the job completes, and a run fails if a
+  // situation that it asked for was never reached.
+  // two-lane case processes
+  localparam int LANE_CASE_EXITS = 1;
+  localparam int LANE_CASE_TIES = 2;
+  localparam int LANE_CASE_DRAIN = 3;
+  localparam int LANE_CASE_SPLITS = 4;
+  int lane_case = 0;
+  bit lane_case_done = 1'b0;
+
+  string situation_text[SITUATIONS] = '{
+    "tie of identical candidates in one round decides the winner",
+    "tie of different candidates in one round decides the winner",
+    "lane 1 ties with the best that lane 0 set in the round before",
+    "lane 1 wins and swaps in the last round while lane 0 exits",
+    "lane 1 wins and swaps in a middle round while lane 0 exits",
+    "lane 0 exits on a best that lane 1 set in the round before",
+    "lane 1 exits on a best that lane 0 set in the round before",
+    "a last round in which both lanes exit ends early at the ports",
+    "lane 1 wins the block queued behind N = 1 (lane 1 idle)",
+    "lane 1 wins the block queued behind N = 3 (lane 1 idle in the last round)",
+    "lane 1 wins the block queued behind N = 5 (lane 1 idle in the last round)",
+    "lane 1 wins the block queued behind N = 7 (lane 1 idle in the last round)",
+    "lane 0 wins with a horizontal split over lane 1 vertical",
+    "lane 0 wins with a vertical split over lane 1 horizontal",
+    "lane 1 wins with a horizontal split over lane 0 vertical",
+    "lane 1 wins with a vertical split over lane 0 horizontal",
+    "lane 1's best drains while the next block's first round runs",
+    "lane 1's best drains while the next block's lane 1 wins round 0 before a further round",
+    "4x8 queued behind a last round in which both lanes exit",
+    "8x4 queued behind a last round in which both lanes exit",
+    "8x8 queued behind a last round in which both lanes exit",
+    "8x16 queued behind a last round in which both lanes exit",
+    "16x8 queued behind a last round in which both lanes exit",
+    "16x16 queued behind a last round in which both lanes exit"
+  };
+  int situation_count[SITUATIONS] = '{default: 0};
+  bit situation_wanted[SITUATIONS] = '{default: 1'b0};
+
+  function automatic void want_situation(input int first, input int last = -1);
+    for (int i = first; i <= (last < 0 ? first : last); i++) begin
+      situation_wanted[i] = 1'b1;
+    end
+  endfunction
+
+  // These need the job queued behind the one before, and the drains a long drain of that one
+  function automatic bit situation_queued(input int index);
+    return index >= SITUATION_IDLE_LANE && index < SITUATION_MIXED || index >= SITUATION_DRAIN;
+  endfunction
+
+  round_planner planner = new();
+  plan_t completed_plan;
+  bit completed_planned = 1'b0;
+  int completed_hold = 0;
+
+  function automatic void situations_reached(input expected_entry_t entry);
+    int n;
+    bit queued;
+    bit drained_long;
+    int situations;
+    plan_t plan;
+    if (!entry.planned) begin
+      completed_planned = 1'b0;
+      return;
+    end
+    fill_region(entry.image);
+    plan = planner.rounds_of(entry.beat0, entry.beat1, region_samples, job_table);
+    situations = planner.situations(plan, completed_planned, completed_plan, completed_hold, int'(entry.beat0[20:18]));
+    note($sformatf("%s: winner %0d, exits %b, costs %p, situations %h", job_name(entry), plan.winner,
+                   {plan.exits[7], plan.exits[6], plan.exits[5], plan.exits[4], plan.exits[3], plan.exits[2],
+                    plan.exits[1], plan.exits[0]}, plan.cost, situations));
+    completed_plan = plan;
+    completed_planned = 1'b1;
+    completed_hold = entry.hold_after_header;
+    n = results_checked;
+    queued = n > 0 && n < accept_list.size() && accept_list[n] < header_list[n - 1];
+    drained_long = n > 0 && last_beat_list[n - 1] - header_list[n - 1] >= 150;
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if (!situations[i]) begin
+        continue;
+      end
+      if (situation_queued(i) && !queued) begin
+        note($sformatf("%s: not queued behind the job before, so not counted: %s", job_name(entry), situation_text[i]));
+        continue;
+      end
+      if ((i == SITUATION_DRAIN || i == SITUATION_DRAIN_SWAP) && !drained_long) begin
+        note($sformatf("%s: the drain before it was short, so not counted: %s", job_name(entry), situation_text[i]));
+        continue;
+      end
+      situation_count[i]++;
+    end
+  endfunction
+
+  function automatic void situations_report();
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if (situation_count[i] > 0) begin
+        $display("SITUATION %0d %-3d %s", i, situation_count[i], situation_text[i]);
+      end
+      if (situation_wanted[i] && situation_count[i] == 0) begin
+        fail($sformatf("directed case never reached its situation: %s", situation_text[i]));
+      end
+    end
+  endfunction
+
+  function automatic plan_t plan_job(input int image, input logic [63:0] beat0, input logic [63:0] beat1);
+    fill_region(image);
+    return planner.rounds_of(beat0, beat1, region_samples, active_table);
+  endfunction
+
+  // A block whose situations the result sink plans when it completes, with a hold of the sink
+  // after its header
+  function automatic void add_planned(input int image, input bit release_region, input int size, input int x0,
+                                      input int y0, input int qp, input int count, input logic [63:0] candidates,
+                                      input int hold = 0);
+    add_block(image, release_region, size, x0, y0, qp, lambda_for_qp(qp), count, candidates);
+    expected_job[expected_job.size() - 1].planned = 1'b1;
+    expected_job[expected_job.size() - 1].hold_after_header = hold;
+  endfunction
+
+  // Candidates with the cheapest one, by the model, moved to a chosen slot
+  function automatic logic [63:0] cheapest_at(input int image, input int size, input int x0, input int y0, input int qp,
+                                              input int count, input logic [63:0] candidates, input int slot);
+    plan_t plan;
+    int cheapest;
+    logic [7:0] code;
+    plan = plan_job(image, descriptor_beat0(0, image_region[image], 1'b0, x0 / 4, y0 / 4, size, qp, count,
+                                            lambda_for_qp(qp), 0), candidates);
+    cheapest = 0;
+    for (int k = 1; k < count; k++) begin
+      cheapest = plan.cost[k] < plan.cost[cheapest] ? k : cheapest;
+    end
+    code = candidates[8 * cheapest +: 8];
+    candidates[8 * cheapest +: 8] = candidates[8 * slot +: 8];
+    candidates[8 * slot +: 8] = code;
+    return candidates;
+  endfunction
+
+  // Pool candidates by total cost, and by the strip in which their running cost passes a best
+  function automatic int pool_between(input longint low, input longint high, input int start);
+    int k;
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      k = (start + i) % POOL_SIZE;
+      if (longint'(pool_prefix[k][3]) > low && longint'(pool_prefix[k][3]) <= high) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int pool_exiting(input longint best, input int strip, input longint high, input int start,
+                                      input bit final_beat = 1'b0);
+    int k;
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      k = (start + i) % POOL_SIZE;
+      if (longint'(pool_prefix[k][3]) <= best || longint'(pool_prefix[k][3]) > high ||
+          longint'(pool_prefix[k][strip]) <= best) begin
+        continue;
+      end
+      if (strip > 0 && longint'(pool_prefix[k][strip - 1]) > best) begin
+        continue;
+      end
+      if (final_beat && longint'(pool_prefix[k][strip]) - best > longint'(pool_last_term[k][strip])) begin
+        continue;
+      end
+      return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] pool_candidates(input int count, input int codes[8]);
+    logic [63:0] beat;
+    beat = random_candidates(count);
+    for (int k = 0; k < count; k++) begin
+      beat[8 * k +: 8] = pool_code[codes[k]];
+    end
+    return beat;
+  endfunction
+
   // sizes
   task automatic run_sizes();
     int kinds[6] = '{IMAGE_NATURAL, IMAGE_NOISE, IMAGE_DIAGONAL, IMAGE_EXTREME, IMAGE_NATURAL, IMAGE_ROWS};
@@ -946,6 +1146,7 @@ module isp_tb;
       add_block(image, 1'b1, size, random_x0(size), 64 - height, 30, lambda_for_qp(30), 2, beat);
     end
     wait_drained();
+    run_lane_case(LANE_CASE_SPLITS);
   endtask
 
   // modes
@@ -1029,6 +1230,7 @@ module isp_tb;
     end
     wait_drained();
     run_exit_rounds();
+    run_lane_case(LANE_CASE_EXITS);
   endtask
 
   // Exits placed in chosen strips of chosen rounds, with the next job always queued. Scenarios
@@ -1196,6 +1398,7 @@ module isp_tb;
     wait_cycles(4000);
     res_hold_low = 1'b0;
     wait_drained();
+    run_lane_case(LANE_CASE_DRAIN);
   endtask
 
   // core reset
@@ -1542,6 +1745,7 @@ module isp_tb;
     wait_drained();
     typical_table(values);
     load_table(values);
+    run_lane_case(LANE_CASE_TIES);
   endtask
 
   // malformed descriptors, each between good ones
@@ -1885,6 +2089,332 @@ module isp_tb;
     wait_drained();
   endtask
 
+  // Two lanes against each other in one round: lane 1 winning while lane 0 exits, exits on a best
+  // that the other lane set in the round before, and blocks of every size queued behind a last
+  // round in which both lanes exit at different points
+  task automatic run_lane_exits();
+    int image;
+    int codes[8];
+    int first;
+    int cheap;
+    int dear;
+    int tries;
+    int full_cycles;
+    int early_cycles;
+    int latest;
+    int follow_count;
+    longint first_best;
+    plan_t plan;
+    logic [63:0] beat;
+    int swap_strip[6] = '{1, 2, 3, 1, 3, 2};
+    int lane0_strip[3] = '{1, 3, 2};
+    int lane1_strip[3] = '{3, 2, 3};
+    bit lane0_final[3] = '{1'b0, 1'b1, 1'b1};
+    bit lane1_final[3] = '{1'b1, 1'b0, 1'b1};
+    res_ready_percent = 100;
+    want_situation(SITUATION_SWAP_LAST, SITUATION_EARLY_TIMED);
+    want_situation(SITUATION_FOLLOW, SITUATION_FOLLOW + 5);
+    image = add_image(IMAGE_COLUMNS);
+    build_pool(image, SIZE_16X16, 16, 16, 30, lambda_for_qp(30));
+
+    // Lane 1 wins and swaps in the round in which lane 0 exits, in the last round (N = 4) and in
+    // a middle round (N = 6), whose last round then exits on lane 1's new best in both lanes
+    for (int i = 0; i < 6; i++) begin
+      for (tries = 0; tries < 40; tries++) begin
+        codes[0] = random_below(POOL_SIZE);
+        codes[1] = pool_between(pool_prefix[codes[0]][3], COST_MAX, random_below(POOL_SIZE));
+        first_best = pool_prefix[codes[0]][3];
+        codes[3] = pool_between(-1, first_best - 1, random_below(POOL_SIZE));
+        codes[2] = pool_exiting(first_best, swap_strip[i], COST_MAX, random_below(POOL_SIZE));
+        if (codes[1] < 0 || codes[2] < 0 || codes[3] < 0) begin
+          continue;
+        end
+        if (i < 3) begin
+          break;
+        end
+        codes[4] = pool_between(pool_prefix[codes[3]][3], first_best, random_below(POOL_SIZE));
+        codes[5] = pool_between(pool_prefix[codes[3]][3], first_best, random_below(POOL_SIZE));
+        if (codes[4] >= 0 && codes[5] >= 0) begin
+          break;
+        end
+      end
+      if (tries == 40) begin
+        note($sformatf("no pool candidates for lane 1 winning while lane 0 exits in strip %0d", swap_strip[i]));
+        continue;
+      end
+      add_planned(image, 1'b0, SIZE_16X16, 16, 16, 30, i < 3 ? 4 : 6, pool_candidates(i < 3 ? 4 : 6, codes));
+    end
+    wait_drained();
+
+    // Both lanes of a last round exit on the best that one lane set in the round before, so the
+    // round ends early. The engine is idle before each block, so its latency shows the early end
+    // against a block of identical candidates, which runs in full.
+    for (int i = 0; i < 4; i++) begin
+      codes[0] = random_below(POOL_SIZE);
+      for (int k = 1; k < 4; k++) begin
+        codes[k] = codes[0];
+      end
+      wait_cycles(50);
+      first = header_list.size();
+      add_planned(image, 1'b0, SIZE_16X16, 16, 16, 30, 4, pool_candidates(4, codes));
+      wait_drained();
+      full_cycles = int'(header_list[first] + 1 - accept_list[accept_list.size() - 1]);
+
+      // the cheapest candidate against the dearest, then two that exit as early as the pool allows
+      cheap = 0;
+      dear = 0;
+      for (int k = 1; k < POOL_SIZE; k++) begin
+        cheap = pool_prefix[k][3] < pool_prefix[cheap][3] ? k : cheap;
+        dear = pool_prefix[k][3] > pool_prefix[dear][3] ? k : dear;
+      end
+      codes[i % 2] = cheap;
+      codes[1 - i % 2] = dear;
+      codes[2] = -1;
+      codes[3] = -1;
+      for (int strip = 0; strip < 3; strip++) begin
+        if (codes[2] < 0) begin
+          codes[2] = pool_exiting(pool_prefix[cheap][3], strip, pool_prefix[dear][3], random_below(POOL_SIZE));
+        end
+        if (codes[3] < 0) begin
+          codes[3] = pool_exiting(pool_prefix[cheap][3], strip, pool_prefix[dear][3], random_below(POOL_SIZE));
+        end
+      end
+      if (codes[2] < 0 || codes[3] < 0) begin
+        note("no pool candidates that exit before the last strip");
+        continue;
+      end
+      wait_cycles(50);
+      first = header_list.size();
+      add_planned(image, 1'b0, SIZE_16X16, 16, 16, 30, 4, pool_candidates(4, codes));
+      plan = plan_job(image, expected_job[expected_job.size() - 1].beat0, expected_job[expected_job.size() - 1].beat1);
+      wait_drained();
+      early_cycles = int'(header_list[first] + 1 - accept_list[accept_list.size() - 1]);
+      latest = plan.exit_strip[2] > plan.exit_strip[3] ? plan.exit_strip[2] : plan.exit_strip[3];
+      note($sformatf("both lanes exit in strips %0d and %0d on candidate %0d's best: %0d cycles, %0d in full",
+                     plan.exit_strip[2], plan.exit_strip[3], i % 2, early_cycles, full_cycles));
+      if (!plan.exits[2] || !plan.exits[3] || latest < 0) begin
+        fail("the early round was not planned as two exits");
+      end else if (early_cycles > full_cycles - 44 * (3 - latest) + 12) begin
+        fail($sformatf("a last round whose lanes both exit by strip %0d took %0d cycles, %0d in full", latest,
+                       early_cycles, full_cycles));
+      end else begin
+        situation_count[SITUATION_EARLY_TIMED]++;
+      end
+    end
+
+    // Every size queued behind a last round whose lanes exit at different points. The best comes
+    // from a tie in round 0, and the follower's first candidate takes the other split.
+    for (int point = 0; point < 3; point++) begin
+      for (int size = 0; size < 6; size++) begin
+        for (tries = 0; tries < 40; tries++) begin
+          codes[0] = random_below(POOL_SIZE);
+          codes[1] = codes[0];
+          first_best = pool_prefix[codes[0]][3];
+          codes[2] = pool_exiting(first_best, lane0_strip[point], COST_MAX, random_below(POOL_SIZE), lane0_final[point]);
+          codes[3] = pool_exiting(first_best, lane1_strip[point], COST_MAX, random_below(POOL_SIZE), lane1_final[point]);
+          if (codes[2] >= 0 && codes[3] >= 0 && codes[2] != codes[3]) begin
+            break;
+          end
+        end
+        if (tries == 40) begin
+          note($sformatf("no pool candidates for lanes exiting in strips %0d and %0d", lane0_strip[point],
+                         lane1_strip[point]));
+          continue;
+        end
+        add_planned(image, 1'b0, SIZE_16X16, 16, 16, 30, 4, pool_candidates(4, codes));
+        follow_count = 1 + (size + point) % 3;
+        beat = random_candidates(follow_count);
+        beat[7] = size < 5 ? !pool_code[codes[3]][7] : pool_code[codes[3]][7];
+        add_planned(image, 1'b0, size, random_x0(size), random_y0(size), 30, follow_count, beat);
+      end
+    end
+    beat = random_candidates(2);
+    add_positioned_block(image, 1'b1, SIZE_8X8, 30, lambda_for_qp(30), 2, beat);
+    wait_drained();
+  endtask
+
+  // A lane 1 that is idle in the last round (N odd) must hold the next block's references and
+  // first strip, so the block queued behind it is won by lane 1. The model picks the winner,
+  // which is then moved into lane 1.
+  task automatic run_idle_lane();
+    int counts[4] = '{1, 3, 5, 7};
+    int image;
+    int size;
+    int count;
+    int x0;
+    int y0;
+    logic [63:0] beat;
+    res_ready_percent = 100;
+    want_situation(SITUATION_IDLE_LANE, SITUATION_IDLE_LANE + 3);
+    image = add_image(IMAGE_COLUMNS);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 4; i++) begin
+        size = (i + 2 * pass) % 6;
+        beat = placed_candidates(counts[i], pass == 0 ? 0 : counts[i] - 1, 50, random_below(2));
+        add_planned(image, 1'b0, size, random_x0(size), random_y0(size), 27, counts[i], beat);
+        size = 5 - (i + pass) % 6;
+        count = 2 + 2 * ((i + pass) % 4);
+        x0 = random_x0(size);
+        y0 = random_y0(size);
+        beat = cheapest_at(image, size, x0, y0, 27, count, random_candidates(count), pass == 0 ? 1 : count - 1);
+        add_planned(image, pass == 1 && i == 3, size, x0, y0, 27, count, beat);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Lane 1's best drains under a held sink while the next block runs. In the second pair the next
+  // block's lane 1 wins round 0 and swaps, so its round 1 would write the macro that still drains.
+  task automatic run_drain_overlap();
+    int image;
+    int size;
+    int count;
+    logic [63:0] beat;
+    res_ready_percent = 100;
+    want_situation(SITUATION_DRAIN, SITUATION_DRAIN_SWAP);
+    image = add_image(IMAGE_COLUMNS);
+    for (int i = 0; i < 4; i++) begin
+      size = i % 2 == 0 ? SIZE_16X16 : SIZE_16X8;
+      beat = cheapest_at(image, size, 0, 16 * i, 27, 2, random_candidates(2), 1);
+      add_planned(image, 1'b0, size, 0, 16 * i, 27, 2, beat, 200 + 200 * (i / 2));
+      count = i < 2 ? 2 : 4;
+      beat = cheapest_at(image, SIZE_16X16, 32, 16 * (i % 3), 27, count, random_candidates(count), i < 2 ? i : 1);
+      add_planned(image, i == 3, SIZE_16X16, 32, 16 * (i % 3), 27, count, beat);
+    end
+    wait_drained();
+  endtask
+
+  // Ties between the lanes of one round, and lane 1 against a best of equal cost from lane 0
+  task automatic run_lane_ties();
+    int image;
+    int size;
+    int cheapest;
+    int codes[8];
+    int found_first;
+    int found_second;
+    logic [63:0] beat;
+    logic [7:0] keep;
+    plan_t plan;
+    want_situation(SITUATION_TIE_SAME, SITUATION_TIE_BEST);
+    image = add_image(IMAGE_NATURAL);
+    for (int i = 0; i < 8; i++) begin
+      size = (i + 1) % 6;
+      beat = random_candidates(8);
+      plan = plan_job(image, descriptor_beat0(0, image_region[image], 1'b0, 0, 0, size, 32, 8, lambda_for_qp(32), 0),
+                      beat);
+      cheapest = plan.winner;
+      keep = beat[8 * cheapest +: 8];
+      if (i < 4) begin
+        beat[8 * cheapest +: 8] = beat[16 * i +: 8];
+        beat[16 * i +: 16] = {keep, keep};
+      end else begin
+        beat[8 * cheapest +: 8] = beat[16 * (i % 3) +: 8];
+        beat[16 * (i % 3) +: 8] = keep;
+        beat[16 * (i % 3 + 1) + 8 +: 8] = keep;
+      end
+      add_planned(image, 1'b0, size, 0, 0, 32, 8, beat);
+    end
+
+    // Different candidates of equal cost, taken from a column image
+    image = add_image(IMAGE_COLUMNS);
+    build_pool(image, SIZE_8X8, 24, 24, 32, lambda_for_qp(32));
+    found_first = -1;
+    for (int i = 0; i < POOL_SIZE && found_first < 0; i++) begin
+      for (int j = i + 1; j < POOL_SIZE; j++) begin
+        if (pool_prefix[i][3] == pool_prefix[j][3] &&
+            (found_first < 0 || pool_prefix[i][3] < pool_prefix[found_first][3])) begin
+          found_first = i;
+          found_second = j;
+        end
+      end
+    end
+    if (found_first < 0) begin
+      fail("no two different candidates of equal cost on the column image");
+    end else begin
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          codes[k] = pool_between(pool_prefix[found_first][3], COST_MAX, random_below(POOL_SIZE));
+        end
+        codes[2 * round] = round % 2 == 0 ? found_first : found_second;
+        codes[2 * round + 1] = round % 2 == 0 ? found_second : found_first;
+        add_planned(image, round == 3, SIZE_8X8, 24, 24, 32, 8, pool_candidates(8, codes));
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Winners in either lane against the other split in the same round, for every size
+  task automatic run_mixed_splits();
+    int image;
+    int x0;
+    int y0;
+    int lane;
+    bit split;
+    logic [63:0] beat;
+    logic [7:0] first;
+    logic [7:0] second;
+    plan_t plan;
+    want_situation(SITUATION_MIXED, SITUATION_MIXED + 3);
+    image = add_image(IMAGE_NATURAL);
+    for (int size = 0; size < 6; size++) begin
+      x0 = random_x0(size);
+      y0 = random_y0(size);
+      for (int combination = 0; combination < 4; combination++) begin
+        lane = combination / 2;
+        split = combination % 2;
+        for (int tries = 0; tries < 12; tries++) begin
+          first = candidate(random_below(67), split);
+          second = candidate(random_below(67), !split);
+          beat = random_candidates(2);
+          beat[8 * lane +: 8] = first;
+          beat[8 * (1 - lane) +: 8] = second;
+          plan = plan_job(image, descriptor_beat0(0, image_region[image], 1'b0, x0 / 4, y0 / 4, size, 30, 2,
+                                                  lambda_for_qp(30), 0), beat);
+          if (plan.winner == lane) begin
+            break;
+          end
+        end
+        add_planned(image, size == 5 && combination == 3, size, x0, y0, 30, 2, beat);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // The two-lane cases run in processes of their own, which keeps the main test process small
+  // enough to compile in reasonable time
+
+  task automatic run_lane_case(input int name);
+    lane_case_done = 1'b0;
+    lane_case = name;
+    wait (lane_case_done);
+    lane_case = 0;
+  endtask
+
+  initial begin
+    wait (lane_case == LANE_CASE_EXITS);
+    run_lane_exits();
+    run_idle_lane();
+    lane_case_done = 1'b1;
+  end
+
+  initial begin
+    wait (lane_case == LANE_CASE_TIES);
+    run_lane_ties();
+    lane_case_done = 1'b1;
+  end
+
+  initial begin
+    wait (lane_case == LANE_CASE_DRAIN);
+    run_drain_overlap();
+    lane_case_done = 1'b1;
+  end
+
+  initial begin
+    wait (lane_case == LANE_CASE_SPLITS);
+    run_mixed_splits();
+    lane_case_done = 1'b1;
+  end
+
   // mixed random traffic
   task automatic run_random();
     int image;
@@ -1975,6 +2505,7 @@ module isp_tb;
     end
     note($sformatf("%0d results checked (%0d error results), %0d jobs, %0d sample beats; winners by index %p",
                    results_checked, error_results, jobs_sent, smp_beats_sent, winner_count));
+    situations_report();
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;

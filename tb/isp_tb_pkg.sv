@@ -198,4 +198,164 @@ package isp_tb_pkg;
     return x0 + block_width(beat0[20:18]) > 64 || y0 + block_height(beat0[20:18]) > 64;
   endfunction
 
+
+  localparam int SITUATIONS = 24;
+  localparam int SITUATION_TIE_SAME = 0;
+  localparam int SITUATION_TIE_DISTINCT = 1;
+  localparam int SITUATION_TIE_BEST = 2;
+  localparam int SITUATION_SWAP_LAST = 3;
+  localparam int SITUATION_SWAP_MIDDLE = 4;
+  localparam int SITUATION_EXIT_ON_LANE1 = 5;
+  localparam int SITUATION_EXIT_ON_LANE0 = 6;
+  localparam int SITUATION_EARLY_TIMED = 7;
+  localparam int SITUATION_IDLE_LANE = 8;
+  localparam int SITUATION_MIXED = 12;
+  localparam int SITUATION_DRAIN = 16;
+  localparam int SITUATION_DRAIN_SWAP = 17;
+  localparam int SITUATION_FOLLOW = 18;
+
+  // Rounds of a job as the specification runs them. In round r every lane holds the best of
+  // rounds 0 to r-1, exits once its running cost passes it, and the lowest cost of the lanes
+  // that did not exit wins if it is below that best.
+  typedef struct {
+    int count;
+    int strips;
+    int unsigned cost[8];
+    int unsigned prefix[8][4];
+    logic [7:0] code[8];
+    longint held_best[8];
+    int setter[8];
+    bit exits[8];
+    int exit_strip[8];
+    bit exit_on_other[8];
+    int round_winner[8];
+    int winner;
+  } plan_t;
+
+  // Kept in a class, so that the model calls stay out of line
+  class round_planner;
+    function plan_t rounds_of(input logic [63:0] beat0, input logic [63:0] beat1,
+                         const ref isp_model_pkg::region_t region,
+                         const ref isp_model_pkg::rate_table_t rate);
+      plan_t plan;
+      isp_model_pkg::job_t job;
+      isp_model_pkg::candidate_t costed;
+      int unsigned sum;
+      longint best;
+      int setter;
+      int k;
+      job = isp_model_pkg::decode_job(beat0, beat1);
+      plan.count = job.count;
+      plan.strips = job.strips;
+      for (k = 0; k < 8; k++) begin
+        plan.code[k] = beat1[8 * k +: 8];
+        plan.cost[k] = 0;
+        plan.held_best[k] = 0;
+        plan.setter[k] = -1;
+        plan.exits[k] = 1'b0;
+        plan.exit_strip[k] = -1;
+        plan.exit_on_other[k] = 1'b0;
+        plan.round_winner[k] = -1;
+        for (int strip = 0; strip < 4; strip++) begin
+          plan.prefix[k][strip] = 0;
+        end
+      end
+      for (k = 0; k < job.count; k++) begin
+        costed = isp_model_pkg::evaluate_candidate(job, region, rate, k);
+        plan.cost[k] = costed.cost;
+        sum = 0;
+        for (int strip = 0; strip < 4; strip++) begin
+          if (strip < job.strips) begin
+            sum = isp_model_pkg::saturating_add(sum, longint'(costed.strip[strip].cost));
+          end
+          plan.prefix[k][strip] = sum;
+        end
+      end
+
+      best = longint'(isp_model_pkg::COST_MAX) + 1;
+      setter = -1;
+      plan.winner = -1;
+      for (int round = 0; round * LANES < job.count; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          k = round * LANES + lane;
+          if (k >= job.count) begin
+            break;
+          end
+          plan.held_best[k] = best;
+          plan.setter[k] = setter;
+          plan.exits[k] = longint'(plan.cost[k]) > best;
+          if (plan.exits[k]) begin
+            for (int strip = job.strips - 1; strip >= 0; strip--) begin
+              if (longint'(plan.prefix[k][strip]) > best) begin
+                plan.exit_strip[k] = strip;
+              end
+            end
+            plan.exit_on_other[k] = setter >= 0 && setter / LANES == round - 1 && setter % LANES != lane &&
+                                    longint'(plan.cost[k]) <= plan.held_best[setter];
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          k = round * LANES + lane;
+          if (k < job.count && !plan.exits[k] && longint'(plan.cost[k]) < best) begin
+            best = plan.cost[k];
+            setter = k;
+            plan.winner = k;
+            plan.round_winner[round] = k;
+          end
+        end
+      end
+      return plan;
+    endfunction
+
+    // Situations that a planned job reaches, given the planned job before it, if any
+    function int situations(input plan_t plan, input bit follows, input plan_t previous, input int hold,
+                           input int size);
+      int bits;
+      int w;
+      int rounds;
+      int last;
+      bits = 0;
+      w = plan.winner;
+      rounds = (plan.count + LANES - 1) / LANES;
+      if (w % 2 == 0 && w + 1 < plan.count && plan.cost[w + 1] == plan.cost[w]) begin
+        bits[plan.code[w] == plan.code[w + 1] ? SITUATION_TIE_SAME : SITUATION_TIE_DISTINCT] = 1'b1;
+      end
+      for (int k = 1; k < plan.count; k += 2) begin
+        if (plan.setter[k] >= 0 && plan.setter[k] % 2 == 0 && plan.setter[k] / 2 == k / 2 - 1 &&
+            !plan.exits[k] && longint'(plan.cost[k]) == plan.held_best[k]) begin
+          bits[SITUATION_TIE_BEST] = 1'b1;
+        end
+        if (plan.exits[k - 1] && plan.round_winner[k / 2] == k) begin
+          bits[k / 2 == rounds - 1 ? SITUATION_SWAP_LAST : SITUATION_SWAP_MIDDLE] = 1'b1;
+        end
+      end
+      for (int k = 0; k < plan.count; k++) begin
+        if (plan.exit_on_other[k]) begin
+          bits[k % 2 == 0 ? SITUATION_EXIT_ON_LANE1 : SITUATION_EXIT_ON_LANE0] = 1'b1;
+        end
+      end
+      if (w % 2 == 0 ? w + 1 < plan.count && plan.code[w + 1][7] != plan.code[w][7] : plan.code[w - 1][7] != plan.code[w][7])
+      begin
+        bits[SITUATION_MIXED + 2 * (w % 2) + int'(plan.code[w][7])] = 1'b1;
+      end
+      if (!follows) begin
+        return bits;
+      end
+      if (previous.count % 2 == 1 && w % 2 == 1) begin
+        bits[SITUATION_IDLE_LANE + previous.count / 2] = 1'b1;
+      end
+      if (previous.winner % 2 == 1 && hold >= 150) begin
+        bits[SITUATION_DRAIN] = 1'b1;
+        if (plan.count > 2 && plan.round_winner[0] == 1) begin
+          bits[SITUATION_DRAIN_SWAP] = 1'b1;
+        end
+      end
+      last = ((previous.count + 1) / 2 - 1) * 2;
+      if (previous.count % 2 == 0 && previous.exits[last] && previous.exits[last + 1]) begin
+        bits[SITUATION_FOLLOW + size] = 1'b1;
+      end
+      return bits;
+    endfunction
+  endclass
+
 endpackage
