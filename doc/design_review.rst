@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. R3 to R10 come from a review of the change that starts each round on its strip period, made from the requirements and the plan alone, with each case then tested against the RTL. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. R3 to R10 come from a review of the change that starts each round on its strip period, made from the requirements and the plan alone, with each case then tested against the RTL. R11 to R17 are the cases that only two lanes can reach, written from the specification and tested at two lanes. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,38 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - low
      - The plan counts block timing in strip cycles from the block controller's strip start (``strip_go`` in cycle 4, the done flag in cycle 46, which is cycle 2 of the next round), and block latency at the ports as the testbench does, from header to header or from the second descriptor beat.
      - Testbench runs ``workload`` (block_cycles 1454, after a round that ends early) and ``apb`` (cold_block_cycles 1462)
+   * - R11
+     - Two lanes: both candidates of one round cost the same. A selector that compares the lanes with "less or equal", or gives lane 1 priority, returns the higher index.
+     - medium
+     - None needed in the RTL: the lower candidate index wins.
+     - Testbench run ``cost`` (the cheapest candidate in both lanes of rounds 0 to 3, and two different candidates of equal cost in one round in both orders; run record r15)
+   * - R12
+     - Two lanes: lane 1 wins and swaps its stores in the round in which lane 0 exits. The selector could count the exited lane's partial cost, or swap the stores of the wrong lane.
+     - medium
+     - None needed in the RTL: lane 1's candidate is returned bit-exact, in the last round (drained from lane 1's best store) and in a middle round followed by a further round.
+     - Testbench run ``partial`` (N = 4 and N = 6 at 16x16, lane 0 exiting in strips 1 to 3; run record r15)
+   * - R13
+     - Two lanes: a lane must exit on a best that the other lane set in the round before. If the new best reached only the winning lane, the other lane would run to the end and a last round whose lanes should both exit would not end early.
+     - medium
+     - None needed in the RTL: both lanes exit on the other lane's best, and a last round in which both exit ends a period or more early.
+     - Testbench run ``partial`` (four blocks on an idle engine, 268 to 271 cycles against 406 in full; run record r15)
+   * - R14
+     - Two lanes: DR1 for a lane 1 that has no candidate in the last round (N = 1, 3, 5, 7) while the next block's references and strip 0 are broadcast.
+     - high
+     - As DR1: the receive gate stays open and the half is named with every beat.
+     - Testbench run ``partial`` (each odd N followed by a queued block won by lane 1; run record r15)
+   * - R15
+     - Two lanes: one round holds a horizontal and a vertical split, so each lane must take its own band from a broadcast that carries both.
+     - medium
+     - None needed in the RTL: every strip broadcast carries the row band and the column band.
+     - Testbench run ``sizes`` (every size, lane 0 or lane 1 winning with either split against the other split; run record r15)
+   * - R16
+     - Two lanes: lane 1's best store drains under a held ``res_ready`` while the next block's first round writes lane 0's store, and lane 1 wins that round and swaps, so the next round would write the store that still drains.
+     - high
+     - None needed in the RTL: the round that would write a store under drain waits for the drain, as the specification states.
+     - Testbench run ``park`` (sink held 200 and 400 cycles after a lane 1 header, next block queued; run record r15)
+   * - R17
+     - Two lanes: R6 with both lanes of the last round exiting at different points, the later one deciding when the round is over, and a block of every size queued behind it.
+     - medium
+     - As R6.
+     - Testbench run ``partial`` (exits in strip 1 against the last beat of strip 3, the last beat of strip 3 against strip 2, and the last beats of strips 2 and 3; run record r15)
