@@ -109,6 +109,33 @@ Checks on p18
 
 A partial sign-off run on p17 with four jobs (lock, design, size, structure, equiv and the layout and timing checks) was stopped by the kernel after 12 minutes. The sign-off command's own process held 26 GB when the machine ran out of memory, with other jobs holding about 17 GB. The design, size, structure and equiv checks had passed by then. The whole run on p18 therefore has the machine to itself.
 
+Worst paths and congestion on p18
+---------------------------------
+
+The paths that now span the die all have slack at SS on the routed database with its SPEF (``scripts/stage_timing.tcl`` and a report to each group of registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst setup slack at SS
+   * - Broadcast registers at the lanes (``bc_data_q``)
+     - +484.6 ps
+   * - Best-cost copies in both lanes (``best_cost_q``)
+     - +196.1 ps
+   * - Strip start registers at the lanes (``st_valid_q``)
+     - +318.9 ps
+   * - Block controller
+     - +65.4 ps
+   * - Selector (``round_cost``, from the lanes' cost units)
+     - +25.1 ps
+   * - Result packer (``res_data``)
+     - +14.9 ps
+
+The 400 worst endpoints of ``clk`` all lie inside the lanes: quantization 83, predictor 62, short engine 54, reconstruction 54, long engine 69, transposition array 34, cost 28 and the lane stores' read registers 14. The worst is +0.7 ps. Hold is +16.5 ps at SS and +9.7 ps at FF.
+
+Global routing left 55 gcell edges over their adjusted capacity, each by one track and all with free tracks. Of the 53 that its congestion report places, 37 lie in the north-east corner around lane 1's store, where the lane's write and drain buses enter the channel between its two macros, 4 around lane 0's store, 11 in lane 0's logic south of the sample store and one in lane 1's logic. Detailed routing ended with no violations.
+
 Idle power on p18
 -----------------
 
