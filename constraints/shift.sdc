@@ -52,9 +52,12 @@ set_output_delay {*}$pclk_edge -max 4000 $pclk_outputs
 set_output_delay {*}$pclk_edge -min 0 $pclk_outputs
 
 # Asynchronous resets
-# With scan_mode high the reset ports drive the reset pipelines directly. They
-# stay asynchronous to both clocks and are bounded to one core period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# With scan_mode high the reset ports bypass their synchronizers and reach
+# every flop of their domain. The tester changes them between shift cycles,
+# so they are bounded to one shift period. A core period, as in the
+# functional mode, cannot hold across the two-lane die, and the functional
+# mode never uses this path.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A hold check against either clock has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
