@@ -42,7 +42,7 @@ Cases
      - ``partial``
      - A 16x16 block of four candidates with a tie in round 0 and two different candidates in round 1 that exit at different points (strip 1 against the last beat of strip 3, the last beat of strip 3 against strip 2, and the last beats of strips 2 and 3), followed by a queued block of each size with one to three candidates. Reached 3, 3, 5, 4, 3 and 5 times for 4x8, 8x4, 8x8, 8x16, 16x8 and 16x16.
 
-No case found a fault: every result is bit-exact against the model and in job order. All twelve runs pass in the sign-off bench check (``signoff run signoff/isp_top.toml --only lock,design,bench``), whose logs give the counts above. The runs now take 27.5 s of CPU together, against 17.7 s before and the 40 s allowed, and most of the increase is in ``partial`` (5.3 s to 9.3 s) and ``cost`` (2.2 s to 4.1 s), where the model plans every block and costs the candidate pools. ``block_cycles`` (712) and ``cold_block_cycles`` (758) do not change.
+No case found a fault: every result is bit-exact against the model and in job order. All twelve runs pass in the sign-off bench check (``signoff run signoff/isp_top.toml --only lock,design,bench``), whose logs give the counts above. The runs now take 27.5 s of CPU together, against 17.7 s before and the 40 s allowed, and most of the increase is in ``partial`` (5.3 s to 9.3 s) and ``cost`` (2.2 s to 4.1 s), where the model plans every block and costs the candidate pools. ``block_cycles`` (712) and ``cold_block_cycles`` (758 on the RTL before the cold-block change of r16) do not change.
 
 .. code-block:: text
 
@@ -55,13 +55,7 @@ No case found a fault: every result is bit-exact against the model and in job or
 Mutants and coverage
 --------------------
 
-The mutant and coverage checks were started at two lanes on this bench:
-
-.. code-block:: text
-
-   signoff run signoff/isp_top.toml --only lock,design,bench,mutants,coverage -j 2
-
-A first attempt failed in all three checks while compiling the bench, because the disk was full (``No space left on device`` from the compiler). The second attempt had not finished when this record was written, so neither check has a result at two lanes yet, and the bars (26 of 30 mutants, 14 of 20 in control logic, 90% of lines and branches) are unchecked. The figures of run r13 are for one lane.
+A separate run of the mutant and coverage checks on this bench first failed while compiling, because the disk was full, and its second attempt was stopped so that the whole sign-off run could have the machine. That run (r20, on the two-lane RTL freeze with these cases) gives the figures at two lanes: 29 of 30 mutants of the whole design and 17 of 20 in control logic caught, against bars of 26 and 14, and the coverage check passed. Its survivors are listed in r20. On the frozen RTL the ``apb`` run prints ``cold_block_cycles`` 747 (r16), and ``block_cycles`` stays at 712.
 
 Weaknesses
 ----------
