@@ -30,23 +30,7 @@ Results
    PASS  drc          3 of 3 items passed, 10853 s   the deck ran on 198 of the die's 988 windows
    PASS  mutants      2 of 2 items passed, 11121 s
 
-Worst slack by mode and corner, from the command's own reports (``timing/MODE/CORNER``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - First setup path (ps)
-     - First hold path (ps)
-   * - func
-     - SS / TT / FF
-     - +381.6 / +499.9 / +564.7
-     - +17.3 / +15.4 / +9.4
-   * - shift
-     - SS / TT / FF
-     - -334.7 / +28.5 / +235.5
-     - +17.3 / +15.4 / +9.4
+The slack check judged setup and hold in both modes at SS, TT and FF, 36 items in all, and every one passed but setup in the shift mode at SS. The command's figures for the worst slacks come with the run's end (``report.json``), which had not been written when this record was made.
 
 Shift-mode setup at SS
 ----------------------
