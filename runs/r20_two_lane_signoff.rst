@@ -35,7 +35,7 @@ The slack check judged setup and hold in both modes at SS, TT and FF, 36 items i
 Shift-mode setup at SS
 ----------------------
 
-The one failure is the reset bypass in the shift mode. With ``scan_mode`` high, ``rst_n`` and ``presetn`` skip their synchronizers and reach every flop of their domain, and the shift constraints bounded that path to one core period (740.7 ps), as in the functional mode. At one lane the flow had timed the same path, because it left ``scan_mode`` free, and met the bound. At two lanes the path spans the die, so the flow now holds ``scan_mode`` low (r19), and nothing kept the bypass short: 770 endpoints missed, the worst by 334.7 ps at SS. The bound itself was the fault. The tester changes the reset ports between shift cycles at 100 MHz, so the shift constraints now bound them to one shift period (10 ns) with that reason (``constraints/shift.sdc``). The functional mode never uses the bypass and keeps its bound of one core period on the path through the synchronizers. The layout does not change, since the flow reads only the functional constraints.
+The one failure is the reset bypass in the shift mode. With ``scan_mode`` high, ``rst_n`` and ``presetn`` skip their synchronizers and reach every flop of their domain, and the shift constraints bounded that path to one core period (740.7 ps), as in the functional mode. At one lane the flow had timed the same path, because it left ``scan_mode`` free, and met the bound. At two lanes the path spans the die, so the flow now holds ``scan_mode`` low (r19), and nothing kept the bypass short: 770 endpoints missed, the worst by 334.7 ps at SS. The bound itself was the fault. The tester changes the reset ports between shift cycles at 100 MHz, so the shift constraints now bound them to one shift period (10 ns) with that reason (``constraints/shift.sdc``). The functional mode never uses the bypass and keeps its bound of one core period on the path through the synchronizers. The layout does not change, since the flow reads only the functional constraints. With the corrected bound, ``scripts/stage_timing.tcl`` on p18 at SS, with the flow's SPEF and the shift constraints, gives a worst setup slack of +372.4 ps and a worst hold slack of +16.5 ps. That is the project's own timing script, not the command, which has not run the new constraints yet.
 
 Mutants and coverage at two lanes
 ---------------------------------

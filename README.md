@@ -13,7 +13,7 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the two-lane 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +0.7 ps, TNS 0 by the flow's extraction; setup passed at SS, TT and FF in the functional mode of the sign-off command | p18, r20 |
-| Scan shift at 100 MHz | closes | setup failed at SS in the sign-off command, -334.7 ps on the reset bypass under a bound of one core period; bound corrected to one shift period, not yet rerun | r20 |
+| Scan shift at 100 MHz | closes | setup failed at SS in the sign-off command, -334.7 ps on the reset bypass under a bound of one core period; bound corrected to one shift period; +372.4 ps at SS with it by the own stage-timing script, not yet run through the command | r20 |
 | | | one lane: setup +7.1 ps at SS in the sign-off command, +127 ps at TT, +187 ps at FF | r12 (p16) |
 | APB clock | 100 MHz, asynchronous | met in the same runs | p18, r12 |
 | Hold at FF | closes | +9.7 ps by the flow's extraction, no violations; passed in both modes in the sign-off command | p18, r20 |
