@@ -51,15 +51,14 @@ set_input_delay {*}$pclk_edge -min 0 $pclk_inputs
 set_output_delay {*}$pclk_edge -max 4000 $pclk_outputs
 set_output_delay {*}$pclk_edge -min 0 $pclk_outputs
 
-# Asynchronous resets
-# With scan_mode high the reset ports bypass their synchronizers and reach
-# every flop of their domain. The tester changes them between shift cycles,
-# so they are bounded to one shift period. A core period, as in the
-# functional mode, cannot hold across the two-lane die, and the functional
-# mode never uses this path.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# A hold check against either clock has no meaning for an asynchronous input.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Resets
+# The tester holds both reset ports inactive (high) through scan shift, as
+# the shift protocol requires. With scan_mode high they would otherwise bypass
+# their synchronizers and reach the synchronous reset of every flop of their
+# domain. The functional mode times them through their synchronizers.
+set_case_analysis 1 [get_ports rst_n]
+# Same for the APB reset.
+set_case_analysis 1 [get_ports presetn]
 
 # Crossings between clk and pclk
 # No chain crosses domains, but the functional crossings are still in the
