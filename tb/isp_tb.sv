@@ -477,6 +477,8 @@ module isp_tb;
 
   // watchdog
   localparam int STALL_LIMIT = 30000;
+  // Cycles of the apb run's cold block at two lanes, from the plan's cold-block steps
+  localparam int COLD_BLOCK_CYCLES = 747;
   localparam real TIME_LIMIT_NS = 2.0e6;
   int stall_cycles = 0;
 
@@ -2019,6 +2021,13 @@ module isp_tb;
     bound = ((8 + LANES - 1) / LANES) * 176 + 48;
     note($sformatf("cold block: %0d cycles from the second descriptor beat to the header, bound %0d", cold, bound));
     $display("FIGURE cold_block_cycles %0d", cold);
+    // The plan's steps of this block on an idle engine (Block latency) come to 747 cycles at two
+    // lanes, with the root gate opened by the first descriptor beat. All eight candidates are alike,
+    // so no lane exits and the count does not depend on the draw. A cycle lost anywhere on the
+    // cold path shows here, well before the bound.
+    if (LANES == 2 && cold != COLD_BLOCK_CYCLES) begin
+      fail($sformatf("cold block took %0d cycles, the plan's schedule gives %0d", cold, COLD_BLOCK_CYCLES));
+    end
 
     // A commit written in the last strip of a block must reach the queued block that follows,
     // since the copy is made at the boundary after the last selection and that block waits for it
