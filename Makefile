@@ -18,10 +18,11 @@ RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 # Stage inputs are judged by content, not by date: a stamp holds the checksum
 # of a stage's input files and is rewritten only when it changes, so a fresh
 # checkout beside an old build/ reruns only the stages whose inputs changed.
-# The argument runs first whenever the checksum is new.
+# The argument runs first whenever the checksum is new. Paths enter the
+# checksum relative to the checkout, so that a checkout elsewhere keeps it.
 define content_stamp
 @mkdir -p $(dir $@)
-@sum=$$(sha256sum $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+@sum=$$(cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)) | sha256sum | cut -c1-64); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then $(1) echo "$$sum" > $@; fi
 endef
 
