@@ -131,6 +131,8 @@ Ports
      - ``clk``, ``pclk``
      - Scan chain outputs, 0 in functional mode
 
+For scan shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. With ``scan_mode`` high a reset skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the port, so the shift mode's constraints hold both reset ports inactive and do not time that path.
+
 Every input port goes straight into a flip-flop and every output comes straight from one. Two inputs reach their flip-flops through one level of logic: ``res_ready`` is the load enable of the result registers, because a beat that has been offered must stay until it is taken, and the APB inputs pass the address decode into the read-data and error registers, because the slave has no wait states. A transfer on a valid/ready interface happens in a cycle where both are high. Ready is a register output and never depends combinationally on valid.
 
 Sample beats
