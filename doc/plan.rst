@@ -399,5 +399,5 @@ The outline is a 3:2 rectangle (width to height) at 62% starting utilization: st
 - Each lane store is a facing pair of 64x256 macros with a 14 um channel, 80.5 x 46.8 um. With two lanes, lane 1's store is flush with the north-east corner and lane 0's with the south-east corner, so that both channels open toward the middle of the east edge. The result packer and selector sit there, with the ``res_`` pins on the middle of the east edge.
 - Lane 1's logic fills the north half between the sample store and its lane store, and lane 0's the south half, extending under the sample store. The broadcast bus leaves the store channels eastward with a register stage before each lane.
 - No macro is rotated by 90 degrees, so their pins stay on M4 along a vertical edge. A macro is flush with a core edge, abuts another, or has rows of at least 14 um beside it, because shorter rows get no taps.
-- Signals use M1 to M7. The grid uses M1 and M2 followpins, straps on M5 every 5.4 um and on M6 every 10.8 um that also cross the macros, M7 straps of 0.544 um every 10.8 um, and a mesh on M8 and M9 whose M9 straps are the supply pins. The M5 pitch halves the longest run along the thin rails to the next strap, which set the worst drop at the ends of the rows in the macro channels, and M7 takes the place of stacked vias from M6 to M9, whose M7 pads would be wider than M7's widest legal wire. The static IR-drop limit is 3% on each rail, with 3 mW assumed in each SRAM macro. The whole sign-off run on the one-lane layout p16 read 1.13% on VDD and 1.23% on VSS (run records r11 and r12). The grid is set by pitches and offsets from the core's edges, not by the outline, so the two-lane outline and its eight macros take it unchanged. The cell area per unit of core area stays about that of one lane, since cells and core both roughly doubled. On p18 the sign-off grid check passes, and the drop check had not reported when run record r20 was written.
+- Signals use M1 to M7. The grid uses M1 and M2 followpins, straps on M5 every 5.4 um and on M6 every 10.8 um that also cross the macros, M7 straps of 0.544 um every 10.8 um, and a mesh on M8 and M9 whose M9 straps are the supply pins. The M5 pitch halves the longest run along the thin rails to the next strap, which set the worst drop at the ends of the rows in the macro channels, and M7 takes the place of stacked vias from M6 to M9, whose M7 pads would be wider than M7's widest legal wire. The static IR-drop limit is 3% on each rail, with 3 mW assumed in each SRAM macro. The whole sign-off run on the one-lane layout p16 read 1.13% on VDD and 1.23% on VSS (run records r11 and r12). The grid is set by pitches and offsets from the core's edges, not by the outline, so the two-lane outline and its eight macros take it unchanged. The cell area per unit of core area stays about that of one lane, since cells and core both roughly doubled. On p18 the whole sign-off run read 1.61% on VDD and 1.46% on VSS, and its grid check passes (run record r21).
 - ``clk`` enters on the west edge at mid-height, and the root gate sits next to it. Inputs are on the west edge, results on the east edge, and APB and scan on the south edge.

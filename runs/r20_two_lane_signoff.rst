@@ -54,3 +54,8 @@ Not run or not yet judged
 -------------------------
 
 The remaining checks of the run (power, ir, routing, macros, sdc, constrained, exceptions, clocks, goals and the record) had not reported when this record was written, and the project's own checks that ``make signoff`` runs after the command had not started. Their results on the same layout in r19 (clock arrivals, scan shift, equivalence, idle power) were made by the same scripts. The changed shift constraints have not been run through the command yet.
+
+Later correction
+----------------
+
+The bound of one shift period named above broke the specification's longest bound on a crossing or asynchronous input (one core period), and CI's early run failed it in the sdc check. The shift constraints now hold both reset ports inactive, as the shift protocol requires, and the whole run r21 passed setup and hold in the shift mode with them before it was cut off.

@@ -4,19 +4,18 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed_small.png)
 
-**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL is frozen at two lanes at commit cb6d86d (see the plan, *RTL freeze*). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model, with directed cases for the situations that only two lanes reach. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations, and meets setup at SS and hold at FF by the flow's extraction (run p18). A whole sign-off run on p18 (run record r20) had passed 17 checks when this state was committed, among them DRC, LVS, equivalence, the gate-level bench, mutants and coverage at two lanes, crossings, the grid and setup and hold in the functional mode at SS, TT and FF. It failed setup in the shift mode at SS, on the reset bypass, whose bound is corrected in `constraints/shift.sdc` and not yet run through the command, and the rtl check stays open on registers of the transform paths that it cannot pair. The rest of that run had not reported. Sign-off figures from the one-lane layout p16 (run record r12) are marked as such. Open items stand in `signoff/pending` and the run records in `runs/`.
+**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL is frozen at two lanes at commit cb6d86d (see the plan, *RTL freeze*). The RTL, reference model and testbench are complete at full size, and all twelve testbench runs pass against the model, with directed cases for the situations that only two lanes reach. The design goes from synthesis to a routed GDS with scan, clock gates and a built clock tree, with no router violations, and meets setup at SS and hold at FF by the flow's extraction (run p18). A whole sign-off run on p18 (run record r21) passed 20 checks before a machine stop ended it at 4.5 hours, among them DRC, LVS, equivalence, the gate-level bench, mutants and coverage at two lanes, crossings, the grid, static drop, power, and setup and hold in both modes at SS, TT and FF. The rtl check stays open on registers of the transform paths that it cannot pair, and the checks sdc, constrained, exceptions, clocks, routing, macros, goals and the record had not reported. The command's early run on p18's placement passed sdc, constrained and exceptions with the present constraints. Open items stand in `signoff/pending` and the run records in `runs/`.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). p18 is the layout of the two-lane RTL freeze.
+Figures name their run (see `runs/runs.rst`). p18 is the layout of the two-lane RTL freeze, and r21 the whole sign-off run on it, cut off by a machine stop after 24 of its checks had reported.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed WNS +0.7 ps, TNS 0 by the flow's extraction; setup passed at SS, TT and FF in the functional mode of the sign-off command | p18, r20 |
-| Scan shift at 100 MHz | closes | setup failed at SS in the sign-off command, -334.7 ps on the reset bypass under a bound of one core period; bound corrected to one shift period; +372.4 ps at SS with it by the own stage-timing script, not yet run through the command | r20 |
-| | | one lane: setup +7.1 ps at SS in the sign-off command, +127 ps at TT, +187 ps at FF | r12 (p16) |
-| APB clock | 100 MHz, asynchronous | met in the same runs | p18, r12 |
-| Hold at FF | closes | +9.7 ps by the flow's extraction, no violations; passed in both modes in the sign-off command | p18, r20 |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup +5.9 ps at SS in the functional mode of the sign-off command (+105.6 ps at TT, +153.5 ps at FF); routed WNS +0.7 ps, TNS 0 by the flow's extraction | r21, p18 |
+| Scan shift at 100 MHz | closes | setup +381.6 ps at SS in the sign-off command, hold +9.4 ps at FF, with both reset ports held inactive as the shift protocol requires | r21 |
+| APB clock | 100 MHz, asynchronous | met in the same runs | r21, p18 |
+| Hold at FF | closes | +9.4 ps in the sign-off command, in both modes; +9.7 ps by the flow's extraction | r21, p18 |
 | Placed setup at SS, before the clock tree | no worse than -37 ps | -15.2 ps | p18 |
 | Lanes | planned 4, accepted 2 to 5 | 2, the count in range nearest the 80,000-cell estimate | r19 |
 | Size | about 80,000 cells (estimate); planned about 300,000 at two lanes | 290,921 synthesized cells, 44,253 flip-flops | p18 |
@@ -25,13 +24,13 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the two-lane 
 | Outline | 3:2 at 62% starting utilization | die 376.5 x 252.5 um (95,058 um2), core 372.2 x 248.1 um at 61.95% at the floorplan; 66.3% of the core in cells and macros after routing | p18 |
 | SLVT share | at most 35% of cells | 20.1% of logic cells | p18 |
 | Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p18 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; DRC deck clean on 198 of 988 windows, LVS clean | p18, r20 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; DRC deck clean on 198 of 988 windows, LVS clean | p18, r21 |
 | Clock tree | port registers within 30 ps of the mean arrival | worst +11.5 ps at SS, -12.3 ps at FF by the own check | p18 |
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 825 on `pclk`); shift passes through all of them on the routed netlist | p18 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal to the synthesized one and, by the own check, to the RTL (scan held off); the command's rtl check is open on 1,917 transform-path registers | p18, r20 |
-| IR drop | 3% per rail at 3 mW per SRAM | one lane: VDD 1.13%, VSS 1.23% | r12 (p16) |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal to the synthesized one and, by the own check, to the RTL (scan held off); the command's rtl check is open on 1,917 transform-path registers that it cannot pair | p18, r21 |
+| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.61%, VSS 1.46% (static, 11.3 and 10.2 mV of 700 mV, in the sign-off command) | r21 |
 | Idle power | at most 15% of full load | 10.47% at SS (11.35 of 108.41 mW of standard-cell power, workload and idle runs on the routed netlist, leakage from each cell's input states as r18 gives the cause) | p18 |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass at two lanes, on the RTL and on both netlists; mutants 29 of 30 and 17 of 20 in control against bars of 26 and 14; coverage passes | r15, r20 |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass at two lanes, on the RTL and on both netlists; mutants pass, with only the three control-logic survivors that r13 shows to be equivalent in use or power only; coverage passes | r15, r21 |
 
 ## Building and testing
 
