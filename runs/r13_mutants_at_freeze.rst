@@ -9,7 +9,7 @@ The sign-off mutant check passes within its bars on commit 3be6503, with five su
      all      93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
      control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-Four of the survivors are the ones of run r05 (Mutant survivors), under new numbers. The fifth, mutant 12, is new. We applied it by hand to a copy of the RTL and made the twelve testbench runs on it in Verilator with the sign-off command's own build and run options. All twelve pass, as they do on the design.
+Four of the survivors are the ones of run r05 (Mutant survivors), under new numbers. The fifth, mutant 12, is new. It was applied by hand to a copy of the RTL, and the twelve testbench runs were made on it in Verilator with the sign-off command's own build and run options. All twelve pass, as they do on the design.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Mutant 12
 
 The mutation sits in lane 15 of the inverse residual register, which takes engine output 0 on the second half of a 16-point row and output 4 on the odd row of an 8-point pair. In the mutant it takes output 4 on every long load of a 16-wide strip and on the even rows of narrower ones. The lane is read from the register only when the strip is 4 or 2 samples wide, because in 8- and 16-wide strips lane 15 comes straight from the engine's result register. Narrow strips never use the long engine for the inverse rows, and the short engine loads all 16 lanes in the cycle before each beat leaves. So with a steady strip shape the mutant cannot be seen.
 
-The shape changes under a running strip in one case only. When the last candidate of a block exits in its last strip and the next job's samples are already gathered, the next block's first candidate starts before the exited strip's inverse rows are out. We compared the original and the mutant beat by beat over all twelve runs (every inverse residual beat with lane 15, every squared-error beat, every candidate start and cost clear). The runs differ in exactly one beat, in the partial run. There a 16x16 candidate with 16x4 strips exits, and the next block (16x8, vertical split, 4x8 strips) starts its candidate 38 cycles after the exited strip's start. Two long loads of the old strip land after the shape flags have switched, and one stale beat leaves three cycles after the candidate start:
+The shape changes under a running strip in one case only. When the last candidate of a block exits in its last strip and the next job's samples are already gathered, the next block's first candidate starts before the exited strip's inverse rows are out. The original and the mutant were compared beat by beat over all twelve runs (every inverse residual beat with lane 15, every squared-error beat, every candidate start and cost clear). The runs differ in exactly one beat, in the partial run. There a 16x16 candidate with 16x4 strips exits, and the next block (16x8, vertical split, 4x8 strips) starts its candidate 38 cycles after the exited strip's start. Two long loads of the old strip land after the shape flags have switched, and one stale beat leaves three cycles after the candidate start:
 
 .. code-block:: text
 
@@ -87,7 +87,7 @@ Weaknesses and open points
 
 The stale squared error of mutant 12's case reaches the cost unit in the very cycle of the clear, with no cycle to spare. The rule that every late beat of an exited candidate is in before the clear is argued in the specification for a round that starts on its period. A block that starts early after the last candidate of the block before exits in its last strip has no such argument, and its start depends on how fast the next job's samples are gathered.
 
-We tried that case on a scratch copy of the testbench, in which the partial run follows each block whose last round exits with a one-candidate 4x8 or 8x4 block. The design fails it. One of the 53 results (tag 43, an 8x4 block) differs from the model in its cost (0x000e2a16 against 0x0000a9c2), its levels and its reconstruction, and the mutant gives the same errors. The RTL is frozen, so this was left to its owners with the scratch change above as the reproduction. It was not diagnosed further, and it was not added to the testbench, where it would fail on the design.
+That case was tried on a scratch copy of the testbench, in which the partial run follows each block whose last round exits with a one-candidate 4x8 or 8x4 block. The design fails it. One of the 53 results (tag 43, an 8x4 block) differs from the model in its cost (0x000e2a16 against 0x0000a9c2), its levels and its reconstruction, and the mutant gives the same errors. The RTL is frozen, so this was left to its owners with the scratch change above as the reproduction. It was not diagnosed further, and it was not added to the testbench, where it would fail on the design.
 
 The unbounded proof of the transform path was not attempted, because induction needs a depth of more than a strip period. Mutant 12 is equivalent at the ports only while the design keeps the rule above, and that rests on reasoning and on the twelve runs, not on proof.
 

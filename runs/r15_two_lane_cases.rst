@@ -1,7 +1,7 @@
 Run r15: testbench cases for two lanes
 ======================================
 
-With ``LANES`` = 2 a round holds two candidates, and several situations become possible that one lane never reaches: two lanes tying in one round, one lane winning while the other exits, a lane exiting on a best that the other lane set, a lane with no candidate in the last round, and a drain from one lane's store while the other lane's store is written. The twelve testbench runs passed at two lanes before this change, but none of them showed that it had reached any of these. We added directed cases for each, inside the existing runs, and checked every result against the model as before.
+With ``LANES`` = 2 a round holds two candidates, and several situations become possible that one lane never reaches: two lanes tying in one round, one lane winning while the other exits, a lane exiting on a best that the other lane set, a lane with no candidate in the last round, and a drain from one lane's store while the other lane's store is written. The twelve testbench runs passed at two lanes before this change, but none of them showed that it had reached any of these. Directed cases for each were added inside the existing runs, and every result is checked against the model as before.
 
 How a case proves its situation
 -------------------------------

@@ -45,7 +45,7 @@ The bench cannot be relied on to see a strip that starts too early. With the lea
      - 43 ps
      - 55 ps
 
-The estimate's worst path is the same in both, from ``u_xform_path.u_ctrl.inverse_beat`` to ``u_recon.error_magnitude`` in lane 0, which the change does not touch. We take the 12 ps to be synthesis landing differently on that cone (runs s03 and s04). On the changed paths a timing run on each netlist at the slow corner, with ideal clocks and no wires, gives the block controller's worst endpoint (``band_strip``) 118.6 ps of slack after and 126.3 ps before, and the sample store's 91.1 ps after and 85.5 ps before.
+The estimate's worst path is the same in both, from ``u_xform_path.u_ctrl.inverse_beat`` to ``u_recon.error_magnitude`` in lane 0, which the change does not touch. The 12 ps are taken to be synthesis landing differently on that cone (runs s03 and s04). On the changed paths a timing run on each netlist at the slow corner, with ideal clocks and no wires, gives the block controller's worst endpoint (``band_strip``) 118.6 ps of slack after and 126.3 ps before, and the sample store's 91.1 ps after and 85.5 ps before.
 
 A further change was tried and not kept. After a last round that ends early, the next job's band went first and its references right after, and the references could also go first there. That took 4 of the 24 workload seeds from 750 or 751 cycles between results to 739 or 740. The largest interval stayed at 751, because it comes from a round that ends on the last cost beats of a strip, one cycle after the next strip has started. The next block's first strip then waits for the period after that start (r14), whatever order the gathers take. That worst case lies one cycle inside its bound and is unchanged by this run.
 

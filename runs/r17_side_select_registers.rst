@@ -19,7 +19,7 @@ The routed netlist was proved equal to the RTL at the ports, and the gate-level 
 Proof on the register cone
 --------------------------
 
-We cut the next-state cone of the 16 registers out of the flat netlist, from their D pins back to register outputs. In the synthesized netlist of p16 it holds 1,265 cells (1,453 in its final netlist) and reads 347 register bits and no port: ``config_special``, ``config_pure``, ``config_pdpc``, ``config_vertical``, ``config_scale``, ``control_row`` and, for every lane, ``lane_x``, ``lane_row``, ``control_phase`` and six bits of ``lane_planar_total``. Each of these register outputs was tied to the RTL register of the same name and lane, and Yosys (``sat -prove``, one step from a free state, the RTL read by read_slang) compared every D pin with the RTL's next state. As a test of the miter, lane 0's cone paired with lane 1's next state fails, as it must.
+The next-state cone of the 16 registers was cut out of the flat netlist, from their D pins back to register outputs. In the synthesized netlist of p16 it holds 1,265 cells (1,453 in its final netlist) and reads 347 register bits and no port: ``config_special``, ``config_pure``, ``config_pdpc``, ``config_vertical``, ``config_scale``, ``control_row`` and, for every lane, ``lane_x``, ``lane_row``, ``control_phase`` and six bits of ``lane_planar_total``. Each of these register outputs was tied to the RTL register of the same name and lane, and Yosys (``sat -prove``, one step from a free state, the RTL read by read_slang) compared every D pin with the RTL's next state. As a test of the miter, lane 0's cone paired with lane 1's next state fails, as it must.
 
 Paired with its own lane, each register's next state equals the RTL's, in the synthesized and in the final netlist of p16 and in the synthesized netlist at two lanes (both lanes). Synthesis used no don't-care of the second weight, and the layout kept the function.
 
@@ -66,7 +66,7 @@ Fix
 
 The synthesis figures come from ``make synth`` on ad5027a and on d8693a4, and the testbench figures from ``signoff run signoff/isp_top.toml --only lock,design,bench`` on d8693a4.
 
-The netlist of the fixed RTL has 2,017 fewer cells, and its clock estimate is 31 ps worse. The worst path of the estimate moved to the reference buffer of lane 0 (``x0_zero`` to ``work_top[0][0]``), which this change does not touch, so we take it as a different outcome of the same mapping. The routed layout below meets the clock.
+The netlist of the fixed RTL has 2,017 fewer cells, and its clock estimate is 31 ps worse. The worst path of the estimate moved to the reference buffer of lane 0 (``x0_zero`` to ``work_top[0][0]``), which this change does not touch, so it is taken as a different outcome of the same mapping. The routed layout below meets the clock.
 
 Layout and rtl check
 --------------------

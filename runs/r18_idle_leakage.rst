@@ -13,7 +13,7 @@ Sequential cells went from 0.516 to 0.562 mW and the clock network stayed at 0.2
 Measurement checks
 ------------------
 
-We first ruled out the inputs of the check. Both windows match the dumps exactly (2321 to 34196 ns for the workload, 2491 to 6935 ns for idle). In both windowed copies every one of the 944,508 nets has low plus high time equal to the window, and none has unknown time. Both runs annotate the same 716,030 of 717,699 standard-cell signal pins (99.77%), with the same 917 pins left to the engine's default and 752 clock pins. No instance name holds a '/', and the 24,784 instances with escaped names (bus indices in their names) all have their pins in the dump. The windows, the coverage and the names are therefore alike in both runs.
+The inputs of the check were ruled out first. Both windows match the dumps exactly (2321 to 34196 ns for the workload, 2491 to 6935 ns for idle). In both windowed copies every one of the 944,508 nets has low plus high time equal to the window, and none has unknown time. Both runs annotate the same 716,030 of 717,699 standard-cell signal pins (99.77%), with the same 917 pins left to the engine's default and 752 clock pins. No instance name holds a '/', and the 24,784 instances with escaped names (bus indices in their names) all have their pins in the dump. The windows, the coverage and the names are therefore alike in both runs.
 
 Cause
 -----
@@ -25,7 +25,7 @@ Per instance, the timing engine gave full-load leakage below the lowest leakage 
    _172302_  full  A 0.254  B 0.253  CI 0.259  CON 0.749  SN 0.736   35.2 nW
    _172302_  idle  A 0      B 0      CI 0      CON 1      SN 1       93.1 nW
 
-The ASAP7 leakage conditions name the outputs as well as the inputs, for example ``(A * B * CI * !CON * !SN)``. The engine weighs each condition by the product of the duties of all its pins, as if the outputs were independent of the inputs, and these libraries have no ``cell_leakage_power`` to cover the rest. An inverter whose input is high half of the time gets a weight of 0.25 for ``(A * !Y)`` and 0.25 for ``(!A * Y)``, so half its leakage is lost. A net that is held still has a duty of exactly 0 or 1, and then the product is right. We reproduced the engine's figure for all but 556 of the 176,708 standard cells from the dumped duties with this product (the rest differ by 0.015 uW in total), so the full-load figure was too low and the idle one was right.
+The ASAP7 leakage conditions name the outputs as well as the inputs, for example ``(A * B * CI * !CON * !SN)``. The engine weighs each condition by the product of the duties of all its pins, as if the outputs were independent of the inputs, and these libraries have no ``cell_leakage_power`` to cover the rest. An inverter whose input is high half of the time gets a weight of 0.25 for ``(A * !Y)`` and 0.25 for ``(!A * Y)``, so half its leakage is lost. A net that is held still has a duty of exactly 0 or 1, and then the product is right. The engine's figure was reproduced for all but 556 of the 176,708 standard cells from the dumped duties with this product (the rest differ by 0.015 uW in total), so the full-load figure was too low and the idle one was right.
 
 .. list-table:: Leakage of the cells that lost most under load (uW)
    :header-rows: 1
@@ -106,4 +106,4 @@ Idle leakage is now 1.3% above full load, and that part is real. Most of it come
 Not checked
 -----------
 
-The engine also weighs internal power by conditions that name outputs. Its source divides those weights by their sum, so the lost share should not lower internal power the same way, but we did not compute internal power from input states to confirm it. The duties of the inputs of one cell are still taken as independent, which the dump cannot improve on. The idle run starts from reset with no job ever run, and an engine parked after a frame may hold other states. The fix was run on the p16 files only, without new simulations. ``make test-idle-power`` passed with it on the same files: the dump cut in half and the workload given as the idle run were both rejected. Reading the Liberty files adds about a minute to each measurement.
+The engine also weighs internal power by conditions that name outputs. Its source divides those weights by their sum, so the lost share should not lower internal power the same way, but internal power was not computed from input states to confirm it. The duties of the inputs of one cell are still taken as independent, which the dump cannot improve on. The idle run starts from reset with no job ever run, and an engine parked after a frame may hold other states. The fix was run on the p16 files only, without new simulations. ``make test-idle-power`` passed with it on the same files: the dump cut in half and the workload given as the idle run were both rejected. Reading the Liberty files adds about a minute to each measurement.
