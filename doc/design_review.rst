@@ -61,7 +61,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - If two lanes synthesize above about 110,000 cells, the rule "nearest 80,000 within 2 to 5" returns a count that sign-off cannot run.
      - medium
      - Corrected. The first fix, one lane where two do not fit, left the accepted range of 2 to 5, and the capacity figure did not hold (the whole sign-off ran on 170,000 cells, r12). ``LANES`` is 2, the count in range nearest 80,000 cells, and the planned size is about 300,000 cells.
-     - Two-lane synthesis and layout (r19, p18: 290,921 cells); whole sign-off run at two lanes (r20 and r21, partial)
+     - Two-lane synthesis and layout (r19, p18: 290,921 cells); whole sign-off run at two lanes (r20, r21 and r22, none run to its end)
    * - DR11
      - The loop table had quantization start after the inverse vertical pass needed it.
      - low

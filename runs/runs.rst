@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since the whole runs on p18 (r20 and r21) did not reach their end. One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since the whole runs on p18 (r20, r21 and r22) did not reach their end. One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Runs
      - r19
    * - p18
      - cb6d86d (two lanes, RTL of r16 and r17)
-     - detailed routing, GDS, whole sign-off (r20 and r21, neither run to its end)
+     - detailed routing, GDS, whole sign-off (r20, r21 and r22, none run to its end); rebuilt from the repository for r22 with the same figures
      - 290,921
      - +0.7 (placed -15.2)
      - 0
@@ -258,4 +258,4 @@ Runs
      - 55 edges over adjusted capacity, none short of tracks
      - 0
      - 53,723
-     - r19, r20, r21
+     - r19, r20, r21, r22
