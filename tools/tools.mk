@@ -38,6 +38,19 @@ define prove_equal
 tools/equiv.sh $(1) $(2) $(3) $(4)
 endef
 
+# Equivalence of a changed RTL module to its frozen version (tools/rtl_equiv.sh):
+# work folder, frozen sources, changed sources, module, then its files
+define prove_rtl_equal
+tools/rtl_equiv.sh $(1) $(2) $(3) $(4) $(5)
+endef
+
+# Register-naming case of the rtl check: synthesis, the stock layout flow on
+# laypnr and the sign-off rtl check (build folder, case, top, SDC, last stage,
+# sources)
+define rtl_names_case
+tools/rtl_names_case.sh $(1) $(2) $(3) $(4) $(5) $(6)
+endef
+
 # Cell models without delays for netlist simulation, written from the slow
 # Liberty files of all three Vt flavours (clock gates and taps get none)
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
