@@ -218,6 +218,53 @@ test-equiv:
 		test $$? -ne 0
 	@echo "equivalence check rejects the changed netlist"
 
+# The RTL after the freeze against the frozen RTL, module by module, for the
+# modules that changed since. Files that did not change are not compared.
+FROZEN_RTL ?= cb6d86d
+RTL_CHANGED ?= isp_xform_short isp_transpose isp_xform_long
+RTL_EQUIV_DIR = $(BUILD)/rtl_equiv
+
+$(RTL_EQUIV_DIR)/frozen/isp_pkg.sv: FORCE
+	mkdir -p $(RTL_EQUIV_DIR)/frozen
+	for file in $(notdir $(RTL_FILES)); do git show $(FROZEN_RTL):rtl/$$file > $(RTL_EQUIV_DIR)/frozen/$$file; done
+
+rtl-equiv: $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv
+	git diff --stat $(FROZEN_RTL) -- rtl
+	test "$$(git diff --name-only $(FROZEN_RTL) -- rtl | sed 's|rtl/||; s|\.sv$$||' | sort | tr '\n' ' ')" = \
+		"$$(echo $(RTL_CHANGED) | tr ' ' '\n' | sort | tr '\n' ' ')"
+	for module in $(RTL_CHANGED); do \
+		$(call prove_rtl_equal,$(RTL_EQUIV_DIR)/$$module,$(RTL_EQUIV_DIR)/frozen,rtl,$$module,isp_pkg.sv isp_tables_pkg.sv $$module.sv) || exit 1; \
+	done
+
+# The proof must fail on a short transform engine whose second partial sum
+# takes the first one's value
+test-rtl-equiv: $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv
+	mkdir -p $(RTL_EQUIV_DIR)/bad
+	cp rtl/isp_pkg.sv rtl/isp_tables_pkg.sv $(RTL_EQUIV_DIR)/bad/
+	sed 's/sum_q\[o\]\[1\] <= g_level\[LEVELS\]\.value\[1\]/sum_q[o][1] <= g_level[LEVELS].value[0]/' \
+		rtl/isp_xform_short.sv > $(RTL_EQUIV_DIR)/bad/isp_xform_short.sv
+	! cmp -s rtl/isp_xform_short.sv $(RTL_EQUIV_DIR)/bad/isp_xform_short.sv
+	$(call prove_rtl_equal,$(RTL_EQUIV_DIR)/bad_work,$(RTL_EQUIV_DIR)/frozen,$(RTL_EQUIV_DIR)/bad,isp_xform_short,isp_pkg.sv isp_tables_pkg.sv isp_xform_short.sv); \
+		test $$? -ne 0
+	@echo "RTL equivalence rejects the changed module"
+
+.PHONY: rtl-equiv test-rtl-equiv
+
+# Register-naming cases of the rtl check (run r26): CASE is one or two for a
+# small array module, short_one or short_two for the short transform engine,
+# path_one or path_two for the transform path, each once or twice in a
+# generate loop. The transform paths stop at the floorplan.
+CASE ?= path_one
+CASE_DIR = tests/cases/rtl_names
+CASE_JSON = $(CASE_DIR)/design_$(CASE).json
+CASE_SDC = $(CASE_DIR)/$(if $(filter short_%,$(CASE)),rtl_names_short,$(if $(filter path_%,$(CASE)),rtl_names_path,rtl_names)).sdc
+CASE_STAGE = $(if $(filter path_%,$(CASE)),floorplan,finish)
+
+rtl-names-case:
+	$(call rtl_names_case,$(BUILD)/rtl_names,$(CASE),$$(python3 -c "import json; print(json.load(open('$(CASE_JSON)'))['top'])"),$(CASE_SDC),$(CASE_STAGE),$$(python3 -c "import json; print(' '.join(json.load(open('$(CASE_JSON)'))['files']))"))
+
+.PHONY: rtl-names-case
+
 # SLVT share and utilization of the last layout, and the rejection of a
 # layout with too many SLVT cells
 FIGURES_DEF ?= $(LAYOUT_DIR)/final.def

@@ -219,7 +219,7 @@ module isp_transpose import isp_pkg::*; (
   end
 
   // Banks
-  logic [15:0] entry [16][4];
+  logic [3:0][15:0] entry [16];
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic [15:0] bank_data;

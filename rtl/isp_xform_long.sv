@@ -308,8 +308,8 @@ module isp_xform_long import isp_pkg::*; import isp_tables_pkg::*; (
 
   // Input sums, registered
   logic signed [15:0] x [16];
-  logic signed [SUM_BITS-1:0] source_next [SOURCES];
-  logic signed [SUM_BITS-1:0] source [SOURCES];
+  logic [SOURCES-1:0][SUM_BITS-1:0] source_next;
+  logic [SOURCES-1:0][SUM_BITS-1:0] source;
   logic [SCALES-1:0] scale_next;
   logic [SCALES-1:0] shift_q;
 

@@ -141,7 +141,7 @@ module isp_xform_short import isp_pkg::*; import isp_tables_pkg::*; (
   end
 
   // Rows and 3:2 counters down to two rows, registered
-  logic [SUM_BITS-1:0] sum_q [16][2];
+  logic [1:0][SUM_BITS-1:0] sum_q [16];
   logic [SCALES-1:0] scale_q;
 
   always_ff @(posedge clk) begin
