@@ -483,10 +483,12 @@ module isp_block_ctrl import isp_pkg::*; (
                          && (phase == PHASE_NONE || (blk_bands_finished && (phase != PHASE_STRIPS || timer >= 6'(REFS_FREE))));
   assign issue = !gather_valid && outstanding != 2'd2 && (want_refs || want_band || want_job_bands || want_job_refs);
 
-  // On an idle engine the staged job's references go ahead of its strip 0 band. The first strip
-  // reads the references from its second cycle but the band only from its seventh, so it can start
-  // while the band is still on the bus.
-  assign job_refs_first = phase == PHASE_NONE && want_job_refs;
+  // On an idle engine, and once the last round of the block before is over, the staged job's
+  // references go ahead of its strip 0 band. The first strip reads the references from its second
+  // cycle but the band only from its seventh, so it can start while the band is still on the bus.
+  // A job staged between the last round and the hand-off to the packer would otherwise start its
+  // first strip up to 45 cycles late, past the block bound.
+  assign job_refs_first = (phase == PHASE_NONE || phase == PHASE_FINAL || phase == PHASE_RESULT) && want_job_refs;
   assign issue_job_bands = issue && !want_refs && !want_band && want_job_bands && !job_refs_first;
   assign issue_job_refs = issue && !want_refs && !want_band && (!want_job_bands || job_refs_first);
 
