@@ -13,9 +13,13 @@ gds = "build/layout/final.gds"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# Scan shift runs at 100 MHz, so its setup is bounded at SS and its hold at
+# FF. The typical corner, which the clock slew and power use, stays in the
+# functional mode, and each timing session at this size takes about half an hour.
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+corners = ["SS", "FF"]
 
 [[macro]]
 name = "fakeram_256x128"
