@@ -219,9 +219,11 @@ test-equiv:
 	@echo "equivalence check rejects the changed netlist"
 
 # The RTL after the freeze against the frozen RTL, module by module, for the
-# modules that changed since. Files that did not change are not compared.
+# modules whose change keeps their function. Files that did not change are not
+# compared, and the block control's change of function has its own tests (r23).
 FROZEN_RTL ?= cb6d86d
 RTL_CHANGED ?= isp_xform_short isp_transpose isp_xform_long
+RTL_FIXED ?= isp_block_ctrl
 RTL_EQUIV_DIR = $(BUILD)/rtl_equiv
 
 $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv: FORCE
@@ -231,7 +233,7 @@ $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv: FORCE
 rtl-equiv: $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv
 	git diff --stat $(FROZEN_RTL) -- rtl
 	test "$$(git diff --name-only $(FROZEN_RTL) -- rtl | sed 's|rtl/||; s|\.sv$$||' | sort | tr '\n' ' ')" = \
-		"$$(echo $(RTL_CHANGED) | tr ' ' '\n' | sort | tr '\n' ' ')"
+		"$$(echo $(RTL_CHANGED) $(RTL_FIXED) | tr ' ' '\n' | sort | tr '\n' ' ')"
 	for module in $(RTL_CHANGED); do \
 		$(call prove_rtl_equal,$(RTL_EQUIV_DIR)/$$module,$(RTL_EQUIV_DIR)/frozen,rtl,$$module,isp_pkg.sv isp_tables_pkg.sv $$module.sv) || exit 1; \
 	done
