@@ -108,3 +108,9 @@ max = 752
 [[goal]]
 figure = "bench_cold_block_cycles"
 max = 752
+
+# Outline fixed at the RTL freeze at two lanes: a 3:2 core of 372.222 x 248.130 um at 62%
+# starting utilization, inside a die of 376.542 x 252.450 um
+[[goal]]
+figure = "die_area_um2"
+max = 95060
