@@ -297,6 +297,48 @@ band-check:
 		tail -1 $(BUILD)/band_check/$$run.log | grep -qx "BENCH PASS" || exit 1; \
 	done
 
+# Workload seeds 1 to SEEDS, JOBS simulations at a time, each with its own log. The summary gives
+# every seed's largest interval between results (block_cycles) and its largest block from an
+# idle start, and fails on a failed run or a missing figure. Every simulation compiles the
+# design on its own and keeps about three and a half cores busy.
+SEEDS ?= 100
+JOBS ?= 4
+SWEEP_DIR = $(BUILD)/seed_sweep
+BENCH_SOURCES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	model/isp_model_pkg.sv tb/isp_tb_pkg.sv tb/isp_tb.sv
+
+seed-sweep:
+	rm -rf $(SWEEP_DIR)
+	mkdir -p $(SWEEP_DIR)
+	seq 1 $(SEEDS) | xargs -P $(JOBS) -I SEED sh -c '$(SIMULATE) $(BENCH_SOURCES) --top isp_tb +test=workload +seed=SEED \
+		> $(SWEEP_DIR)/seed_SEED.log 2>&1; echo $$? > $(SWEEP_DIR)/seed_SEED.status'
+	for seed in $$(seq 1 $(SEEDS)); do \
+		log=$(SWEEP_DIR)/seed_$$seed.log; \
+		cycles=$$(awk '$$1 == "FIGURE" && $$2 == "block_cycles" {print $$3}' $$log); \
+		idle=$$(sed -n 's/.* and \([0-9]*\) from an idle start.*/\1/p' $$log); \
+		verdict=FAIL; \
+		test "$$(cat $(SWEEP_DIR)/seed_$$seed.status)" = 0 && tail -1 $$log | grep -qx "BENCH PASS" && verdict=pass; \
+		echo "seed $$seed block_cycles $${cycles:-missing} idle_start $${idle:-missing} $$verdict"; \
+	done > $(SWEEP_DIR)/summary.txt
+	awk '{ if ($$4 == "missing" || $$6 == "missing" || $$7 != "pass") bad++; \
+		if ($$4 + 0 > largest) { largest = $$4; at = $$2 } if ($$6 + 0 > idle) { idle = $$6; idle_at = $$2 } } \
+		END { printf "%d seeds, largest interval %d cycles (seed %d), largest from an idle start %d (seed %d), %d failed or incomplete\n", \
+			NR, largest, at, idle, idle_at, bad; exit (bad > 0 || NR != $(SEEDS)) }' \
+		$(SWEEP_DIR)/summary.txt > $(SWEEP_DIR)/total.txt; \
+		status=$$?; cat $(SWEEP_DIR)/total.txt >> $(SWEEP_DIR)/summary.txt; cat $(SWEEP_DIR)/total.txt; test $$status -eq 0
+
+# The bound check must fail when the bound is below what the blocks take. Cut by 41 cycles it is
+# 711, under the workload's 712 between queued blocks.
+test-block-bound:
+	mkdir -p $(BUILD)/block_bound
+	! $(SIMULATE) $(BENCH_SOURCES) --top isp_tb +test=workload +block_bound_cut=41 > $(BUILD)/block_bound/cut.log 2>&1
+	grep -q "cycles after the header before, later than the block bound of 711" $(BUILD)/block_bound/cut.log
+	grep -q "cycles after its region was loaded, later than the block bound of 711" $(BUILD)/block_bound/cut.log
+	@echo "block bound check rejects a bound of 711 cycles"
+
+.PHONY: seed-sweep test-block-bound
+
 # Everything CI runs, in order of cost
 ci: function xcheck band-check test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
 	final routed-checks cell-figures clock-skew scan-sim equiv

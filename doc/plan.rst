@@ -209,7 +209,7 @@ The done flag of a round's last strip comes in cycle 2 of the next round, which 
 
 A block's first strip also starts at least a period after the last strip start of the block before, whatever ended that block's last round. A lane that exited in that strip still runs it to cycle 46, and an earlier start would change the strip shape under its last inverse rows and let its late squared-error beats reach the new candidate's cost.
 
-Block latency is counted at the ports, as the testbench measures it. Between two results it runs from the cycle in which one header beat is taken at the ``res_`` port to the cycle in which the next one is taken. For a block on an idle engine it runs from the cycle in which its second descriptor beat is taken at the ``job_`` port to the cycle in which its header beat is taken. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. At two lanes a block of eight 16x16 candidates runs four rounds of four strips. From its first strip start it reaches its last strip start after 15 periods (660 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 711 cycles after the first strip start. The bound for this block is ``4 * 176 + 48 = 752`` cycles.
+Block latency is counted at the ports, as the testbench measures it. It ends in the cycle in which the block's header beat is taken at the ``res_`` port. It starts in the latest of three cycles: the one in which the header before it is taken, the one in which its second descriptor beat is taken at the ``job_`` port, and the one after its region's last sample beat is taken at the ``smp_`` port. A region is marked loaded one cycle later than a second descriptor beat completes a job, so the last two count alike. Between queued blocks the latency is therefore the interval between two results, and on an idle engine the time from the job to its result. It is counted only where no result beat waits at the ``res_`` port and no core reset comes in that span, because a beat that waits delays everything behind it. A block of N candidates with S strips takes ``ceil(N / LANES) * S * 44`` cycles plus an overhead, which the requirements limit to 48 cycles. At two lanes a block of eight 16x16 candidates runs four rounds of four strips. From its first strip start it reaches its last strip start after 15 periods (660 cycles) and its last done flag 46 cycles later. The costs are captured in that cycle, the round winner and the comparison with the best take the next two, and in the third the result is offered to the packer together with the new best. The header is in the ``res_data`` register a cycle later and is taken in the cycle after that, 711 cycles after the first strip start. The bound for this block is ``4 * 176 + 48 = 752`` cycles.
 
 How long the block waits for its first strip start depends on what came before it.
 
@@ -224,17 +224,20 @@ How long the block waits for its first strip start depends on what came before i
      - 1 cycle after the last header
      - 712
    * - After a block whose last round ends early
-     - 39 or 40 cycles after the last header
-     - 750 or 751
+     - up to 40 cycles after the last header
+     - up to 751
+   * - Job staged after the last round of the block before is over, up to its hand-off to the packer
+     - 41 to 43 cycles after the last header
+     - 752 to 754
    * - Idle engine
      - 36 cycles after the second descriptor beat
      - 747
 
-The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes, and the middle row comes from the same run with seeds 1 to 24, whose largest intervals lie between 743 and 751 cycles.
+The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes. Over seeds 1 to 100 of the same run the largest interval is 751 cycles, which 33 seeds reach (run record r23). The third row misses the bound, as the worst case below explains, and no testbench run reaches it.
 
 When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 
-A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after, and the next block's first strip starts 44 cycles later. The early result's header is taken five cycles after the round is over, 39 cycles before that start. A round can also end on the last cost beats of a strip, one to three cycles after the next strip has started. The next block's first strip then waits for the period that follows that start, up to 40 cycles after the header (751 cycles between results, workload seed 5). The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
+A round that ends early because every lane has exited leaves no such strip. The block controller then asks for the next job's strip 0 in the cycle that the last round is over, and for its references right after. The band's 16 reads, the references' 21 reads, their done pulse and the start take 45 cycles, so the next block's first strip starts 45 cycles after the band request. The early result's header is taken five cycles after the round is over, 40 cycles before that start, which gives 751 cycles between results (workload seed 5). A round can also end on the last cost beats of a strip, up to two cycles after the next strip has started. If that strip is the last, the next job's band was already asked for at its start, and the interval is shorter by the cycles between that start and the end of the round (750 cycles at seed 7). The store must be free for this. A strip's band is therefore asked for only from strip cycle 3, once the last cost beats of the strip before are in, so that a round which ends on those beats leaves no unwanted band in the store. A lane's first cost beat of a strip comes in strip cycle 26 or later, after the band is in.
 
 On an idle engine the first descriptor beat already opens the root gate, so the job is staged in cycle 2 and its gathers go to the store as it is loaded. Here the references go first and the strip 0 band follows. The first strip needs its references from strip cycle 2, when the predictor lays out its reference windows, but its band only from strip cycle 7, when the predictor's first beat reads the strip buffer. The block's first strip therefore starts once the references are in and 12 cycles after the store has taken the band request (``FIRST_BAND_LEAD``), while the band is still on the bus. The store never stalls a request, so every band beat reaches the lanes at a fixed distance from that cycle. The steps of a cold block are as follows.
 
@@ -276,6 +279,27 @@ The cold block is five cycles within its bound of 752. The store takes 21 cycles
 The lead has no margin for a 16x16 block. A strip reads one strip beat (two bus beats) a cycle from strip cycle 7, and the column band's last beat pair is written in strip cycle 9 and read in strip cycle 10. The row band goes first and is in by strip cycle 2. Smaller blocks have shorter bands, which are in at least two cycles before they are read. A strip that read a beat before it arrived would take the samples of an older strip, which the testbench may not see when both strips come from the same place in the image. An assertion therefore checks every strip buffer read against the last band request taken for its half (``make band-check``, all twelve testbench runs). At a lead of 11 cycles it fails in the ``apb`` run, which passes on its own.
 
 When the next job is queued, its band still goes first, because it is asked for during the last strip of the block before and the next block's first strip waits a period after that strip's start in any case.
+
+Worst case
+~~~~~~~~~~
+
+Every block of up to eight candidates is held to the bound of 752 cycles. We bound its latency in two parts, the cycles from its first strip start to its header and the wait for that start.
+
+No block takes longer than 711 cycles from its first strip start. Every strip after the first starts on its period, because its band is asked for in strip cycle 3 and is in by strip cycle 25, and the block's own gathers go to the store ahead of the next job's. A round's first strip waits for the costs of the round before only while a drain is pending. At 100% ready the packer drains a 16x16 result within 66 cycles of its hand-off (run record r23), before the next block's second round starts in its cycle 176, so neither that wait nor a stalled swap comes up. Early exits only shorten a block. A round that every lane leaves before its last strip drops the strips that are left, and the next round starts once its strip 0 band is in, at most 25 cycles after the round is over and never later than on the full schedule. A last round that ends early ends the block. A partial round, with fewer candidates than lanes, runs on the same schedule, because a lane without a candidate counts as finished. Blocks with fewer candidates or strips have fewer periods.
+
+The first strip starts in the latest of these cycles:
+
+- one cycle after the header before is taken, because the job is loaded in the cycle after the packer takes the result,
+- 44 cycles after the last strip start of the block before,
+- 45 cycles after the job's strip 0 band is asked for when the band goes first, or 34 cycles after the references are asked for on an idle engine, where they go first.
+
+The gathers are asked for once the job is staged, two cycles after its second descriptor beat or its region's loading, and once the block before has no band of its own left to fetch. That is at its last strip start, or in the cycle in which its last round is over if that round ends before its last strip. Call the cycle in which the last round of the block before is over E. Its header is taken in cycle E + 5. A job staged by cycle E has its band asked for by then, so its first strip starts by E + 45 and the interval is at most 711 + 45 - 5 = 751 cycles. The period after the last strip start never sets the start here, since the band is asked for at or after that start. A job staged after the hand-off finds the block controller idle, and its references go first. Its first strip then starts 34 cycles after it is staged, or 44 cycles after the last strip start of the block before if that is later, which is at most 39 cycles after the header before. So an idle engine takes at most 750 cycles from a job that comes just after a header, and 747 from a job that finds it long idle.
+
+A commit request that reaches the core in the cycle of a first strip start moves that start one cycle later, as the interface document describes, and adds a cycle to each count above. After an early last round this gives 752 cycles, exactly the bound (a directed case in run record r23).
+
+One arrival pattern misses the bound. A job staged after cycle E, up to the hand-off of the block before to the packer in cycle E + 3, still sends its band first, because the block before has not handed over its result. Its first strip starts 45 cycles after it is staged, 41 to 43 cycles after the header before, and the interval is 752 to 754 cycles. At the ports this is a job whose second descriptor beat is taken six, five or four cycles before the header before it, or whose region's last sample beat is taken one cycle earlier than that, with no job ahead of it in the queue. A commit as above adds a cycle, up to 755. The testbench's runs do not reach this pattern. Directed cases give 752, 753 and 754 cycles, and 755 with a commit (run record r23).
+
+The testbench checks the bound on every block of every run, counted as above, and fails the run when a header comes later. ``make test-block-bound`` shows the check failing with the bound cut to 711 cycles, and ``make seed-sweep`` runs the workload over seeds 1 to 100 (``SEEDS``).
 
 The requirement's figure of 400 cycles for eight 16x16 candidates holds at four lanes.
 

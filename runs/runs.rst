@@ -259,3 +259,14 @@ Runs
      - 0
      - 53,723
      - r19, r20, r21, r22
+   * - t01
+     - 036d172 (RTL of cb6d86d), testbench with the block bound check
+     - RTL simulation: the twelve testbench runs, workload seeds 1 to 100
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r23

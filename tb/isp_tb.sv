@@ -154,6 +154,12 @@ module isp_tb;
   // The sample, job and result neighbours share rst_n with the engine. On a core reset they drop
   // what they hold and restart at a first beat: beat 0 of a region, beat 0 of a descriptor, a header.
 
+  // Earliest start of each block for the block bound: the second descriptor beat of its job, in
+  // job order, and the cycle after its region's last sample beat. A region is marked loaded one
+  // cycle later than the second beat completes a job.
+  longint bound_accept[$];
+  longint region_ready_cycle[int];
+
   // sample driver
   int smp_image[$];
   int smp_beat = 0;
@@ -176,6 +182,7 @@ module isp_tb;
         smp_beats_sent++;
         smp_beat++;
         if (smp_beat == REGION_BEATS) begin
+          region_ready_cycle[smp_image[0]] = cycle + 1;
           void'(smp_image.pop_front());
           smp_beat = 0;
         end
@@ -216,6 +223,7 @@ module isp_tb;
     if (!rst_n) begin
       if (!job_reset_seen) begin
         job_queue.delete();
+        bound_accept.delete();
         job_beat = 0;
       end
       job_reset_seen = 1'b1;
@@ -229,6 +237,7 @@ module isp_tb;
           jobs_sent++;
           job_accept_cycle = cycle;
           accept_list.push_back(cycle);
+          bound_accept.push_back(cycle);
           job_beat = 0;
         end else begin
           job_beat = 1;
@@ -401,6 +410,71 @@ module isp_tb;
     end
   endfunction
 
+  // Block bound
+  // A header must be taken within ceil(8 / LANES) * 176 + 48 cycles of the latest of three port
+  // cycles: the header before it, its job's second descriptor beat, and the cycle after its region's
+  // last sample beat. A block is not measured when a result beat waited on res_ready or a core
+  // reset came in that span, because the sink or the reset then sets its pace.
+  // +block_bound_cut=N lowers the bound by N cycles.
+  localparam int BLOCK_BOUND = ((8 + LANES - 1) / LANES) * 176 + 48;
+  int block_bound = BLOCK_BOUND;
+  longint bound_header = -1;
+  longint bound_hold = -1;
+  int bound_measured = 0;
+  int bound_skipped = 0;
+  longint bound_largest_queued = 0;
+  longint bound_largest_idle = 0;
+
+  initial begin
+    int cut;
+    if ($value$plusargs("block_bound_cut=%d", cut)) begin
+      block_bound = BLOCK_BOUND - cut;
+    end
+  end
+
+  function automatic void check_block_bound(expected_entry_t entry, longint header);
+    longint start;
+    longint taken;
+    string origin;
+    if (bound_accept.size() == 0 || !region_ready_cycle.exists(entry.image)) begin
+      fail($sformatf("%s: header with no descriptor or region load seen for the block bound", job_name(entry)));
+      return;
+    end
+    start = bound_accept.pop_front();
+    origin = "its second descriptor beat";
+    if (region_ready_cycle[entry.image] > start) begin
+      start = region_ready_cycle[entry.image];
+      origin = "its region was loaded";
+    end
+    if (bound_header > start) begin
+      start = bound_header;
+      origin = "the header before";
+    end
+    bound_header = header;
+    if (bound_hold >= start) begin
+      bound_skipped++;
+      return;
+    end
+
+    taken = header - start;
+    bound_measured++;
+    if (origin == "the header before") begin
+      bound_largest_queued = taken > bound_largest_queued ? taken : bound_largest_queued;
+    end else begin
+      bound_largest_idle = taken > bound_largest_idle ? taken : bound_largest_idle;
+    end
+    if (taken > block_bound) begin
+      fail($sformatf("%s: header taken %0d cycles after %s, later than the block bound of %0d", job_name(entry), taken,
+                     origin, block_bound));
+      $error("block bound missed");
+    end
+  endfunction
+
+  function automatic void block_bound_report();
+    note($sformatf("block bound %0d: %0d results measured, largest %0d cycles from the header before and %0d from an idle start, %0d not measured",
+                   block_bound, bound_measured, bound_largest_queued, bound_largest_idle, bound_skipped));
+  endfunction
+
   // result sink and scoreboard
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -410,6 +484,8 @@ module isp_tb;
       end
       res_reset_seen = 1'b1;
       res_offer_open = 1'b0;
+      bound_hold = cycle;
+      bound_header = -1;
       res_ready = res_random.next() % 100 < res_ready_percent;
     end else begin
       res_reset_seen = 1'b0;
@@ -420,10 +496,16 @@ module isp_tb;
         fail("res_valid is high with no job given");
       end
       res_ready = !res_hold_low && res_hold_cycles == 0 && res_random.next() % 100 < res_ready_percent;
+      if (res_valid === 1'b1 && !res_ready) begin
+        bound_hold = cycle;
+      end
       if (res_hold_cycles > 0) begin
         res_hold_cycles--;
       end
       if (res_valid === 1'b1 && res_ready) begin
+        if (res_beat == 0 && expected_job.size() != 0) begin
+          check_block_bound(expected_job[0], cycle + 1);
+        end
         check_beat(res_data);
       end
       res_offer_open = res_valid === 1'b1 && !res_ready;
@@ -2018,7 +2100,7 @@ module isp_tb;
     add_long_block(image, 1'b0);
     wait_drained();
     cold = header_cycle[first] + 1 - job_accept_cycle;
-    bound = ((8 + LANES - 1) / LANES) * 176 + 48;
+    bound = BLOCK_BOUND;
     note($sformatf("cold block: %0d cycles from the second descriptor beat to the header, bound %0d", cold, bound));
     $display("FIGURE cold_block_cycles %0d", cold);
     // The plan's steps of this block on an idle engine (Block latency) come to 747 cycles at two
@@ -2515,6 +2597,7 @@ module isp_tb;
     note($sformatf("%0d results checked (%0d error results), %0d jobs, %0d sample beats; winners by index %p",
                    results_checked, error_results, jobs_sent, smp_beats_sent, winner_count));
     situations_report();
+    block_bound_report();
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
