@@ -270,3 +270,14 @@ Runs
      - not run
      - not run
      - r23
+   * - v01
+     - views of p18 (layout of cb6d86d)
+     - hand-off views, Liberty models held to the flat block at SS and FF
+     - 290,921
+     - +0.7 (p18)
+     - 0
+     - +9.7 ps
+     - as p18
+     - 0
+     - 53,723
+     - r25

@@ -89,3 +89,19 @@ reason = "the shadow rate table is held from the commit request until its acknow
 workload = "test=workload"
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
+
+# Hand-off views in views/, held to those that make views writes
+[[rebuilt]]
+# abstract of the routed block
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+# timing models at SS, TT and FF
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+# constraints of the functional and scan shift modes
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
