@@ -129,7 +129,7 @@ Ports
      - out
      - 16
      - ``clk``, ``pclk``
-     - Scan chain outputs, 0 in functional mode
+     - Scan chain outputs; outside scan shift each follows the last flip-flop of its chain and must be ignored
 
 For scan shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. With ``scan_mode`` high a reset skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the port, so the shift mode's constraints hold both reset ports inactive and do not time that path.
 

@@ -1,0 +1,419 @@
+Cacoxenite-ISP integration notes
+================================
+
+``isp_top`` is the intra sub-partition search engine of the encoder core, hardened as one flat ASAP7 block with two lanes and eight SRAM macros (four ``fakeram_256x128`` for the original samples and two ``fakeram7_64x256`` in each lane). It runs its core on ``clk`` at 1.35 GHz and its APB slave on ``pclk`` at 100 MHz, the two being asynchronous, and it has one supply pair (``VDD`` and ``VSS``). Samples and job descriptors enter on the west edge, results leave on the east edge, and APB and scan sit on the south edge. The north edge has no pins.
+
+The die is 376.542 x 252.450 um and the core 372.222 x 248.130 um, 2.16 um inside the die on every side. These sizes are fixed by the outline rule of the *Cacoxenite-ISP specification* (section *RTL freeze*). Everything else here comes from the routed layout p18 or from the run that measured it, and each figure names that run. Pin positions are chosen by the pin placer within the sides that the flow sets. They therefore belong to p18 and will move with a later layout. The block is not signed off (see *Open items*).
+
+What happens at the ports, beat by beat, is specified in the *Cacoxenite-ISP interface* document.
+
+Ports and budgets
+-----------------
+
+Every port net other than the clocks and the unread inputs has exactly one buffer at the pin, and behind it a flip-flop. The exceptions are ``res_ready`` and the APB inputs, which pass one level of logic (*Cacoxenite-ISP interface*, section *Ports*), and the reset ports, which also feed the test bypass of their synchronizers. Port budgets are the specification's limits. An input delay is the part of the cycle that the parent uses before the pin, and an output delay the part it uses after the pin. Both count from the mean clock arrival at the block's registers, not from the clock pin (see *Clocks*). For example, a sample input's path inside the block, from its pin to its register, gets 740.7 - 296 - 22 = 422.7 ps at SS after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 14 14 10 10
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Edge
+     - Layer
+   * - Samples
+     - ``smp_valid``, ``smp_data[127:0]`` in, ``smp_ready`` out
+     - ``clk``
+     - 296 / 0 ps
+     - 296 / 0 ps
+     - west
+     - M4
+   * - Jobs
+     - ``job_valid``, ``job_data[63:0]`` in, ``job_ready`` out
+     - ``clk``
+     - 370 / 0 ps
+     - 370 / 0 ps
+     - west
+     - M4
+   * - Results
+     - ``res_valid``, ``res_data[255:0]`` out, ``res_ready`` in
+     - ``clk``
+     - 333 / 0 ps
+     - 333 / 0 ps
+     - east
+     - M4
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out
+     - ``pclk``
+     - 4 / 0 ns
+     - 4 / 0 ns
+     - south
+     - M5
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     -
+     - ``rst_n`` bounded to 740.7 ps with no hold check, held high in shift
+     -
+     - west
+     - M4
+   * - APB clock and reset
+     - ``pclk``, ``presetn``
+     -
+     - ``presetn`` bounded to 740.7 ps with no hold check, held high in shift
+     -
+     - south
+     - M5
+   * - Scan
+     - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out, chain 15 on ``pclk``
+     - ``clk``, ``pclk``
+     - 370 / 0 ps in functional mode, 4 / 0 ns in shift
+     - 333 / 0 ps in functional mode, 4 / 0 ns in shift
+     - south
+     - M5
+   * - Test control
+     - ``scan_en``, ``scan_mode``
+     - static
+     - held by case analysis
+     -
+     - south
+     - M5
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and 10 fF of load. The setup uncertainty is 22 ps and the hold uncertainty 10 ps on both clocks, with 5% derates on cells and wires and 10% on the SRAM macros, whose views are typical only. The budgets are written in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The sign-off command's slack check passed every item in both modes, with a worst functional setup slack of +5.9 ps at SS and a worst hold slack of +9.4 ps at FF (run records r21 and r22).
+
+Unread input bits have no flip-flop behind them. They are ``apb_pwdata[31:12]`` (reserved) and the upper six bits of every 16-bit sample container in ``smp_data``.
+
+Pins
+----
+
+Pins on the west and east edges are on M4 and pins on the south edge on M5 (``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``). Each pin is 84 x 24 nm at the die edge, and neighbouring pins are at least 0.096 um apart, two routing tracks. Only ``clk`` is fixed by the flow (``flow/pins.tcl``). The pin placer sets the others inside their side's stretch, and bits of one bus are not in index order along the edge. The spans below are read from the DEF of p18.
+
+.. list-table:: Pin positions on p18 (um, die origin at the south-west corner)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``clk``
+     - west
+     - y 126.20, at mid-height
+   * - ``rst_n``
+     - west
+     - y 3.76
+   * - ``smp_valid``, ``smp_ready`` and the 80 read bits of ``smp_data``
+     - west
+     - y 157.45 to 165.23, just under the sample store
+   * - The 48 unread bits of ``smp_data``
+     - west
+     - y 2.22 to 6.83
+   * - ``job_``
+     - west
+     - y 57.32 to 70.67
+   * - ``res_``
+     - east
+     - y 50.03 to 74.70, just north of lane 0's store
+   * - ``pclk``, ``presetn`` and the read APB bits
+     - south
+     - x 257.58 to 279.08
+   * - ``apb_pwdata[31:12]``
+     - south
+     - x 0.78 to 2.60
+   * - ``scan_in``, ``scan_out``
+     - south
+     - x 12.88 to 292.72, each chain's pair near its own strip of the die
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - x 186.73 and 257.68
+
+The flow keeps every side's pins 1 um clear of a stretch of die edge that a macro covers, because the macros reach the edge on M4 and below. On p18 that leaves the west edge below y 165.27 (the sample store), the east edge between the two lane stores (y 49.96 to 202.47) and the south edge west of x 292.72 (lane 0's store). The ``res_`` pins were asked for in the free stretch nearest the middle of the east edge, and the placer put them at its south end.
+
+Clocks
+------
+
+``clk`` has a period of 740.7 ps and ``pclk`` of 10 ns, and they are asynchronous. Every crossing between them is a synchronized level or data held under a synchronized qualifier, and it is bounded to one core period with no hold check. The parent therefore needs no phase relation between the two clocks. Inside the block, ``clk`` feeds a root clock gate and, behind it, gates for each lane's receive, compute and store logic. Only the interface front ends stay on the free-running ``clk`` (*Cacoxenite-ISP specification*, section *Clocks, resets and crossings*).
+
+The port budgets count from the mean arrival of the clock at the block's registers, and the tree's insertion delay is not part of them. The parent must see the same edge at its own port registers, which in practice means driving the block's clock pins earlier by the insertion delay below, or reading it from the block's timing model. The figures come from the project's clock-arrival check (``make clock-skew``) on p18.
+
+.. list-table:: Clock arrival on p18 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean insertion at SS
+     - Range at SS
+     - Mean insertion at FF
+     - Port registers against the mean
+   * - ``clk``
+     - 43,428
+     - 516.5
+     - 498.3 to 559.0
+     - 283.2
+     - +11.5 at SS, -12.3 at FF (limit 30)
+   * - ``pclk``
+     - 825
+     - 197.5
+     - 194.3 to 200.7
+     - 105.4
+     - -3.2 at SS, -3.1 at FF (limit 30)
+
+In the shift mode both clocks run at 10 ns (see *Scan*).
+
+Reset and start-up
+------------------
+
+Each reset port is sampled by its own domain's clock through a two-flop synchronizer, and every flip-flop is reset synchronously. A reset therefore only works with its clock running. The shortest pulse is 6 cycles of the domain's clock, 4.45 ns for ``rst_n`` and 60 ns for ``presetn`` (*Cacoxenite-ISP interface*, section *Resets*). The beats on the sample, job and result ports carry no framing bits. ``rst_n`` must therefore be asserted together with the resets of the blocks on those three ports, which then restart at a first beat.
+
+A start from power-up goes as follows.
+
+1. Run both clocks, and hold ``scan_en`` and ``scan_mode`` low.
+2. Assert ``rst_n`` and ``presetn`` for at least 6 cycles of their clocks, then release them in either order. During the resets ``smp_ready``, ``job_ready`` and ``res_valid`` are low, and ``apb_pready`` is low while ``presetn`` is in effect.
+3. Sample regions can be sent as soon as ``smp_ready`` rises. Region 0 is filled first.
+4. Write the 64 RATE entries, then CTRL.COMMIT = 1, and poll STATUS until COMMIT_PENDING is 0 and TABLE_VALID is 1.
+5. ``job_ready`` rises once the table is valid, and jobs can be sent.
+
+A reset of one domain alone is defined in the interface document (section *Resets*). In short, a core reset clears the active rate table and ``job_ready`` stays low until a commit completes, and an APB reset leaves the core and its active table running.
+
+APB registers
+-------------
+
+The slave has no wait states, and registers change in the access phase. Bit layouts, error cases and the commit handshake are in the *Cacoxenite-ISP interface* document (sections *APB registers* and *Commit*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - CTRL
+     - RW
+     - Bit 0 (COMMIT) requests a copy of the shadow rate table into the core, and reads 0
+   * - 0x004
+     - STATUS
+     - RO
+     - COMMIT_PENDING, TABLE_VALID, TABLE_GEN, ENGINE_BUSY and CORE_IN_RESET in bits 0 to 4
+   * - 0x008
+     - ID
+     - RO
+     - 0x49535002 at two lanes (0x49535000 plus the lane count)
+   * - 0x100 to 0x1FC
+     - RATE[0] to RATE[63]
+     - RW
+     - Bits 11 to 0 of each shadow rate entry, in 1/16 bit
+
+Unlisted addresses, misaligned addresses, writes to STATUS or ID, and writes to RATE or CTRL.COMMIT while a commit is pending are refused with ``apb_pslverr``.
+
+Throughput
+----------
+
+At two lanes a block of N candidates with S strips takes ``ceil(N / 2) * S * 44`` cycles plus an overhead that the specification limits to 48 cycles. The worst block, eight 16x16 candidates, is therefore bounded by ``4 * 176 + 48 = 752`` cycles (557.0 ns at 1.35 GHz), which is about 1.8 million blocks a second for one engine. Latency is counted at the ports, between the header beats of two results, or from the second descriptor beat of a block on an idle engine to its header beat (*Cacoxenite-ISP specification*, section *Pipeline and timing*).
+
+.. list-table:: Eight 16x16 candidates, measured by the testbench at the ports
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Case
+     - Cycles
+     - Time
+     - Run
+   * - Between results, next job queued (run ``workload``, its own seed)
+     - 712
+     - 527.4 ns
+     - r16
+   * - Largest interval between results, workload seeds 1 to 24
+     - 751
+     - 556.3 ns
+     - r16
+   * - Idle engine, from the job to its result (run ``apb``)
+     - 747
+     - 553.3 ns
+     - r16, held exactly by the bench in r21 and r22
+   * - Bound
+     - 752
+     - 557.0 ns
+     - specification
+
+The largest interval comes after a round that ends on the last cost beats of a strip, when the next block's first strip waits for the following period. A wider sweep of workload seeds is planned as run r23, and its figure is not in these notes. These are simulation figures of the RTL, and the gate-level testbench passes on the routed netlist (r21, r22).
+
+Other rates at the ports follow from the interface. A 64 x 64 region is 512 sample beats at one beat a cycle at most, a job is two descriptor beats with a queue of two jobs, and a 16x16 result is 33 beats.
+
+Supply
+------
+
+The block has one supply pair and no power domains. Its supply pins are the M9 straps of its grid. We give the grid from M5 up, because the parent meets the top two layers. The straps are placed by pitch and offset from the core's edges (``flow/pdn.tcl``), and the positions below are read from the DEF of p18. On M8 and M9 each VSS strap lies 2.6 um beyond its VDD strap, which leaves 1.0 um between them.
+
+.. list-table:: Power straps on p18 (um, die coordinates)
+   :header-rows: 1
+   :widths: 8 12 10 10 40 20
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Positions
+     - Role
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - 17 VDD straps with centres at x = 10.26 + 21.6 k (to 355.86), 17 VSS straps at x = 12.86 + 21.6 k (to 358.46), each from y 2.15 to 250.30
+     - supply pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - 12 VDD straps with centres at y = 9.26 + 21.6 k (to 246.86), 12 VSS straps at y = 11.86 + 21.6 k (to 249.46), from x 9.5 to 370.1
+     - block mesh, under the pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 34 straps a net, VDD from x 10.79, under each M9 strap and halfway between
+     - joins M8 to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - 23 straps a net, VDD from y 3.86
+     - crosses the macros
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 69 straps a net, VDD from x 4.86
+     - feeds the M1 and M2 rails, and the macros' M4 supply bars
+
+The M8 mesh belongs to the block and lies under the abstract's obstruction, so a parent's M8 straps end at the block's edge and the parent connects to the M9 straps only. How the parent reaches them has not been tried, since no run has placed the block in a parent.
+
+The static drop of the block on p18 is 1.61% on VDD (11.3 mV) and 1.46% on VSS (10.2 mV) of 0.7 V, against the specification's limit of 3% on each rail (run record r21). The analysis takes 3 mW in each of the eight SRAM macros, as the specification assumes, and the standard cells at the activity of the sign-off power check. The figure covers the block alone. In a hierarchy the drops of the levels add, and the 3% must be shared out between them. If the 3% is taken for both levels together, for example, the parent's grid keeps 1.39% on VDD and 1.54% on VSS.
+
+Macros, halos and keep-outs
+---------------------------
+
+No macro is rotated by 90 degrees, and every macro keeps its pins on M4 along a vertical edge. The macros are firm at these places on p18.
+
+.. list-table:: Macro places on p18 (um)
+   :header-rows: 1
+   :widths: 44 22 12 22
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+     - Size
+   * - ``u_sample_store.u_bank[0]``
+     - 2.160, 166.272
+     - MY
+     - 16.72 x 84.0
+   * - ``u_sample_store.u_bank[1]``
+     - 34.880, 166.272
+     - R0
+     - 16.72 x 84.0
+   * - ``u_sample_store.u_bank[2]``
+     - 51.600, 166.272
+     - MY
+     - 16.72 x 84.0
+   * - ``u_sample_store.u_bank[3]``
+     - 84.320, 166.272
+     - R0
+     - 16.72 x 84.0
+   * - ``u_lane[0]`` store, ``u_bank[0]``
+     - 293.720, 2.160
+     - MY
+     - 33.25 x 46.8
+   * - ``u_lane[0]`` store, ``u_bank[1]``
+     - 341.132, 2.160
+     - R0
+     - 33.25 x 46.8
+   * - ``u_lane[1]`` store, ``u_bank[0]``
+     - 293.720, 203.472
+     - MY
+     - 33.25 x 46.8
+   * - ``u_lane[1]`` store, ``u_bank[1]``
+     - 341.132, 203.472
+     - R0
+     - 33.25 x 46.8
+
+Each pair faces across a channel that holds its read registers. The sample store's channels are 16 um wide and the lane stores' 14.16 um. Every row beside a macro is at least 14 um long, because shorter rows get no tap cells. Around each macro the rows stop one site (0.054 um) short of its sides and two rows (0.54 um) stay empty above and below it (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``). The layout has no other placement blockage and no region. The 2.16 um margin between die and core holds no rows.
+
+The parent sees none of this inside the block, because the abstract LEF covers the block's occupied layers with obstructions (see below). No committed file sets a keep-out or halo for the parent around the block.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched by location after placement (``flow/scan_stitch.tcl``). Chains 0 to 14 hold the ``clk`` registers, gated or not, in vertical strips of equal count from west to east, and chain 15 holds the ``pclk`` registers. Each chain starts and ends near the south edge. The flip-flops shift through their inverting output, so a chain of odd length shows its input inverted at ``scan_out``. The lengths below come from the stitching report of p18 and the shift simulation on its routed netlist (``make scan-sim``, all 16 chains pass).
+
+.. list-table:: Chains on p18
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - At ``scan_out``
+   * - 0, 5, 10
+     - ``clk``
+     - 2,896
+     - as shifted in
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 2,895
+     - inverted
+   * - 15
+     - ``pclk``
+     - 825
+     - inverted
+
+For shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. The project's shift simulation runs both clocks in phase and changes inputs and samples outputs on the falling edge. No chain crosses between the clocks. With ``scan_en`` high every clock gate is open, and with ``scan_mode`` high each reset port skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the pin. The shift constraints hold both resets inactive and do not time that path, which is why the tester must keep them high through the whole shift. Loading the longest chain takes 2,896 shift cycles, 28.96 us at 100 MHz. In shift the worst setup slack is +381.6 ps at SS and the worst hold slack +9.4 ps at FF (run records r21 and r22).
+
+In the functional mode ``scan_en`` and ``scan_mode`` must be held low.
+
+What the views leave out
+------------------------
+
+``make views`` writes the routed block's GDS, netlist, SPEF, SDC, an abstract LEF and a Liberty timing model at SS and at FF. No run record reports them for p18, and the build of p18 holds no views. None of what follows has therefore been checked on written views.
+
+- The SRAM macros have only a typical Liberty view. It is used at both corners with 10% derates, and every timing figure through the macros, in the flow, in sign-off and in the timing models, is an estimate.
+- The abstract LEF is written with every occupied layer bloated into an obstruction over the block. The parent can route nothing across it and sees the pins and the M9 supply straps only.
+- The timing models are written from the functional constraints, without the driving cell, at SS and at FF. There is no model at TT and none of the shift mode.
+- The hand-off SDC is ``constraints/func.sdc``. The shift constraints are not among the views. Both files take the mean clock arrival from a procedure of the sign-off installation (``at_mean_arrival``), so they do not read without it.
+- There is no power intent file (no UPF), since the block has one supply pair, no switches and no retention.
+- The SRAM macros' power is assumed (3 mW each) in the drop analysis and left out of the idle and full-load power figures.
+- Only the functional and shift modes are constrained, as the specification lists them. Capture with ``scan_en`` low is not timed as a mode of its own, and the project writes no test patterns.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Item
+     - State
+     - Run
+   * - Sign-off
+     - Not signed off. No whole sign-off run on p18 has reached its end. Of the command's checks, sdc, constrained, exceptions, clocks, routing, goals, levels, faults and record have not reported in any of them. The command's early run on the placement of p18 passed sdc, constrained and exceptions, and the project's own clock-arrival check stands in for the clocks check.
+     - r20, r21, r22
+   * - rtl check (listed in ``signoff/pending``)
+     - 1,917 of 44,051 registers differ from the RTL, all through 1,782 registers of the transform paths on each side that the check cannot pair. The routed netlist is proved equal to the RTL at its outputs, and the gate-level testbench passes on it. The cause is not settled. Declaring the inner dimensions of these arrays packed would give both sides one name, and it has not been tried on the frozen RTL.
+     - r20, r21, r22
+   * - Placed setup slack (listed in ``signoff/pending``)
+     - -15.2 ps at SS after detailed placement, before the clock tree. The routed layout meets setup (+0.7 ps by the flow's extraction, +5.9 ps in sign-off).
+     - p18
+   * - Drop share between levels
+     - The block's drop is held to the whole 3%. The share of each level has not been set.
+     - r21
+   * - Supply connection in a parent
+     - The connection of a parent grid to the M9 straps has not been tried.
+     - none
+   * - DRC coverage
+     - The sign-off DRC deck passed on 198 of the die's 988 windows, not on the whole die. LVS is clean. The kit has no antenna rules.
+     - r21, r22
+   * - Hand-off views
+     - The views have not been written and checked in any recorded run of p18.
+     - none
+   * - Seed sweep of the block interval
+     - The largest interval between results is 751 cycles over seeds 1 to 24. A sweep over more seeds is planned as r23.
+     - r16, r23 planned

@@ -1,6 +1,6 @@
 # Cacoxenite-ISP
 
-Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the prediction process in `doc/prediction.rst`.
+Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the prediction process in `doc/prediction.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ![Routed layout of isp_top](doc/images/routed_small.png)
 
