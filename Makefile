@@ -346,6 +346,48 @@ band-check:
 		tail -1 $(BUILD)/band_check/$$run.log | grep -qx "BENCH PASS" || exit 1; \
 	done
 
+# Workload seeds 1 to SEEDS, JOBS simulations at a time, each with its own log. The summary gives
+# every seed's largest interval between results (block_cycles) and its largest block from an
+# idle start, and fails on a failed run or a missing figure. Every simulation compiles the
+# design on its own and keeps about three and a half cores busy.
+SEEDS ?= 100
+JOBS ?= 4
+SWEEP_DIR = $(BUILD)/seed_sweep
+BENCH_SOURCES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	model/isp_model_pkg.sv tb/isp_tb_pkg.sv tb/isp_tb.sv
+
+seed-sweep:
+	rm -rf $(SWEEP_DIR)
+	mkdir -p $(SWEEP_DIR)
+	seq 1 $(SEEDS) | xargs -P $(JOBS) -I SEED sh -c '$(SIMULATE) $(BENCH_SOURCES) --top isp_tb +test=workload +seed=SEED \
+		> $(SWEEP_DIR)/seed_SEED.log 2>&1; echo $$? > $(SWEEP_DIR)/seed_SEED.status'
+	for seed in $$(seq 1 $(SEEDS)); do \
+		log=$(SWEEP_DIR)/seed_$$seed.log; \
+		cycles=$$(awk '$$1 == "FIGURE" && $$2 == "block_cycles" {print $$3}' $$log); \
+		idle=$$(sed -n 's/.* and \([0-9]*\) from an idle start.*/\1/p' $$log); \
+		verdict=FAIL; \
+		test "$$(cat $(SWEEP_DIR)/seed_$$seed.status)" = 0 && tail -1 $$log | grep -qx "BENCH PASS" && verdict=pass; \
+		echo "seed $$seed block_cycles $${cycles:-missing} idle_start $${idle:-missing} $$verdict"; \
+	done > $(SWEEP_DIR)/summary.txt
+	awk '{ if ($$4 == "missing" || $$6 == "missing" || $$7 != "pass") bad++; \
+		if ($$4 + 0 > largest) { largest = $$4; at = $$2 } if ($$6 + 0 > idle) { idle = $$6; idle_at = $$2 } } \
+		END { printf "%d seeds, largest interval %d cycles (seed %d), largest from an idle start %d (seed %d), %d failed or incomplete\n", \
+			NR, largest, at, idle, idle_at, bad; exit (bad > 0 || NR != $(SEEDS)) }' \
+		$(SWEEP_DIR)/summary.txt > $(SWEEP_DIR)/total.txt; \
+		status=$$?; cat $(SWEEP_DIR)/total.txt >> $(SWEEP_DIR)/summary.txt; cat $(SWEEP_DIR)/total.txt; test $$status -eq 0
+
+# The bound check must fail when the bound is below what the blocks take. Cut by 41 cycles it is
+# 711, under the workload's 712 between queued blocks.
+test-block-bound:
+	mkdir -p $(BUILD)/block_bound
+	! $(SIMULATE) $(BENCH_SOURCES) --top isp_tb +test=workload +block_bound_cut=41 > $(BUILD)/block_bound/cut.log 2>&1
+	grep -q "cycles after the header before, later than the block bound of 711" $(BUILD)/block_bound/cut.log
+	grep -q "cycles after its region was loaded, later than the block bound of 711" $(BUILD)/block_bound/cut.log
+	@echo "block bound check rejects a bound of 711 cycles"
+
+.PHONY: seed-sweep test-block-bound
+
 # Everything CI runs, in order of cost
 ci: function xcheck band-check test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
 	final routed-checks cell-figures clock-skew scan-sim equiv
@@ -353,29 +395,138 @@ ci: function xcheck band-check test-check-floorplan test-cell-figures test-route
 .PHONY: placed-slack function xcheck band-check ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
 .PHONY: routed-picture clock-skew test-clock-skew routed-checks test-routed-checks signoff
 
-# Hand-off views of the routed block: GDS, netlist, SPEF, SDC, the abstract
-# LEF and a Liberty timing model at SS and at FF. Each corner is written in a
-# session of its own, and from the SDC without its driving cell, which the
-# model would otherwise count into every arc.
+# Hand-off views of the routed block, built into build/views. The GDS and the
+# netlist without supply pins are the flow's own. ASAP7 has one set of RC
+# rules, so the SPEF of every corner is the flow's one extraction. The layout
+# session writes the abstract and the netlist with supply pins, and each
+# Liberty model is written in a session with only its corner loaded, because
+# with several loaded every model takes the slow corner's clock-to-output.
+# make first brings the layout up to date; VIEWS_LAYOUT= takes the layout in
+# build/ as it stands.
 VIEWS_DIR = $(BUILD)/views
-views: final
-	mkdir -p $(VIEWS_DIR)
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_CHECK = $(BUILD)/views_check
+VIEWS_LAYOUT ?= final
+
+# Kit libraries of one corner (SS, TT or FF), with the SRAMs' typical views
+view_libs = $(foreach vt,RVT LVT SLVT,\
+	$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_64x256.lib
+
+# The models and their check read the functional constraints without the
+# driving cell, which write_timing_model would count into every arc
+%/model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+# A written view's first line names the tool, so it gets the project's
+# generated-file line instead (header, file)
+define view_header
+sed -i -e '1i $(1)' -e '1{/generated-by:/d}' $(2)
+endef
+
+# One corner's timing model (corner, tag in the file name)
+define view_model
+LIBS="$(call view_libs,$(1))" ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/isp_top_$(2).spef \
+	SDC=$(VIEWS_LOGS)/model.sdc LIBRARY=isp_top_$(2) LIBERTY=$(VIEWS_DIR)/isp_top_$(2).lib \
+	$(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS_LOGS)/$(2).log 2>&1 || (tail -20 $(VIEWS_LOGS)/$(2).log; false)
+$(call view_header,/* Generated by make views from the routed layout; do not edit */,$(VIEWS_DIR)/isp_top_$(2).lib)
+endef
+
+views: $(VIEWS_LAYOUT) $(VIEWS_LOGS)/model.sdc
+	rm -f $(VIEWS_DIR)/isp_top*
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/isp_top.gds
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/isp_top.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/isp_top.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/isp_top.sdc
-	grep -v "set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/model.sdc
-	for corner in SS FF; do \
-		env CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_DIR)/model.sdc \
-			LIBERTY=$(VIEWS_DIR)/isp_top_$$corner.lib $$(test $$corner = SS && echo LEF=$(VIEWS_DIR)/isp_top.lef) \
-			$(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-		test -s $(VIEWS_DIR)/isp_top_$$corner.lib || exit 1; \
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/isp_top_ss.spef
+	ln $(VIEWS_DIR)/isp_top_ss.spef $(VIEWS_DIR)/isp_top_tt.spef
+	ln $(VIEWS_DIR)/isp_top_ss.spef $(VIEWS_DIR)/isp_top_ff.spef
+	for mode in func shift; do \
+		{ echo "# Generated by make views from constraints/$$mode.sdc; do not edit"; cat constraints/$$mode.sdc; } \
+			> $(VIEWS_DIR)/isp_top_$$mode.sdc; \
 	done
-	test -s $(VIEWS_DIR)/isp_top.lef
+	ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS_DIR)/isp_top.lef NETLIST_PG=$(VIEWS_DIR)/isp_top_pg.v \
+		$(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS_LOGS)/layout.log 2>&1 \
+		|| (tail -20 $(VIEWS_LOGS)/layout.log; false)
+	$(call view_header,# Generated by make views from the routed layout; do not edit,$(VIEWS_DIR)/isp_top.lef)
+	$(call view_model,SS,ss)
+	$(call view_model,TT,tt)
+	$(call view_model,FF,ff)
 	ls -l $(VIEWS_DIR)
 
-.PHONY: views
+# The small views are committed in views/, beside the manifest of them all
+VIEWS_COMMITTED = isp_top.lef isp_top_ss.lib isp_top_tt.lib isp_top_ff.lib isp_top_func.sdc isp_top_shift.sdc
+views-commit:
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	python3 scripts/views_manifest.py write $(VIEWS_DIR) views/MANIFEST
+
+check-views-manifest:
+	python3 scripts/views_manifest.py check $(VIEWS_DIR) views/MANIFEST
+
+# The manifest check must fail on a changed view (the abstract, resized) and
+# on a GDS with one byte changed, but pass a GDS whose dates alone changed
+MANIFEST_TEST = $(VIEWS_CHECK)/manifest
+test-check-views-manifest:
+	rm -rf $(MANIFEST_TEST)
+	mkdir -p $(MANIFEST_TEST)
+	sed 's/^  SIZE .*/  SIZE 1 BY 1 ;/' $(VIEWS_DIR)/isp_top.lef > $(MANIFEST_TEST)/isp_top.lef
+	! cmp -s $(VIEWS_DIR)/isp_top.lef $(MANIFEST_TEST)/isp_top.lef
+	! python3 scripts/views_manifest.py check $(MANIFEST_TEST) views/MANIFEST isp_top.lef > $(MANIFEST_TEST)/lef.txt
+	grep -qx "isp_top.lef: checksum differs (whole file)" $(MANIFEST_TEST)/lef.txt
+	cp $(VIEWS_DIR)/isp_top.gds $(MANIFEST_TEST)/isp_top.gds
+	printf '\007\351' | dd of=$(MANIFEST_TEST)/isp_top.gds bs=1 seek=10 conv=notrunc status=none
+	! cmp -s $(VIEWS_DIR)/isp_top.gds $(MANIFEST_TEST)/isp_top.gds
+	python3 scripts/views_manifest.py check $(MANIFEST_TEST) views/MANIFEST isp_top.gds > $(MANIFEST_TEST)/gds_date.txt
+	printf '\377' | dd of=$(MANIFEST_TEST)/isp_top.gds bs=1 seek=$$(($$(stat -c %s $(MANIFEST_TEST)/isp_top.gds) / 2)) \
+		conv=notrunc status=none
+	! python3 scripts/views_manifest.py check $(MANIFEST_TEST) views/MANIFEST isp_top.gds > $(MANIFEST_TEST)/gds.txt
+	grep -qx "isp_top.gds: checksum differs (GDS dates zeroed)" $(MANIFEST_TEST)/gds.txt
+	rm $(MANIFEST_TEST)/isp_top.gds
+	@echo "views manifest check rejects the changed views and passes the changed date"
+
+# The Liberty models against the flat block at SS and FF: setup, hold and
+# clock-to-output of every port, at input transitions of 0 and 40 ps on data
+# and clock ports (points of the models' tables) and the constraints' 10 fF
+# on outputs. On p18 the models came within 4 ps of the flat block (r25). The
+# tolerance of 5 ps is under 1% of the core period, and well below the faults
+# that the check is for, such as the 35 ps of clock-to-output lost when an
+# output's own capacitance is left out of its load (r25).
+VIEWS_CHECK_SLEWS = 0 40
+VIEWS_TOLERANCE_PS = 5
+
+$(VIEWS_CHECK)/flat_%.tsv: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_CHECK)/model.sdc scripts/check_liberty.tcl
+	LIBS="$(call view_libs,$*)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_CHECK)/model.sdc \
+		SLEWS="$(VIEWS_CHECK_SLEWS)" REPORT=$@.part $(LAYOUT_SHELL) scripts/check_liberty.tcl \
+		> $(VIEWS_CHECK)/flat_$*.log 2>&1 || (tail -20 $(VIEWS_CHECK)/flat_$*.log; false)
+	mv $@.part $@
+
+# One model against the flat timing of its corner (model, corner, report)
+define check_model
+python3 scripts/check_liberty.py --liberty $(1) --flat $(VIEWS_CHECK)/flat_$(2).tsv --sdc $(VIEWS_CHECK)/model.sdc \
+	--corner $(2) --tolerance $(VIEWS_TOLERANCE_PS) --report $(3)
+endef
+
+check-views: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv
+	status=0; \
+	$(call check_model,$(VIEWS_DIR)/isp_top_ss.lib,SS,$(VIEWS_CHECK)/liberty_SS.txt) || status=1; \
+	$(call check_model,$(VIEWS_DIR)/isp_top_ff.lib,FF,$(VIEWS_CHECK)/liberty_FF.txt) || status=1; \
+	exit $$status
+
+# The check must fail on the SS model with the setup of job_valid moved by 40 ps
+test-check-views: $(VIEWS_CHECK)/flat_SS.tsv
+	awk '/pin\("job_valid"\)/ {port = 1} port && /setup_rising/ {arc = 1} \
+		arc && /values\("/ {match($$0, /-?[0-9.]+/); \
+			$$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 40) substr($$0, RSTART + RLENGTH); \
+			port = 0; arc = 0} {print}' $(VIEWS_DIR)/isp_top_ss.lib > $(VIEWS_CHECK)/altered_ss.lib
+	! cmp -s $(VIEWS_DIR)/isp_top_ss.lib $(VIEWS_CHECK)/altered_ss.lib
+	! $(call check_model,$(VIEWS_CHECK)/altered_ss.lib,SS,$(VIEWS_CHECK)/altered_SS.txt) > /dev/null
+	grep -q "job_valid setup rise to clk: model .* differs by +40.0" $(VIEWS_CHECK)/altered_SS.txt
+	grep -qx "liberty check SS: FAIL" $(VIEWS_CHECK)/altered_SS.txt
+	@echo "Liberty check rejects the altered model"
+
+.PHONY: views views-commit check-views-manifest test-check-views-manifest check-views test-check-views
 
 # Idle power: the testbench's workload and idle runs on the routed netlist,
 # each dumped over its own measured window, and idle against full-load

@@ -259,3 +259,25 @@ Runs
      - 0
      - 53,723
      - r19, r20, r21, r22
+   * - t01
+     - 036d172 (RTL of cb6d86d), testbench with the block bound check
+     - RTL simulation: the twelve testbench runs, workload seeds 1 to 100
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r23
+   * - v01
+     - views of p18 (layout of cb6d86d)
+     - hand-off views, Liberty models held to the flat block at SS and FF
+     - 290,921
+     - +0.7 (p18)
+     - 0
+     - +9.7 ps
+     - as p18
+     - 0
+     - 53,723
+     - r25
