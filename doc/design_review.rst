@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. R3 to R10 come from a review of the change that starts each round on its strip period, made from the requirements and the plan alone, with each case then tested against the RTL. R11 to R17 are the cases that only two lanes can reach, written from the specification and tested at two lanes. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. A second set of cases, found later by reading the plan and the requirements, is listed under R1 and R2. R3 to R10 come from a review of the change that starts each round on its strip period, made from the requirements and the plan alone, with each case then tested against the RTL. R11 to R17 are the cases that only two lanes can reach, written from the specification and tested at two lanes. R18 to R20 come from the closure at two lanes: the rtl check's register names, the run time of a whole sign-off run, and the block bound for every input. The last column names the test or run that covers each finding. A run named there that has not been made yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,18 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - medium
      - As R6.
      - Testbench run ``partial`` (exits in strip 1 against the last beat of strip 3, the last beat of strip 3 against strip 2, and the last beats of strips 2 and 3; run record r15)
+   * - R18
+     - The sign-off rtl check names the registers of ``u_transpose.entry``, ``u_short.sum_q`` and ``u_long.source`` by word and flat bit, or by the wires that alias them, where synthesis names every index, so it cannot pair 1,782 registers on each side and the transform paths stay unproved.
+     - medium
+     - The inner dimensions are declared packed, so that both sides name them by word and flat bit. The changed modules are proved equal to the frozen ones (``make rtl-equiv``). The cause is the naming inside the transform path, not the second lane.
+     - Register-naming cases (``make rtl-names-case``, run record r26); ``signoff run --only rtl`` on p19 (run record r28)
+   * - R19
+     - A whole sign-off run at two lanes outlasts a session, because the command runs its timing sessions one after another and each takes half an hour.
+     - medium
+     - The machine is left to the command at three jobs, and the shift mode is timed at SS and FF alone. The chain of sessions cannot be shortened further by the project.
+     - Run record r27 (from r21 and r22); the next whole run
+   * - R20
+     - A job staged between the last round of the block before and that block's hand-off to the packer sends its band first, starts its first strip 41 to 43 cycles after the header before, and takes up to 754 cycles (755 with a commit) against the bound of 752.
+     - high
+     - The block controller sends the references first from the end of the last round, so the first strip starts 34 cycles after the job is staged (743 cycles at most for this pattern).
+     - Testbench run ``apb`` (late jobs across the 15 cycles before a header, with commits) and the bound check in every run; workload seeds 1 to 100 (run record r23)

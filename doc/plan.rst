@@ -227,13 +227,13 @@ How long the block waits for its first strip start depends on what came before i
      - up to 40 cycles after the last header
      - up to 751
    * - Job staged after the last round of the block before is over, up to its hand-off to the packer
-     - 41 to 43 cycles after the last header
-     - 752 to 754
+     - 30 to 32 cycles after the last header
+     - 741 to 743
    * - Idle engine
      - 36 cycles after the second descriptor beat
      - 747
 
-The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes. Over seeds 1 to 100 of the same run the largest interval is 751 cycles, which 33 seeds reach (run record r23). The third row misses the bound, as the worst case below explains, and no testbench run reaches it.
+The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes. Over seeds 1 to 100 of the same run the largest interval is 751 cycles, which 33 seeds reach (run record r23). The third row comes from the late jobs of run ``apb`` (run record r23).
 
 When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 
@@ -283,7 +283,7 @@ When the next job is queued, its band still goes first, because it is asked for 
 Worst case
 ~~~~~~~~~~
 
-Every block of up to eight candidates is held to the bound of 752 cycles. We bound its latency in two parts, the cycles from its first strip start to its header and the wait for that start.
+Every block of up to eight candidates is held to the bound of 752 cycles. Its latency is bounded in two parts, the cycles from its first strip start to its header and the wait for that start.
 
 No block takes longer than 711 cycles from its first strip start. Every strip after the first starts on its period, because its band is asked for in strip cycle 3 and is in by strip cycle 25, and the block's own gathers go to the store ahead of the next job's. A round's first strip waits for the costs of the round before only while a drain is pending. At 100% ready the packer drains a 16x16 result within 66 cycles of its hand-off (run record r23), before the next block's second round starts in its cycle 176, so neither that wait nor a stalled swap comes up. Early exits only shorten a block. A round that every lane leaves before its last strip drops the strips that are left, and the next round starts once its strip 0 band is in, at most 25 cycles after the round is over and never later than on the full schedule. A last round that ends early ends the block. A partial round, with fewer candidates than lanes, runs on the same schedule, because a lane without a candidate counts as finished. Blocks with fewer candidates or strips have fewer periods.
 
@@ -291,13 +291,13 @@ The first strip starts in the latest of these cycles:
 
 - one cycle after the header before is taken, because the job is loaded in the cycle after the packer takes the result,
 - 44 cycles after the last strip start of the block before,
-- 45 cycles after the job's strip 0 band is asked for when the band goes first, or 34 cycles after the references are asked for on an idle engine, where they go first.
+- 45 cycles after the job's strip 0 band is asked for when the band goes first, or 34 cycles after the references are asked for when they go first, which they do on an idle engine and once the last round of the block before is over.
 
-The gathers are asked for once the job is staged, two cycles after its second descriptor beat or its region's loading, and once the block before has no band of its own left to fetch. That is at its last strip start, or in the cycle in which its last round is over if that round ends before its last strip. Call the cycle in which the last round of the block before is over E. Its header is taken in cycle E + 5. A job staged by cycle E has its band asked for by then, so its first strip starts by E + 45 and the interval is at most 711 + 45 - 5 = 751 cycles. The period after the last strip start never sets the start here, since the band is asked for at or after that start. A job staged after the hand-off finds the block controller idle, and its references go first. Its first strip then starts 34 cycles after it is staged, or 44 cycles after the last strip start of the block before if that is later, which is at most 39 cycles after the header before. So an idle engine takes at most 750 cycles from a job that comes just after a header, and 747 from a job that finds it long idle.
+The gathers are asked for once the job is staged, two cycles after its second descriptor beat or its region's loading, and once the block before has no band of its own left to fetch. That is at its last strip start, or in the cycle in which its last round is over if that round ends before its last strip. Call the cycle in which the last round of the block before is over E. Its header is taken in cycle E + 5. A job staged by cycle E has its band asked for by then, so its first strip starts by E + 45 and the interval is at most 711 + 45 - 5 = 751 cycles. The period after the last strip start never sets the start here, since the band is asked for at or after that start. A job staged after cycle E has its references go first. Its first strip then starts 34 cycles after it is staged, or 44 cycles after the last strip start of the block before if that is later. Staged up to the hand-off in cycle E + 3, it starts at most 32 cycles after the header before (743 cycles between results). Staged after the hand-off, it starts at most 39 cycles after the header before. So an idle engine takes at most 750 cycles from a job that comes just after a header, and 747 from a job that finds it long idle.
 
 A commit request that reaches the core in the cycle of a first strip start moves that start one cycle later, as the interface document describes, and adds a cycle to each count above. After an early last round this gives 752 cycles, exactly the bound (a directed case in run record r23).
 
-One arrival pattern misses the bound. A job staged after cycle E, up to the hand-off of the block before to the packer in cycle E + 3, still sends its band first, because the block before has not handed over its result. Its first strip starts 45 cycles after it is staged, 41 to 43 cycles after the header before, and the interval is 752 to 754 cycles. At the ports this is a job whose second descriptor beat is taken six, five or four cycles before the header before it, or whose region's last sample beat is taken one cycle earlier than that, with no job ahead of it in the queue. A commit as above adds a cycle, up to 755. The testbench's runs do not reach this pattern. Directed cases give 752, 753 and 754 cycles, and 755 with a commit (run record r23).
+The references go first from cycle E on, not only once the block controller is idle. With the band first, a job staged in cycles E + 1 to E + 3 started its first strip 45 cycles after it was staged, 41 to 43 cycles after the header before, and took 752 to 754 cycles, 755 with a commit. At the ports that is a job whose second descriptor beat is taken six, five or four cycles before the header before it, with no job ahead of it in the queue. Run ``apb`` stages a second job at each of the 15 cycles before such a header, and with commits around its start (run record r23).
 
 The testbench checks the bound on every block of every run, counted as above, and fails the run when a header comes later. ``make test-block-bound`` shows the check failing with the bound cut to 711 cycles, and ``make seed-sweep`` runs the workload over seeds 1 to 100 (``SEEDS``).
 

@@ -112,7 +112,7 @@ A change was tried on a copy of the RTL and not applied. With the references sen
      - every block of every run (365 of 644 results counted in the twelve runs, 3,000 in the sweep)
    * - Worst case between results
      - not derived
-     - 754, 755 with a commit (a job staged after the last round before it is over)
+     - 754, 755 with a commit (a job staged after the last round before it is over); 751, 752 with a commit after the fix below
 
 Run times and what was not run
 ------------------------------
@@ -125,3 +125,28 @@ The twelve runs took 1 to 1.6 minutes one after another in the simulator, and ``
    %Error: tb/isp_tb.sv:469: Verilog $stop
 
 The sign-off command was not run on this testbench, so its bench, mutant and coverage checks on it are open. The check may now catch mutants that only cost cycles, which r05 saw survive, but this was not measured. ``make band-check``, gate-level simulation and the four-state check were not run.
+
+The fix
+-------
+
+The miss is fixed in the RTL for this reason (commit 21a0476). The block controller now sends the staged job's references ahead of its band from the cycle in which the last round of the block before is over, not only once it is idle. The first strip needs the references from its second cycle and the band only from its seventh, so it starts 34 cycles after the job is staged. The plan's worst case is amended to match (*Cacoxenite-ISP specification*, Worst case).
+
+Run ``apb`` now ends with 26 late jobs: a second long block whose descriptor goes out at each of the 15 cycles before the first block's header would come, then 11 with a commit written 0 to 40 cycles after that descriptor. The bound check holds each of them. On the frozen RTL the run fails; on the fixed RTL it passes (the simulator, this session):
+
+.. code-block:: text
+
+   frozen RTL:  header taken 754 cycles after the header before, later than the block bound of 752
+                block bound 752: 63 results measured, largest 754 cycles from the header before and 747 from an idle start
+                BENCH FAIL: 13 errors
+   fixed RTL:   block bound 752: 63 results measured, largest 751 cycles from the header before and 747 from an idle start
+                BENCH PASS
+
+The region variant of the table above (a queued job whose region is loaded last) was run only in the probe copy of the testbench, not in the committed runs.
+
+On the fixed RTL the sign-off command's function checks passed (``make function``, this session): bench 16 of 16 with all twelve runs, coverage 3 of 3, mutants 2 of 2 with the survivors 92, 98 and 105 of r13 and r20, and the figures ``bench_block_cycles`` 712 and ``bench_cold_block_cycles`` 747. The runs took 54 seconds in all in the command's Verilator build, above its 40-second mark, since run ``apb`` now holds about 45,000 more cycles.
+
+``make seed-sweep SEEDS=100 JOBS=2`` on the fixed RTL (this session, beside other work) gave the same figures as on the frozen RTL, since the workload never stages a job in that window:
+
+.. code-block:: text
+
+   100 seeds, largest interval 751 cycles (seed 5), largest from an idle start 747 (seed 1), 0 failed or incomplete

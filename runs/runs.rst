@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since the whole runs on p18 (r20, r21 and r22) did not reach their end. One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since no whole run at two lanes has reached its end (r20, r21 and r22 on p18). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +281,25 @@ Runs
      - 0
      - 53,723
      - r25
+   * - c01
+     - 5e8b95d (tools), cases in tests/cases/rtl_names
+     - register-naming cases through synthesis, the stock layout and the rtl check: small module, short engine and transform path, once and twice
+     - up to 115,025
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (small cases)
+     - not judged
+     - r26
+   * - p19
+     - 21a0476 (RTL of r26 and the block-bound fix of r23), flow of cb6d86d
+     - detailed routing, GDS, views; rtl check alone
+     - 287,257
+     - +5.0 (placed -57.1, global route +7.6)
+     - 0
+     - +8.7 ps
+     - 62 edges over adjusted capacity, none short of tracks
+     - 0
+     - 53,245
+     - r23, r26, r28
