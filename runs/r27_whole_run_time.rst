@@ -74,12 +74,26 @@ Measures
      - one timing session, 1,889 s in r22, and its share of the audits
      - r22
    * - The routing check's strips
-     - each strip is a session of 3 to 6 minutes on the chain; a layout with markers was checked in more strips (below)
-     - r22, this record
+     - none: they are the command's own (below)
+     - this record
 
 Setup in shift is bounded at SS and hold at FF, and the corners check still needs one slow and one fast corner in each mode, which SS and FF give. The reason stands in the sign-off configuration.
 
-Taken together, the whole run at three jobs on a built layout comes to about 3.4 hours to the slack check (as r21), and about 1.5 hours more for the clocks audits, the routing strips, power, the SDC checks, goals and the record, less the 31 minutes of the shift typical corner: near 4.5 hours, against the aim of five. This is an estimate from the two runs' parts and has not been run end to end.
+The routing check
+-----------------
+
+``signoff run --only routing`` was run on p18 alone (this session, four threads, beside other work) to see its share of the chain. It checks the die in 10 strips at a tile of 17 um and again in 10 strips at 21.3 um, 20 openroad sessions of 3 to 6 minutes, 4,866 s of the check's 5,920 s. Each strip reported markers (708 at the first tile size), lined up on that tile size's edges, and the check drops those that the other tile size does not confirm:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5920 s
+           pass opens: 0 of 364908 signal nets open
+           pass rules: 0 violations
+           pass shorts: 0 shorts
+
+So the routing check passes on p18, and its 20 sessions add about 80 minutes to the chain in a whole run.
+
+Taken together, the chain at three jobs holds the extraction (7 minutes), five timing sessions (about 2.6 hours at r22's speed), the two power sessions (40 minutes), the shift crossings (6 minutes), the 20 routing strips (80 minutes) and the two clocks audits (about 70 minutes): near 6 hours at r22's speed, and some 5 to 5.5 hours at r21's, whose sessions ran faster with the machine to themselves. The aim of five hours is therefore not met by these measures alone. The one further saving in reach is a second session beside the first, which needs the command under 20.4 GB (below). This is an estimate from the runs' parts and has not been run end to end.
 
 Not measured
 ------------
