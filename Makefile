@@ -306,16 +306,17 @@ test-scan-sim: $(BUILD)/scan/cells.v
 	grep -q "chains broken" $(BUILD)/scan/broken.log
 	@echo "scan shift rejects the broken chain"
 
-# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
-# command, then the project's own checks on the final layout. The command's
-# own process holds about 26 GB at two lanes, and every parallel job adds its
-# tool's memory, so the jobs are held to SIGNOFF_JOBS.
+# Whole sign-off from a clean checkout: the layout to GDS and its views, the
+# sign-off command with the machine to itself, then the project's own checks
+# on the final layout. The command's own process holds 20 to 30 GB at two
+# lanes and runs its layout sessions one at a time whatever the job count, so
+# three jobs are enough for the work beside them (run record r27).
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/isp_top || status=$$?; \
-	$(MAKE) -k cell-figures clock-skew scan-sim equiv idle-power || status=1; \
+	$(MAKE) -k cell-figures clock-skew scan-sim equiv check-views check-views-manifest idle-power || status=1; \
 	exit $$status
 
 # Lock, design, testbench, mutant and coverage checks of the sign-off command
@@ -389,7 +390,7 @@ test-block-bound:
 .PHONY: seed-sweep test-block-bound
 
 # Everything CI runs, in order of cost
-ci: function xcheck band-check test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
+ci: function xcheck band-check test-block-bound test-check-floorplan test-cell-figures test-routed-checks place check-floorplan placed-slack early \
 	final routed-checks cell-figures clock-skew scan-sim equiv
 
 .PHONY: placed-slack function xcheck band-check ci equiv test-equiv scan-sim test-scan-sim cell-figures test-cell-figures
