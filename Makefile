@@ -131,6 +131,7 @@ test-check-floorplan:
 	grep -q "turned by 90 degrees" $(BUILD)/check_bad.txt
 	grep -q "on the west side, planned east" $(BUILD)/check_bad.txt
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
+	grep -q "is not the frozen outline" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
 # Placement pictures coloured by unit, with the cells, flip-flops and area by

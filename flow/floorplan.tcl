@@ -43,12 +43,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Since the RTL freeze (cb6d86d) the outline is fixed at the core that this
+# rule gave for the frozen netlist, 919 rows by 6,893 sites (372.222 x
+# 248.130 um), so that a later netlist keeps the outline that the parent
+# plans with. The rule's own size is still printed for comparison.
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set rule_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set rule_sites [expr {round($aspect * $rule_rows * $row_height / $site_width)}]
+set rows 919
+set sites 6893
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: the rule gives %d rows and %d sites for this netlist; the frozen outline has %d and %d" \
+    $rule_rows $rule_sites $rows $sites]
 
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2 on %d flops, macros %.1f um2" \
     $cell_area $scan_growth $flops $macro_area]

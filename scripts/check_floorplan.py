@@ -10,6 +10,8 @@ import sys
 TARGET_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 SHORTEST_ROW_UM = 14.0
+# Die fixed at the RTL freeze (um)
+FROZEN_DIE_UM = (376.542, 252.450)
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = "M7"
 PIN_SIDES = {
@@ -115,6 +117,16 @@ def check_utilization(design, masters, failures):
     if abs(value - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append("utilization %.2f%% is not within %.1f of %.0f%%"
                         % (value, UTILIZATION_TOLERANCE, TARGET_UTILIZATION))
+
+
+def check_outline(design, failures):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    print("die: %.3f x %.3f um (frozen %.3f x %.3f um)" % (width, height, *FROZEN_DIE_UM))
+    if abs(width - FROZEN_DIE_UM[0]) > 0.0005 or abs(height - FROZEN_DIE_UM[1]) > 0.0005:
+        failures.append("die %.3f x %.3f um is not the frozen outline %.3f x %.3f um"
+                        % (width, height, *FROZEN_DIE_UM))
 
 
 def check_rows(design, failures):
@@ -264,6 +276,7 @@ def main():
     failures = []
     check_layers(read_settings(arguments.config), failures)
     check_utilization(read_def(arguments.floorplan), masters, failures)
+    check_outline(read_def(arguments.floorplan), failures)
     placed = read_def(arguments.placed)
     check_rows(placed, failures)
     check_macros(placed, masters, failures)
