@@ -182,9 +182,17 @@ test-clock-skew:
 	@echo "clock skew check rejects a limit of 0 ps"
 
 # Router violations and slack after routing, held to the pending list
+# Router violations, and setup at SS and hold at FF with the committed
+# constraints read afresh on the routed tree and the extracted SPEF on both
+# corners (scripts/routed_timing.tcl), against signoff/pending
+ROUTED_TIMING = $(BUILD)/routed_timing/timing.txt
 routed-checks:
+	mkdir -p $(dir $(ROUTED_TIMING))
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc REPORT=$(ROUTED_TIMING) \
+		$(LAYOUT_SHELL) scripts/routed_timing.tcl > $(dir $(ROUTED_TIMING))/timing.log 2>&1 \
+		|| (tail -20 $(dir $(ROUTED_TIMING))/timing.log; false)
 	python3 scripts/routed_checks.py $(LAYOUT_DIR)/reports/asap7/isp_top/base/5_route_drc.rpt \
-		$(LAYOUT_DIR)/reports/asap7/isp_top/base/6_finish.rpt signoff/pending
+		$(ROUTED_TIMING) signoff/pending
 
 # The check must reject a routed design with violations and negative slack
 BAD_ROUTED = tests/cases/routed_bad
