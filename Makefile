@@ -133,17 +133,46 @@ test-check-floorplan:
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
-# Placement pictures coloured by unit, with the cells, flip-flops and area by
-# unit; doc/images/placed.png and placed_lane1.png are these files from run p18
+# Pictures coloured by unit, with the cells, flip-flops and area by unit;
+# doc/images/placed.png and placed_lane1.png are the placed ones from run p18
 CELL_LEFS = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+PICTURE_DIR = $(BUILD)/pictures
+UNIT_PICTURE = python3 scripts/unit_picture.py $(CELL_LEFS)
+
+# Hand-off pictures of the routed layout, named by its run and about 1600
+# pixels wide: placement by unit, the clock tree, the supply grid, routing
+# congestion and the signal layers one by one. doc/images/p18_*.png are these
+# files from run p18.
+PICTURE_RUN ?= p18
+PICTURE_WIDTH = 1600
+PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
+PICTURE_SDC ?= $(RESULTS)/6_final.sdc
+PICTURE_THREADS ?= 4
+SIGNAL_LAYERS = M2 M3 M4 M5 M6 M7
+
 picture:
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) \
-		--out $(LAYOUT_DIR)/placed.png > $(LAYOUT_DIR)/units_placed.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) --lane 1 \
-		--out $(LAYOUT_DIR)/placed_lane1.png > $(LAYOUT_DIR)/units_lane1_placed.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) > $(LAYOUT_DIR)/units_synth.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) --lane 0 > $(LAYOUT_DIR)/units_lane0_synth.txt
+	mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/$(PICTURE_RUN)_*.png
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/placed.def --out $(PICTURE_DIR)/placed.png > $(PICTURE_DIR)/units_placed.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/placed.def --lane 1 --out $(PICTURE_DIR)/placed_lane1.png > $(PICTURE_DIR)/units_lane1_placed.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/floorplan.def > $(PICTURE_DIR)/units_synth.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/floorplan.def --lane 0 > $(PICTURE_DIR)/units_lane0_synth.txt
+	$(UNIT_PICTURE) --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) \
+		--out $(PICTURE_DIR)/$(PICTURE_RUN)_placement_units.png > $(PICTURE_DIR)/units_routed.txt
+	$(UNIT_PICTURE) --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) --lane 1 \
+		--out $(PICTURE_DIR)/$(PICTURE_RUN)_placement_lane1.png > $(PICTURE_DIR)/units_lane1_routed.txt
+	QT_QPA_PLATFORM=offscreen LIBERTY="$(POWER_LIBS)" DEF=$(PICTURE_DEF) SDC=$(PICTURE_SDC) \
+		PICTURE_DIR=$(PICTURE_DIR) RUN=$(PICTURE_RUN) WIDTH=$(PICTURE_WIDTH) SIGNAL_LAYERS="$(SIGNAL_LAYERS)" \
+		openroad -exit -no_init -threads $(PICTURE_THREADS) scripts/layout_pictures.tcl > $(PICTURE_DIR)/layout_pictures.log 2>&1 \
+		|| { tail -20 $(PICTURE_DIR)/layout_pictures.log; exit 1; }
+	magick montage -font DejaVu-Sans -pointsize 20 -background white \
+		$(foreach layer,$(SIGNAL_LAYERS),-label $(layer) $(PICTURE_DIR)/$(PICTURE_RUN)_layer_$(layer).png) \
+		-tile 3x -geometry +4+4 $(PICTURE_DIR)/$(PICTURE_RUN)_signal_layers.png
+	for image in clock_tree supply_grid congestion signal_layers; do \
+		magick $(PICTURE_DIR)/$(PICTURE_RUN)_$$image.png -colors 128 $(PICTURE_DIR)/$(PICTURE_RUN)_$$image.png || exit 1; \
+	done
+	ls -l $(PICTURE_DIR)/*.png
 
 # Routed layout pictures, at 0.3 um a pixel for reading and a small copy for
 # the README; doc/images/routed.png and routed_small.png are these from run p18
