@@ -586,3 +586,80 @@ test-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_CONST
 	@echo "idle power check rejects both bad inputs"
 
 .PHONY: idle-power test-idle-power
+
+# Power by unit and by kind at TT and at SS, from the idle power check's
+# dumps on the routed netlist. Each corner is measured in a timing session of
+# its own. Cells are counted with the unit that the routed layout's placement
+# picture gives them, the clock tree on its own, and every SRAM macro at the
+# 3 mW that the drop analysis assumes, in place of its typical-only model.
+POWER_REPORT_DIR = $(BUILD)/power_report
+POWER_REPORT_CORNERS = TT SS
+POWER_REPORT_DEF ?= $(LAYOUT_DIR)/final.def
+POWER_SRAM_MW = 3
+POWER_SUM_TOLERANCE = 0.001
+
+$(POWER_REPORT_DIR)/constraints_%.sdc: $(POWER_SDC)
+	mkdir -p $(dir $@)
+	sed 's/_SS_nldm_/_$*_nldm_/g' $< > $@
+
+.PRECIOUS: $(POWER_REPORT_DIR)/constraints_%.sdc
+
+$(POWER_REPORT_DIR)/units.txt: $(POWER_REPORT_DEF) scripts/unit_picture.py
+	mkdir -p $(dir $@)
+	python3 scripts/unit_picture.py --def $< $(CELL_LEFS) --units $@.part > $(POWER_REPORT_DIR)/units.log
+	mv $@.part $@
+
+$(POWER_REPORT_DIR)/%/measured.log: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_NETLIST) $(POWER_SPEF) \
+		$(POWER_REPORT_DIR)/constraints_%.sdc scripts/power_report.tcl scripts/idle_power.tcl
+	mkdir -p $(dir $@)
+	POWER_LIBS="$(subst _$(POWER_CORNER)_nldm_,_$*_nldm_,$(POWER_LIBS))" POWER_CORNER=$* \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_REPORT_DIR)/constraints_$*.sdc POWER_SPEF=$(POWER_SPEF) \
+	POWER_TOP=isp_top POWER_SCOPE=isp_power_tb/bench/dut POWER_REPORT_DIR=$(dir $@) \
+	POWER_FULL_WINDOW=workload POWER_FULL_RUN_LOG=$(POWER_DIR)/workload_run.log \
+	POWER_FULL_DUMP_LOG=$(POWER_DIR)/workload_dump.log POWER_FULL_SAIF=$(POWER_DIR)/workload.saif \
+	POWER_IDLE_WINDOW=idle POWER_IDLE_RUN_LOG=$(POWER_DIR)/idle_run.log \
+	POWER_IDLE_DUMP_LOG=$(POWER_DIR)/idle_dump.log POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
+	sta -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/power_report.tcl > $@.part 2>&1 \
+		|| { grep "FAIL" $@.part || tail -5 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx "POWER MEASURED at $*"
+	mv $@.part $@
+
+# Sums by unit and the checks: every cell in exactly one unit, the units
+# adding up to the engine's totals, and idle within the limit at each corner
+power_by_unit = python3 scripts/power_by_unit.py --units $(1) $(foreach corner,$(2),--corner $(corner)) \
+	--sram-mw $(POWER_SRAM_MW) --idle-limit $(POWER_IDLE_LIMIT) --min-coverage $(POWER_MIN_COVERAGE) \
+	--tolerance $(POWER_SUM_TOLERANCE)
+
+power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_REPORT_CORNERS:%=$(POWER_REPORT_DIR)/%/measured.log)
+	$(call power_by_unit,$<,$(foreach corner,$(POWER_REPORT_CORNERS),$(corner)=$(POWER_REPORT_DIR)/$(corner))) \
+		> $(POWER_REPORT_DIR)/power_report.txt; status=$$?; cat $(POWER_REPORT_DIR)/power_report.txt; test $$status -eq 0
+
+# The checks must fail on a cell left out of the units and on one given two,
+# on a cell whose power no longer adds up to the engine's total, and on the
+# full-load run given as the idle one. They run on the TT measurement.
+POWER_BAD = $(POWER_REPORT_DIR)/bad
+POWER_TT = $(POWER_REPORT_DIR)/TT
+
+test-power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_TT)/measured.log
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/sum/TT $(POWER_BAD)/idle/TT
+	tail -n +2 $< > $(POWER_BAD)/units_missing.txt
+	{ cat $<; head -1 $< | cut -f1 | sed 's/$$/\tselector and packer/'; } > $(POWER_BAD)/units_twice.txt
+	cp $(POWER_TT)/full_power.json $(POWER_TT)/idle_power.json $(POWER_TT)/idle_instances.tsv $(POWER_BAD)/sum/TT
+	awk -F '\t' -v OFS='\t' '!changed && $$2 == "cell" {$$4 += 0.001; changed = 1} 1' \
+		$(POWER_TT)/full_instances.tsv > $(POWER_BAD)/sum/TT/full_instances.tsv
+	for run in full idle; do \
+		cp $(POWER_TT)/full_power.json $(POWER_BAD)/idle/TT/$${run}_power.json; \
+		cp $(POWER_TT)/full_instances.tsv $(POWER_BAD)/idle/TT/$${run}_instances.tsv; \
+	done
+	! $(call power_by_unit,$(POWER_BAD)/units_missing.txt,TT=$(POWER_TT)) > $(POWER_BAD)/units_missing.txt.log
+	grep -q "cells of the TT netlist have no unit" $(POWER_BAD)/units_missing.txt.log
+	! $(call power_by_unit,$(POWER_BAD)/units_twice.txt,TT=$(POWER_TT)) > $(POWER_BAD)/units_twice.txt.log
+	grep -q "is assigned twice" $(POWER_BAD)/units_twice.txt.log
+	! $(call power_by_unit,$<,TT=$(POWER_BAD)/sum/TT) > $(POWER_BAD)/sum.log
+	grep -q "internal power of the units sums to .* the engine's standard-cell total" $(POWER_BAD)/sum.log
+	! $(call power_by_unit,$<,TT=$(POWER_BAD)/idle/TT) > $(POWER_BAD)/idle.log
+	grep -q "idle standard-cell power is 100.00% of full load at TT, above 15.00%" $(POWER_BAD)/idle.log
+	@echo "power report checks reject all four bad inputs"
+
+.PHONY: power-report test-power-report

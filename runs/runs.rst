@@ -270,6 +270,17 @@ Runs
      - not run
      - not run
      - r23
+   * - p18 power
+     - power of p18 (layout of cb6d86d)
+     - power by unit and by kind at TT and SS on the routed netlist, idle 3.52% of full load at TT and 10.47% at SS
+     - 290,921
+     - as p18
+     - as p18
+     - as p18
+     - as p18
+     - as p18
+     - 53,723
+     - r24
    * - v01
      - views of p18 (layout of cb6d86d)
      - hand-off views, Liberty models held to the flat block at SS and FF
