@@ -134,17 +134,46 @@ test-check-floorplan:
 	grep -q "is not the frozen outline" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
-# Placement pictures coloured by unit, with the cells, flip-flops and area by
-# unit; doc/images/placed.png and placed_lane1.png are these files from run p18
+# Pictures coloured by unit, with the cells, flip-flops and area by unit;
+# doc/images/placed.png and placed_lane1.png are the placed ones from run p18
 CELL_LEFS = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+PICTURE_DIR = $(BUILD)/pictures
+UNIT_PICTURE = python3 scripts/unit_picture.py $(CELL_LEFS)
+
+# Hand-off pictures of the routed layout, named by its run and about 1600
+# pixels wide: placement by unit, the clock tree, the supply grid, routing
+# congestion and the signal layers one by one. doc/images/p18_*.png are these
+# files from run p18.
+PICTURE_RUN ?= p18
+PICTURE_WIDTH = 1600
+PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
+PICTURE_SDC ?= $(RESULTS)/6_final.sdc
+PICTURE_THREADS ?= 4
+SIGNAL_LAYERS = M2 M3 M4 M5 M6 M7
+
 picture:
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) \
-		--out $(LAYOUT_DIR)/placed.png > $(LAYOUT_DIR)/units_placed.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/placed.def $(CELL_LEFS) --lane 1 \
-		--out $(LAYOUT_DIR)/placed_lane1.png > $(LAYOUT_DIR)/units_lane1_placed.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) > $(LAYOUT_DIR)/units_synth.txt
-	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/floorplan.def $(CELL_LEFS) --lane 0 > $(LAYOUT_DIR)/units_lane0_synth.txt
+	mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/$(PICTURE_RUN)_*.png
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/placed.def --out $(PICTURE_DIR)/placed.png > $(PICTURE_DIR)/units_placed.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/placed.def --lane 1 --out $(PICTURE_DIR)/placed_lane1.png > $(PICTURE_DIR)/units_lane1_placed.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/floorplan.def > $(PICTURE_DIR)/units_synth.txt
+	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/floorplan.def --lane 0 > $(PICTURE_DIR)/units_lane0_synth.txt
+	$(UNIT_PICTURE) --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) \
+		--out $(PICTURE_DIR)/$(PICTURE_RUN)_placement_units.png > $(PICTURE_DIR)/units_routed.txt
+	$(UNIT_PICTURE) --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) --lane 1 \
+		--out $(PICTURE_DIR)/$(PICTURE_RUN)_placement_lane1.png > $(PICTURE_DIR)/units_lane1_routed.txt
+	QT_QPA_PLATFORM=offscreen LIBERTY="$(POWER_LIBS)" DEF=$(PICTURE_DEF) SDC=$(PICTURE_SDC) \
+		PICTURE_DIR=$(PICTURE_DIR) RUN=$(PICTURE_RUN) WIDTH=$(PICTURE_WIDTH) SIGNAL_LAYERS="$(SIGNAL_LAYERS)" \
+		openroad -exit -no_init -threads $(PICTURE_THREADS) scripts/layout_pictures.tcl > $(PICTURE_DIR)/layout_pictures.log 2>&1 \
+		|| { tail -20 $(PICTURE_DIR)/layout_pictures.log; exit 1; }
+	magick montage -font DejaVu-Sans -pointsize 20 -background white \
+		$(foreach layer,$(SIGNAL_LAYERS),-label $(layer) $(PICTURE_DIR)/$(PICTURE_RUN)_layer_$(layer).png) \
+		-tile 3x -geometry +4+4 $(PICTURE_DIR)/$(PICTURE_RUN)_signal_layers.png
+	for image in clock_tree supply_grid congestion signal_layers; do \
+		magick $(PICTURE_DIR)/$(PICTURE_RUN)_$$image.png -colors 128 $(PICTURE_DIR)/$(PICTURE_RUN)_$$image.png || exit 1; \
+	done
+	ls -l $(PICTURE_DIR)/*.png
 
 # Routed layout pictures, at 0.3 um a pixel for reading and a small copy for
 # the README; doc/images/routed.png and routed_small.png are these from run p18
@@ -616,3 +645,80 @@ test-idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_CONST
 	@echo "idle power check rejects both bad inputs"
 
 .PHONY: idle-power test-idle-power
+
+# Power by unit and by kind at TT and at SS, from the idle power check's
+# dumps on the routed netlist. Each corner is measured in a timing session of
+# its own. Cells are counted with the unit that the routed layout's placement
+# picture gives them, the clock tree on its own, and every SRAM macro at the
+# 3 mW that the drop analysis assumes, in place of its typical-only model.
+POWER_REPORT_DIR = $(BUILD)/power_report
+POWER_REPORT_CORNERS = TT SS
+POWER_REPORT_DEF ?= $(LAYOUT_DIR)/final.def
+POWER_SRAM_MW = 3
+POWER_SUM_TOLERANCE = 0.001
+
+$(POWER_REPORT_DIR)/constraints_%.sdc: $(POWER_SDC)
+	mkdir -p $(dir $@)
+	sed 's/_SS_nldm_/_$*_nldm_/g' $< > $@
+
+.PRECIOUS: $(POWER_REPORT_DIR)/constraints_%.sdc
+
+$(POWER_REPORT_DIR)/units.txt: $(POWER_REPORT_DEF) scripts/unit_picture.py
+	mkdir -p $(dir $@)
+	python3 scripts/unit_picture.py --def $< $(CELL_LEFS) --units $@.part > $(POWER_REPORT_DIR)/units.log
+	mv $@.part $@
+
+$(POWER_REPORT_DIR)/%/measured.log: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_NETLIST) $(POWER_SPEF) \
+		$(POWER_REPORT_DIR)/constraints_%.sdc scripts/power_report.tcl scripts/idle_power.tcl
+	mkdir -p $(dir $@)
+	POWER_LIBS="$(subst _$(POWER_CORNER)_nldm_,_$*_nldm_,$(POWER_LIBS))" POWER_CORNER=$* \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_REPORT_DIR)/constraints_$*.sdc POWER_SPEF=$(POWER_SPEF) \
+	POWER_TOP=isp_top POWER_SCOPE=isp_power_tb/bench/dut POWER_REPORT_DIR=$(dir $@) \
+	POWER_FULL_WINDOW=workload POWER_FULL_RUN_LOG=$(POWER_DIR)/workload_run.log \
+	POWER_FULL_DUMP_LOG=$(POWER_DIR)/workload_dump.log POWER_FULL_SAIF=$(POWER_DIR)/workload.saif \
+	POWER_IDLE_WINDOW=idle POWER_IDLE_RUN_LOG=$(POWER_DIR)/idle_run.log \
+	POWER_IDLE_DUMP_LOG=$(POWER_DIR)/idle_dump.log POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
+	sta -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/power_report.tcl > $@.part 2>&1 \
+		|| { grep "FAIL" $@.part || tail -5 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx "POWER MEASURED at $*"
+	mv $@.part $@
+
+# Sums by unit and the checks: every cell in exactly one unit, the units
+# adding up to the engine's totals, and idle within the limit at each corner
+power_by_unit = python3 scripts/power_by_unit.py --units $(1) $(foreach corner,$(2),--corner $(corner)) \
+	--sram-mw $(POWER_SRAM_MW) --idle-limit $(POWER_IDLE_LIMIT) --min-coverage $(POWER_MIN_COVERAGE) \
+	--tolerance $(POWER_SUM_TOLERANCE)
+
+power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_REPORT_CORNERS:%=$(POWER_REPORT_DIR)/%/measured.log)
+	$(call power_by_unit,$<,$(foreach corner,$(POWER_REPORT_CORNERS),$(corner)=$(POWER_REPORT_DIR)/$(corner))) \
+		> $(POWER_REPORT_DIR)/power_report.txt; status=$$?; cat $(POWER_REPORT_DIR)/power_report.txt; test $$status -eq 0
+
+# The checks must fail on a cell left out of the units and on one given two,
+# on a cell whose power no longer adds up to the engine's total, and on the
+# full-load run given as the idle one. They run on the TT measurement.
+POWER_BAD = $(POWER_REPORT_DIR)/bad
+POWER_TT = $(POWER_REPORT_DIR)/TT
+
+test-power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_TT)/measured.log
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/sum/TT $(POWER_BAD)/idle/TT
+	tail -n +2 $< > $(POWER_BAD)/units_missing.txt
+	{ cat $<; head -1 $< | cut -f1 | sed 's/$$/\tselector and packer/'; } > $(POWER_BAD)/units_twice.txt
+	cp $(POWER_TT)/full_power.json $(POWER_TT)/idle_power.json $(POWER_TT)/idle_instances.tsv $(POWER_BAD)/sum/TT
+	awk -F '\t' -v OFS='\t' '!changed && $$2 == "cell" {$$4 += 0.001; changed = 1} 1' \
+		$(POWER_TT)/full_instances.tsv > $(POWER_BAD)/sum/TT/full_instances.tsv
+	for run in full idle; do \
+		cp $(POWER_TT)/full_power.json $(POWER_BAD)/idle/TT/$${run}_power.json; \
+		cp $(POWER_TT)/full_instances.tsv $(POWER_BAD)/idle/TT/$${run}_instances.tsv; \
+	done
+	! $(call power_by_unit,$(POWER_BAD)/units_missing.txt,TT=$(POWER_TT)) > $(POWER_BAD)/units_missing.txt.log
+	grep -q "cells of the TT netlist have no unit" $(POWER_BAD)/units_missing.txt.log
+	! $(call power_by_unit,$(POWER_BAD)/units_twice.txt,TT=$(POWER_TT)) > $(POWER_BAD)/units_twice.txt.log
+	grep -q "is assigned twice" $(POWER_BAD)/units_twice.txt.log
+	! $(call power_by_unit,$<,TT=$(POWER_BAD)/sum/TT) > $(POWER_BAD)/sum.log
+	grep -q "internal power of the units sums to .* the engine's standard-cell total" $(POWER_BAD)/sum.log
+	! $(call power_by_unit,$<,TT=$(POWER_BAD)/idle/TT) > $(POWER_BAD)/idle.log
+	grep -q "idle standard-cell power is 100.00% of full load at TT, above 15.00%" $(POWER_BAD)/idle.log
+	@echo "power report checks reject all four bad inputs"
+
+.PHONY: power-report test-power-report
