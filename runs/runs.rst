@@ -305,7 +305,7 @@ Runs
      - r26
    * - p19
      - 21a0476 (RTL of r26 and the block-bound fix of r23), flow of cb6d86d
-     - detailed routing, GDS, views; rtl check alone
+     - detailed routing, GDS, views; rtl check alone; outline drifted from the freeze
      - 287,257
      - +5.0 (placed -57.1, global route +7.6)
      - 0
@@ -314,3 +314,14 @@ Runs
      - 0
      - 53,245
      - r23, r26, r28
+   * - p20
+     - 3c12768 and later (RTL of 21a0476, the frozen outline)
+     - detailed routing, GDS, views, the project's own checks; rtl check alone
+     - 287,257
+     - +0.45 (placed +8.3, global route +2.2)
+     - 0
+     - +5.75 ps
+     - 90 edges over adjusted capacity, none short of tracks
+     - 0
+     - 53,245
+     - r28
