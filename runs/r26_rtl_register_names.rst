@@ -64,7 +64,7 @@ The change follows the freeze, for this reason alone. Before anything else was r
    isp_transpose     EQUIVALENT (exit 0), mode settled, registers free, 4 ticks of clk
    isp_xform_long    EQUIVALENT (exit 0), mode settled, registers free, 4 ticks of clk
 
-The target first checks that the RTL files changed since the freeze are these three and the block control, whose change of function is the fix of the block bound (r23) and has its own tests. ``make test-rtl-equiv`` feeds it a short engine whose second partial sum takes the first one's value, and the proof fails, as it must. The block-level proof of the layout netlist against the changed RTL is ``make equiv`` on the new layout (p19).
+The target first checks that the RTL files changed since the freeze are these three and the block control, whose change of function is the fix of the block bound (r23) and has its own tests. ``make test-rtl-equiv`` feeds it a short engine whose second partial sum takes the first one's value, and the proof fails, as it must. The block-level proof of the layout netlist against the changed RTL is ``make equiv``, which passed on the new layouts p19 and p20 (run record r28), and the sign-off rtl check then paired every register of the block (r28).
 
 Not settled
 -----------

@@ -112,4 +112,14 @@ The rtl check
            fail pending/registers: nothing fails under the pending row isp_top:rtl:registers: remove the row
            note: not a full proof: 1730 of 134569 compare points rest on 20000 random cycles (u_lane[0].u_lane_unit.u_cost.pair_rate[0][10], ...)
 
-The one failing item is the pending row of r20 to r22, which the run found closed, so the row was removed and the pending list is empty. The compare points left to the random runs are multiplier and sum bits in the cost and quantization units, which the proof does not decide. The same check on p20 with the row removed: RTLP20.
+The one failing item is the pending row of r20 to r22, which the run found closed, so the row was removed and the pending list is empty. The registers left to the random runs are products and sums that the proof does not decide: the quantizer's products and scaled levels (992 on p20), the predictor's samples and DC sums, the reconstruction's quarter and squared-error values and the cost unit's products (from the check's points.txt). On p20, started before the row was removed, the same items passed (5,687 s):
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 5687 s
+           pass registers: 43138 of 44870 registers' next states proved equal to the RTL
+           pass macros: 1616 of 1616 macro inputs proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           fail pending/registers: nothing fails under the pending row isp_top:rtl:registers: remove the row
+
+A third run on p20 with the pending list empty: RTLP20B.
