@@ -408,11 +408,8 @@ Open items
      - State
      - Run
    * - Sign-off
-     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p19 and p20. Of the command's checks, sdc, constrained, exceptions, clocks, goals, levels, faults and record have not reported in any whole run. The routing check, run alone on p18, passed with 0 violations. Run record r27 takes the time of a whole run apart and estimates it from the parts at 5 to 6 hours at three jobs, most of it in the command's own chain of layout sessions. The command's early run on the placement of p18 passed sdc, constrained and exceptions, and the project's own clock-arrival check, which passes on p20, stands in for the clocks check.
-     - r20, r21, r22, r27
-   * - rtl check (listed in ``signoff/pending``)
-     - On p18, 1,917 of 44,051 registers differed from the RTL, all through 1,782 registers of the transform paths on each side that the check could not pair, because the check's reading of the RTL and synthesis named the inner dimensions of these arrays differently. The RTL of p20 declares those dimensions packed, so that both sides give the registers one name, and each changed module is proved equal to its frozen version (r26). The routed netlist of p20 is proved equal to the RTL at its outputs (``make equiv``). The rtl check alone is being run on p20. Result of signoff run --only rtl on p20: see run record r28.
-     - r20, r21, r22, r26, r28
+     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p19 and p20. Of the command's checks, sdc, constrained, exceptions, clocks, goals, levels, faults and record have not reported in any whole run. The routing check, run alone on p18, passed with 0 violations, and the rtl check, run alone on p19 and p20, pairs every register with the RTL (r28). Run record r27 takes the time of a whole run apart and estimates it from the parts at 5 to 6 hours at three jobs, most of it in the command's own chain of layout sessions. The command's early run on the placement of p20 passed sdc, constrained and exceptions, and the project's own clock-arrival check, which passes on p20, stands in for the clocks check.
+     - r20, r21, r22, r27, r28
    * - Static drop on p20
      - The drop analysis has not been run on p20. The figures above are those of r21 on p18, whose grid p20 shares because both have the frozen outline.
      - r21
