@@ -122,4 +122,10 @@ The one failing item is the pending row of r20 to r22, which the run found close
            pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
            fail pending/registers: nothing fails under the pending row isp_top:rtl:registers: remove the row
 
-A third run on p20 with the pending list empty: RTLP20B.
+A third run on p20 with the pending list empty passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 4717 s
+           pass registers: 43138 of 44870 registers' next states proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles

@@ -27,7 +27,7 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the RTL freez
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; 0 router violations; the sign-off routing check passed on p18 alone (0 violations, opens or shorts); DRC deck clean on 198 of 988 windows and LVS clean on p18 | p20, r22, r27 |
 | Clock tree | port registers within 30 ps of the mean arrival | worst -10.5 ps at SS and -18.2 ps at FF by the own check | p20 |
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 825 on `pclk`); shift passes through all of them on the routed netlist | p20 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal to the RTL by the own check (scan held off); changed RTL modules proved equal to the frozen ones; the sign-off rtl check pairs every register on p19 (43,140 of 44,870 proved, the rest without a difference in 64 random runs of 20,000 cycles), the failing item being only the pending row that it found closed | p20, r26, r28 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal to the RTL by the own check (scan held off); changed RTL modules proved equal to the frozen ones; the sign-off rtl check alone passes on p20 (43,138 of 44,870 registers proved, the rest without a difference in 64 random runs of 20,000 cycles) | p20, r26, r28 |
 | IR drop | 3% per rail at 3 mW per SRAM | VDD 1.61%, VSS 1.46% (static, in the sign-off command), on the grid that p20 shares | r21 (p18) |
 | Idle power | at most 15% of full load | 10.60% at SS (11.12 of 104.87 mW of standard-cell power, workload and idle runs on the routed netlist); 3.52% at TT and 10.47% at SS on p18 by the power report | p20, r24 |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass on the RTL of p20, with the bound check in every run; mutants pass with the three survivors of r13; coverage passes; the gate-level runs passed on p18 | r23, r21, r22 |
