@@ -349,13 +349,22 @@ test-scan-sim: $(BUILD)/scan/cells.v
 # on the final layout. The command's own process holds 20 to 30 GB at two
 # lanes and runs its layout sessions one at a time whatever the job count, so
 # three jobs are enough for the work beside them (run record r27).
+# The command and the own checks stand on lines of their own, with their
+# exit codes kept in a file: a line that calls $(MAKE) runs even under
+# make -n, and would otherwise start the whole command from a dry run.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS = $(BUILD)/signoff/status
 signoff: final views
+	mkdir -p $(BUILD)/signoff
+	echo "command not ended" > $(SIGNOFF_STATUS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/isp_top || status=$$?; \
-	$(MAKE) -k cell-figures clock-skew scan-sim equiv check-views check-views-manifest idle-power || status=1; \
-	exit $$status
+	echo "command $$status" > $(SIGNOFF_STATUS)
+	$(MAKE) -k cell-figures clock-skew scan-sim equiv check-views check-views-manifest idle-power \
+		|| echo "own checks failed" >> $(SIGNOFF_STATUS)
+	cat $(SIGNOFF_STATUS)
+	test "$$(cat $(SIGNOFF_STATUS))" = "command 0"
 
 # Lock, design, testbench, mutant and coverage checks of the sign-off command
 function:
