@@ -408,8 +408,8 @@ Open items
      - State
      - Run
    * - Sign-off
-     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p19 and p20. Of the command's checks, sdc, constrained, exceptions, clocks, goals, levels, faults and record have not reported in any whole run. The routing check, run alone on p18, passed with 0 violations, and the rtl check, run alone on p19 and p20, pairs every register with the RTL (r28). Run record r27 takes the time of a whole run apart and estimates it from the parts at 5 to 6 hours at three jobs, most of it in the command's own chain of layout sessions. The command's early run on the placement of p20 passed sdc, constrained and exceptions, and the project's own clock-arrival check, which passes on p20, stands in for the clocks check.
-     - r20, r21, r22, r27, r28
+     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p20 (r29, stopped after 4.1 hours with 13 checks passed and two with nothing to judge). On this machine a whole run takes about 6.5 to 7.5 hours (r29). Of the command's checks, sdc, constrained, exceptions, clocks, goals, levels, faults and record have not reported in any whole run. The command's own timing reports of r29 on p20 read +5.1 ps of setup at SS and +109.5 ps at TT in the functional mode, before its slack check had reported. The routing check, run alone on p18, passed with 0 violations, and the rtl check, run alone on p19 and p20, pairs every register with the RTL (r28). Run record r27 takes the time of a whole run apart and estimates it from the parts at 5 to 6 hours at three jobs, most of it in the command's own chain of layout sessions. The command's early run on the placement of p20 passed sdc, constrained and exceptions, and the project's own clock-arrival check, which passes on p20, stands in for the clocks check.
+     - r20, r21, r22, r27, r28, r29
    * - Static drop on p20
      - The drop analysis has not been run on p20. The figures above are those of r21 on p18, whose grid p20 shares because both have the frozen outline.
      - r21

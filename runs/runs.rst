@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since no whole run at two lanes has reached its end (r20, r21 and r22 on p18). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since no whole run at two lanes has reached its end (r20, r21 and r22 on p18, r29 on p20). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ Runs
      - r23, r26, r28
    * - p20
      - 3c12768 and later (RTL of 21a0476, the frozen outline)
-     - detailed routing, GDS, views, the project's own checks; rtl check alone
+     - detailed routing, GDS, views, the project's own checks; rtl check alone; whole sign-off r29 stopped after 15 checks (13 passed, 2 with nothing to judge); power report and pictures (r30)
      - 287,257
      - +0.45 (placed +8.3, global route +2.2)
      - 0
@@ -324,4 +324,4 @@ Runs
      - 90 edges over adjusted capacity, none short of tracks
      - 0
      - 53,245
-     - r28
+     - r28, r29, r30

@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top](doc/images/routed_small.png)
 
-**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for two reasons only: the inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules), and the block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). The figures below come from layout p20, which `make final` builds from the files of commit 3c12768 (the RTL of 21a0476 in the frozen outline, run record r28), unless a run is named. No whole run of the sign-off command at two lanes has reached its end: the command runs its layout sessions one after another, and the chain of them takes some 5 to 6 hours at this size (run record r27). Every check that has reported in a whole run passed on p18 (r21, r22), with the rtl check open, and the routing check passed on p18 alone. The project's own checks pass on p20. The pending list (`signoff/pending`) is empty, and what stays open is the whole run itself; the run records are in `runs/`.
+**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for two reasons only: the inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules), and the block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). The figures below come from layout p20, which `make final` builds from the files of commit 3c12768 (the RTL of 21a0476 in the frozen outline, run record r28), unless a run is named. No whole run of the sign-off command at two lanes has reached its end. The command runs its layout sessions one after another, and on this machine the chain of them takes about 6.5 hours and the whole run 6.5 to 7.5 hours, longer than a working session can give it before it lands (run records r27 and r29). The whole run r29 on p20 was stopped after 4.1 hours with 15 checks reported: 13 passed, among them rtl, and two had nothing to judge. Every check that has reported in a whole run passed on p18 (r21, r22) or p20 (r29), and the routing check passed on p18 alone. The project's own checks pass on p20. The pending list (`signoff/pending`) is empty, and what stays open is the whole run itself; the run records are in `runs/`.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the RTL freez
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed setup +0.45 ps at SS with the committed constraints and the extracted SPEF (own routed check); in the sign-off command +5.9 ps at SS, +105.6 ps at TT and +153.5 ps at FF on p18 | p20, r21, r22 |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed setup +0.45 ps at SS with the committed constraints and the extracted SPEF (own routed check); +5.1 ps at SS and +109.5 ps at TT in the sign-off command's timing reports on p20, whose slack check had not reported at the stop; +5.9 ps at SS, +105.6 ps at TT and +153.5 ps at FF in the command's slack check on p18 | p20, r29, r21, r22 |
 | Scan shift at 100 MHz | closes | setup +381.6 ps at SS and hold +9.4 ps at FF in the sign-off command, both reset ports held inactive | r21, r22 (p18) |
 | APB clock | 100 MHz, asynchronous | met in the same runs | r21, r22 (p18) |
 | Hold at FF | closes | +5.75 ps by the own routed check; +9.4 ps in the sign-off command on p18 | p20, r21, r22 |
@@ -41,7 +41,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL. CI's last recorded run, on the landing of commit 036d172, took 4,259 s against its limit of 180 minutes, and `.ci/run` on a clean clone of commit 85718d8 passed in 3,576 s on this machine.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS and its views, runs the whole sign-off command with the machine to itself at three jobs, and then the project's own checks (cell figures, clock arrivals, scan shift, equivalence, the views against the flat block and their manifest, and idle power). A whole run of the command at two lanes has not yet fitted in one working session: it runs its layout sessions (timing by mode and corner, power, the routing check's strips, the clocks audits) one after another, each up to half an hour, and its own process of 20 to 30 GB leaves no room for two of them side by side (run record r27). The shift mode is timed at SS and FF only, which saves one of these sessions. Where the command has not reported, the project's own clock-arrival check (`make clock-skew`), the routed checks (`make routed-checks`) and the command's early run on the placed design (`make early`) stand in for the clocks, slack, sdc, constrained and exceptions checks. `make views` writes the hand-off views of the routed block to `build/views/` (GDS, netlists with and without supply pins, SPEF by corner, the SDC of both modes, an abstract LEF, and Liberty timing models at SS, TT and FF, each corner from a session of its own), and `make views-commit` copies the small ones into `views/` with their manifest; the sign-off configuration holds the committed ones to those just built. The SRAM macros have only a typical Liberty view, so the models' arcs through them are estimates. `make power-report` gives full-load power by unit and kind and the idle ratio at TT and SS, and `make picture` the placement by unit, clock tree, supply grid, congestion map and signal layers. `make rtl-equiv` proves the modules changed since the freeze equal to the frozen ones, `make seed-sweep` runs the workload over 100 seeds, and `make rtl-names-case CASE=...` reruns the register-naming cases of run record r26. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
+`make signoff` rebuilds everything from a clean checkout to the GDS and its views, runs the whole sign-off command with the machine to itself at three jobs, and then the project's own checks (cell figures, clock arrivals, scan shift, equivalence, the views against the flat block and their manifest, and idle power). Its exit codes are kept in `build/signoff/status`, and it fails unless the command passed and every own check with it. A whole run of the command at two lanes has not yet fitted in one working session: it runs its layout sessions (timing by mode and corner, power, the routing check's strips, the clocks audits) one after another, each up to an hour, and its own process of 21 to 24 GB leaves no room under its memory rule for two of them side by side. The chain takes about 6.5 hours and the whole run 6.5 to 7.5 hours here (run records r27 and r29). `scripts/signoff_times.py` takes a run's out folder apart by tool session and by check. The shift mode is timed at SS and FF only, which saves one of these sessions. Where the command has not reported, the project's own clock-arrival check (`make clock-skew`), the routed checks (`make routed-checks`) and the command's early run on the placed design (`make early`) stand in for the clocks, slack, sdc, constrained and exceptions checks. `make views` writes the hand-off views of the routed block to `build/views/` (GDS, netlists with and without supply pins, SPEF by corner, the SDC of both modes, an abstract LEF, and Liberty timing models at SS, TT and FF, each corner from a session of its own), and `make views-commit` copies the small ones into `views/` with their manifest; the sign-off configuration holds the committed ones to those just built. The SRAM macros have only a typical Liberty view, so the models' arcs through them are estimates. `make power-report` gives full-load power by unit and kind and the idle ratio at TT and SS, and `make picture` the placement by unit, clock tree, supply grid, congestion map and signal layers. `make rtl-equiv` proves the modules changed since the freeze equal to the frozen ones, `make seed-sweep` runs the workload over 100 seeds, and `make rtl-names-case CASE=...` reruns the register-naming cases of run record r26. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
 
 The project needs these programs on the machine:
 
