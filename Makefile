@@ -143,9 +143,9 @@ UNIT_PICTURE = python3 scripts/unit_picture.py $(CELL_LEFS)
 
 # Hand-off pictures of the routed layout, named by its run and about 1600
 # pixels wide: placement by unit, the clock tree, the supply grid, routing
-# congestion and the signal layers one by one. doc/images/p18_*.png are these
-# files from run p18.
-PICTURE_RUN ?= p18
+# congestion and the signal layers one by one. doc/images/p20_*.png are these
+# files from run p20.
+PICTURE_RUN ?= p20
 PICTURE_WIDTH = 1600
 PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 PICTURE_SDC ?= $(RESULTS)/6_final.sdc
@@ -176,7 +176,7 @@ picture:
 	ls -l $(PICTURE_DIR)/*.png
 
 # Routed layout pictures, at 0.3 um a pixel for reading and a small copy for
-# the README; doc/images/routed.png and routed_small.png are these from run p18
+# the README; doc/images/routed.png and routed_small.png are these from run p20
 routed-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.3 \
 		openroad -exit -no_init scripts/picture.tcl
