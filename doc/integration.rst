@@ -304,6 +304,8 @@ The M8 mesh belongs to the block and lies under the abstract's obstruction, so a
 
 The static drop of the block on p18 is 1.61% on VDD (11.3 mV) and 1.46% on VSS (10.2 mV) of 0.7 V, against the specification's limit of 3% on each rail (run record r21). The drop analysis has not been run on p20. Its grid is that of p18, but its cells are placed differently, and the figure has not been measured on it. The analysis takes 3 mW in each of the eight SRAM macros, as the specification assumes, and the standard cells at the activity of the sign-off power check. The figure covers the block alone. In a hierarchy the drops of the levels add, and the 3% must be shared out between them. If the 3% is taken for both levels together, for example, the parent's grid keeps 1.39% on VDD and 1.54% on VSS.
 
+At full load, on the sustained workload, the block's standard cells take 118.05 mW at TT and 104.88 mW at SS, and 142.0 mW and 128.9 mW with the eight SRAM macros at the 3 mW each that the specification assumes. The clock tree is 38.5 mW of it at TT. Idle, after reset with no job, the standard cells take 4.32 mW at TT (3.66% of full load) and 11.12 mW at SS (10.60%), mostly leakage at SS. Run record r30 gives the figures by unit and by kind, measured by ``make power-report`` on p20.
+
 Macros, halos and keep-outs
 ---------------------------
 

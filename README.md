@@ -29,7 +29,7 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the RTL freez
 | Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 825 on `pclk`); shift passes through all of them on the routed netlist | p20 |
 | Equivalence | netlist equal to the RTL | routed netlist proved equal to the RTL by the own check (scan held off); changed RTL modules proved equal to the frozen ones; the sign-off rtl check alone passes on p20 (43,138 of 44,870 registers proved, the rest without a difference in 64 random runs of 20,000 cycles) | p20, r26, r28 |
 | IR drop | 3% per rail at 3 mW per SRAM | VDD 1.61%, VSS 1.46% (static, in the sign-off command), on the grid that p20 shares | r21 (p18) |
-| Idle power | at most 15% of full load | 10.60% at SS (11.12 of 104.87 mW of standard-cell power, workload and idle runs on the routed netlist); 3.52% at TT and 10.47% at SS on p18 by the power report | p20, r24 |
+| Idle power | at most 15% of full load | 10.60% at SS (11.12 of 104.88 mW of standard-cell power) and 3.66% at TT (4.32 of 118.05 mW), by the power report on the routed netlist with its SPEF, workload and idle runs; full load 128.9 mW at SS and 142.0 mW at TT with the eight SRAM macros at 3 mW each | r30 (p20) |
 | Testbench | self-checking, sustained workload | 12 of 12 runs pass on the RTL of p20, with the bound check in every run; mutants pass with the three survivors of r13; coverage passes; the gate-level runs passed on p18 | r23, r21, r22 |
 | Hand-off views | rebuilt and held to the layout | abstract, Liberty models at SS, TT and FF (within 3.55 ps of the flat block), SDC, netlists, SPEF and GDS; manifest in `views/` | p20, r25 |
 
