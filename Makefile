@@ -703,8 +703,8 @@ power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_REPORT_CORNERS:%=$(POWER_REP
 		> $(POWER_REPORT_DIR)/power_report.txt; status=$$?; cat $(POWER_REPORT_DIR)/power_report.txt; test $$status -eq 0
 
 # The checks must fail on a cell left out of the units and on one given two,
-# on a cell whose power no longer adds up to the engine's total, and on the
-# full-load run given as the idle one. They run on the TT measurement.
+# on a cell whose power no longer adds up to the engine's total, on the
+# full-load run given as the idle one, and on a negative switching power. They run on the TT measurement.
 POWER_BAD = $(POWER_REPORT_DIR)/bad
 POWER_TT = $(POWER_REPORT_DIR)/TT
 
@@ -728,6 +728,12 @@ test-power-report: $(POWER_REPORT_DIR)/units.txt $(POWER_TT)/measured.log
 	grep -q "internal power of the units sums to .* the engine's standard-cell total" $(POWER_BAD)/sum.log
 	! $(call power_by_unit,$<,TT=$(POWER_BAD)/idle/TT) > $(POWER_BAD)/idle.log
 	grep -q "idle standard-cell power is 100.00% of full load at TT, above 15.00%" $(POWER_BAD)/idle.log
-	@echo "power report checks reject all four bad inputs"
+	mkdir -p $(POWER_BAD)/negative/TT
+	cp $(POWER_TT)/full_power.json $(POWER_TT)/idle_power.json $(POWER_TT)/idle_instances.tsv $(POWER_BAD)/negative/TT
+	awk -F '\t' -v OFS='\t' '!changed && $$2 == "cell" {$$5 = -$$5 - 1e-12; changed = 1} 1' \
+		$(POWER_TT)/full_instances.tsv > $(POWER_BAD)/negative/TT/full_instances.tsv
+	! $(call power_by_unit,$<,TT=$(POWER_BAD)/negative/TT) > $(POWER_BAD)/negative.log
+	grep -q "switching power .* is negative or not finite" $(POWER_BAD)/negative.log
+	@echo "power report checks reject all five bad inputs"
 
 .PHONY: power-report test-power-report

@@ -49,13 +49,19 @@ def read_units(path):
     return units
 
 
-def number(text, where):
+# Liberty's internal power tables may hold negative energies, so a cell's
+# internal power can come out slightly below zero (-5e-15 W on one AND2 cell
+# of p20 at TT). Switching power, leakage and the cell's total may not.
+NEGATIVE_ALLOWED = ("internal",)
+
+
+def number(text, where, kind):
     try:
         value = float(text)
     except ValueError:
         raise Failure(f"{where}: '{text}' is not a number")
-    if not math.isfinite(value) or value < 0:
-        raise Failure(f"{where}: power {text} is negative or not finite")
+    if not math.isfinite(value) or (value < 0 and kind not in NEGATIVE_ALLOWED):
+        raise Failure(f"{where}: {kind} power {text} is negative or not finite")
     return value
 
 
@@ -79,7 +85,7 @@ def read_instances(path, corner):
             name, kind, master = fields[:3]
             if name in instances:
                 raise Failure(f"{name} appears twice in {path}")
-            instances[name] = (kind, master, *(number(text, where) for text in fields[3:]))
+            instances[name] = (kind, master, *(number(text, where, part) for text, part in zip(fields[3:], (*KINDS, "total"))))
     if header is None:
         raise Failure(f"{path} has no header")
     if not instances:
