@@ -347,12 +347,14 @@ test-scan-sim: $(BUILD)/scan/cells.v
 # Whole sign-off from a clean checkout: the layout to GDS and its views, the
 # sign-off command with the machine to itself, then the project's own checks
 # on the final layout. The command's own process holds 20 to 30 GB at two
-# lanes and runs its layout sessions one at a time whatever the job count, so
-# three jobs are enough for the work beside them (run record r27).
+# lanes and runs its layout sessions one at a time whatever the job count
+# (run records r27 and r29). At three jobs the work beside that chain ran
+# two to four times longer than at five (r29 against r22), and the routing
+# check's strips take the job count as their threads, so five jobs are used.
 # The command and the own checks stand on lines of their own, with their
 # exit codes kept in a file: a line that calls $(MAKE) runs even under
 # make -n, and would otherwise start the whole command from a dry run.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 signoff: final views
