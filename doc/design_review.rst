@@ -165,8 +165,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R19
      - A whole sign-off run at two lanes outlasts a session, because the command runs its timing sessions one after another and each takes half an hour.
      - medium
-     - The machine is left to the command at three jobs, and the shift mode is timed at SS and FF alone. The chain of sessions cannot be shortened further by the project.
-     - Run record r27 (from r21 and r22); the next whole run
+     - The machine is left to the command, and the shift mode is timed at SS and FF alone. The whole run r29 measured the command at 21.4 to 23.6 GB, above the 20.4 GB under which its rule lets a second layout session run, so the chain stays serial; a whole run takes 6.5 to 7.5 hours here, and five jobs in place of three shorten the work beside the chain. The chain cannot be shortened further by the project. Open: no whole run has ended.
+     - Run records r27 (from r21 and r22) and r29
    * - R20
      - A job staged between the last round of the block before and that block's hand-off to the packer sends its band first, starts its first strip 41 to 43 cycles after the header before, and takes up to 754 cycles (755 with a commit) against the bound of 752.
      - high
