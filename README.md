@@ -39,7 +39,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL. CI's last recorded run, on the landing of commit 036d172, took 4,259 s against its limit of 180 minutes, and `.ci/run` on a clean clone of commit 85718d8 passed in 3,576 s on this machine.
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL. CI's last recorded run, on the landing of commit a8d79e5, took 3,475 s against its limit of 180 minutes, and `.ci/run` on a clean clone of commit 85718d8 passed in 3,576 s on this machine.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and its views, runs the whole sign-off command with the machine to itself at five jobs, and then the project's own checks (cell figures, clock arrivals, scan shift, equivalence, the views against the flat block and their manifest, and idle power). Its exit codes are kept in `build/signoff/status`, and it fails unless the command passed and every own check with it. A whole run of the command at two lanes has not yet fitted in one working session: it runs its layout sessions (timing by mode and corner, power, the routing check's strips, the clocks audits) one after another, each up to an hour, and its own process of 21 to 24 GB leaves no room under its memory rule for two of them side by side. The chain takes about 6.5 hours and the whole run 6.5 to 7.5 hours here (run records r27 and r29). `scripts/signoff_times.py` takes a run's out folder apart by tool session and by check. The shift mode is timed at SS and FF only, which saves one of these sessions. Where the command has not reported, the project's own clock-arrival check (`make clock-skew`), the routed checks (`make routed-checks`) and the command's early run on the placed design (`make early`) stand in for the clocks, slack, sdc, constrained and exceptions checks. `make views` writes the hand-off views of the routed block to `build/views/` (GDS, netlists with and without supply pins, SPEF by corner, the SDC of both modes, an abstract LEF, and Liberty timing models at SS, TT and FF, each corner from a session of its own), and `make views-commit` copies the small ones into `views/` with their manifest; the sign-off configuration holds the committed ones to those just built. The SRAM macros have only a typical Liberty view, so the models' arcs through them are estimates. `make power-report` gives full-load power by unit and kind and the idle ratio at TT and SS, and `make picture` the placement by unit, clock tree, supply grid, congestion map and signal layers. `make rtl-equiv` proves the modules changed since the freeze equal to the frozen ones, `make seed-sweep` runs the workload over 100 seeds, and `make rtl-names-case CASE=...` reruns the register-naming cases of run record r26. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
 
