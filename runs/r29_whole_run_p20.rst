@@ -30,7 +30,7 @@ The command's output at the stop, in order of completion, with seconds from the 
    PASS  gatesim      24 of 24 items passed, 11640 s
    PASS  placement    4 of 4 items passed, 12573 s
 
-Thirteen of the 15 passed and two had nothing to judge. The rtl check passed in the whole run for the first time at two lanes, with the packed arrays of r26. The checks grid, macros, lvs, drc, mutants, ir, electrical, parasitics, corners, slack, sdc, constrained, exceptions, clocks, routing, goals, levels, faults and record had not reported. At the stop the command was in its fourth timing session (the functional mode at FF), the DRC deck had run 126 windows, and the mutants were still running.
+Thirteen of the 15 passed and two had nothing to judge. The rtl check passed in the whole run for the first time at two lanes, with the packed arrays of r26. The checks grid, macros, lvs, drc, mutants, ir, electrical, parasitics, corners, slack, sdc, constrained, exceptions, clocks, routing, goals, levels, faults and record had not reported in this run; goals, levels and faults were run alone after it (below). At the stop the command was in its fourth timing session (the functional mode at FF), the DRC deck had run 126 windows, and the mutants were still running.
 
 The three timing sessions that had ended left their reports in the out folder, and they were read there. They are the command's own reports and not a verdict of its slack check, which reports only once every session has ended:
 
@@ -42,6 +42,27 @@ The three timing sessions that had ended left their reports in the out folder, a
    shift SS    +364.7 ps       +22.2 ps     0
 
 The functional setup slack at SS, +5.1 ps, stands beside the own routed check's +0.45 ps on the same layout (r28); on p18 the command read +5.9 ps where the own check read +0.69 ps (r21, r22). The functional mode at FF and the shift mode at FF, which bound hold, had not ended.
+
+Goals, levels and faults, after the stop
+----------------------------------------
+
+Three checks that had never reported at two lanes were then run on p20 with ``--only`` and an out folder of their own, at eight jobs with the machine to themselves. The first try with ``--only goals,levels,faults`` showed that the goals check takes its figures from the checks that measure them, and gave levels and faults:
+
+.. code-block:: text
+
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+
+``--only bench,placement,goals`` then took 8 minutes:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 451 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... bench_block_cycles=712 ... bench_cold_block_cycles=747 die_area_um2=95058 core_area_um2=92359 cell_area_um2=49055
+
+So the goals hold on p20: 712 and 747 cycles against 752, and a die of 95,058 um2 against at most 95,060. These are partial runs, not part of the whole run's verdict.
 
 Where the time went
 -------------------

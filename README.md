@@ -4,7 +4,7 @@ Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder
 
 ![Routed layout of isp_top (p20)](doc/images/routed_small.png)
 
-**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for two reasons only: the inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules), and the block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). The figures below come from layout p20, which `make final` builds from the files of commit 3c12768 (the RTL of 21a0476 in the frozen outline, run record r28), unless a run is named. No whole run of the sign-off command at two lanes has reached its end. The command runs its layout sessions one after another, and on this machine the chain of them takes about 6.5 hours and the whole run 6.5 to 7.5 hours, longer than a working session can give it before it lands (run records r27 and r29). The whole run r29 on p20 was stopped after 4.1 hours with 15 checks reported: 13 passed, among them rtl, and two had nothing to judge. Every check that has reported in a whole run passed on p18 (r21, r22) or p20 (r29), and the routing check passed on p18 alone. The project's own checks pass on p20. The pending list (`signoff/pending`) is empty, and what stays open is the whole run itself; the run records are in `runs/`.
+**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for two reasons only: the inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules), and the block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). The figures below come from layout p20, which `make final` builds from the files of commit 3c12768 (the RTL of 21a0476 in the frozen outline, run record r28), unless a run is named. No whole run of the sign-off command at two lanes has reached its end. The command runs its layout sessions one after another, and on this machine the chain of them takes about 6.5 hours and the whole run 6.5 to 7.5 hours, longer than a working session can give it before it lands (run records r27 and r29). The whole run r29 on p20 was stopped after 4.1 hours with 15 checks reported: 13 passed, among them rtl, and two had nothing to judge. Run alone after it, the goals check passed on p20 (712 and 747 cycles against 752, a die of 95,058 um2 against 95,060), and levels and faults had nothing to judge. Every check that has reported in a whole run passed on p18 (r21, r22) or p20 (r29), and the routing check passed on p18 alone. The project's own checks pass on p20. The pending list (`signoff/pending`) is empty, and what stays open is the whole run itself; the run records are in `runs/`.
 
 ## Targets and results
 
