@@ -173,7 +173,7 @@ Each reset port is sampled by its own domain's clock through a two-flop synchron
 A start from power-up goes as follows.
 
 1. Run both clocks, and hold ``scan_en`` and ``scan_mode`` low.
-2. Assert ``rst_n`` and ``presetn`` for at least 6 cycles of their clocks, then release them in either order. During the resets ``smp_ready``, ``job_ready`` and ``res_valid`` are low, and ``apb_pready`` is low while ``presetn`` is in effect.
+2. Assert ``rst_n`` and ``presetn`` together and hold both for at least 6 ``pclk`` cycles (60 ns), then release them in either order. During the resets ``smp_ready``, ``job_ready`` and ``res_valid`` are low, and ``apb_pready`` is low while ``presetn`` is in effect.
 3. Sample regions can be sent as soon as ``smp_ready`` rises. Region 0 is filled first.
 4. Write the 64 RATE entries, then CTRL.COMMIT = 1, and poll STATUS until COMMIT_PENDING is 0 and TABLE_VALID is 1.
 5. ``job_ready`` rises once the table is valid, and jobs can be sent.

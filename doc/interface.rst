@@ -133,7 +133,7 @@ Ports
 
 For scan shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. With ``scan_mode`` high a reset skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the port, so the shift mode's constraints hold both reset ports inactive and do not time that path.
 
-Every input port goes straight into a flip-flop and every output comes straight from one. Two inputs reach their flip-flops through one level of logic: ``res_ready`` is the load enable of the result registers, because a beat that has been offered must stay until it is taken, and the APB inputs pass the address decode into the read-data and error registers, because the slave has no wait states. A transfer on a valid/ready interface happens in a cycle where both are high. Ready is a register output and never depends combinationally on valid.
+Every input port goes straight into a flip-flop and every output comes straight from one. Two inputs reach their flip-flops through one level of logic: ``res_ready`` is the load enable of the result registers, because a beat that has been offered must stay until it is taken, and the APB inputs pass the address decode into the read-data and error registers, because the slave has no wait states. A transfer on a valid/ready interface happens in a cycle where both are high. Once ``smp_valid`` or ``job_valid`` is high, the source holds it and its data until the beat is taken. Ready is a register output and never depends combinationally on valid.
 
 Sample beats
 ------------
@@ -190,7 +190,7 @@ A job is two beats on ``job_data``. Beat 0:
 
 Beat 1 holds eight candidates. Candidate ``k`` is in bits ``[8*k+7:8*k]``: bits ``[8*k+6:8*k]`` are the mode (0 planar, 1 DC, 2 to 66 angular) and bit ``8*k+7`` the split (0 horizontal, 1 vertical). Candidates ``k >= N`` are ignored.
 
-A job is malformed if its size is 6 or 7, its count is 0 or above 8, a candidate below N has a mode above 66, or the block does not fit in the region (``x0 + width > 64`` or ``y0 + height > 64``). A malformed job is not evaluated. It waits for its region like any other job and then gives a header-only error result, and its release flag is honoured.
+A job is malformed if its size is 6 or 7, its count is 0 or above 8, a candidate below N has a mode above 66, or the block does not fit in the region (``x0 + width > 64`` or ``y0 + height > 64``). A malformed job is not evaluated. It waits for its region like any other job and then gives a header-only error result, and its release flag is honoured. Its header is taken within 136 cycles, the bound of a block of one candidate and two strips, counted as in the specification, section *Pipeline and timing*.
 
 ``job_ready`` is low during a core reset, while the active rate table is not valid, and while the queue of two jobs is full.
 
@@ -236,7 +236,7 @@ A result is one header beat followed by ``nw`` level beats and ``nw`` reconstruc
 
 An error result carries the tag, error = 1, the size and QpY as received and a cost of all ones. Its other fields are 0 and no beats follow it.
 
-Value ``j`` of a payload beat is in ``res_data[16*j+15:16*j]``. Levels are 16-bit two's complement and reconstructed samples are zero-extended from 10 bits. The payload is ordered strip by strip. A strip of ``Ws x Hs`` samples has ``B = Ws*Hs/16`` beats. Within a strip, level beat ``b`` holds the coefficients in column-major order (value ``j`` is the coefficient at column ``(16*b + j) / Hs`` and row ``(16*b + j) % Hs``). Reconstruction beat ``b`` holds the samples in raster order (value ``j`` is at ``x = (16*b + j) % Ws``, ``y = (16*b + j) / Ws`` from the strip's top-left corner).
+Value ``j`` of a payload beat is in ``res_data[16*j+15:16*j]``. Levels are 16-bit two's complement and reconstructed samples are zero-extended from 10 bits. The ``nw`` level beats come first, strip by strip, followed by the ``nw`` reconstruction beats in the same strip order. A strip of ``Ws x Hs`` samples has ``B = Ws*Hs/16`` beats. Within a strip, level beat ``b`` holds the coefficients in column-major order (value ``j`` is the coefficient at column ``(16*b + j) / Hs`` and row ``(16*b + j) % Hs``). Reconstruction beat ``b`` holds the samples in raster order (value ``j`` is at ``x = (16*b + j) % Ws``, ``y = (16*b + j) / Ws`` from the strip's top-left corner).
 
 For example, a 16x16 block with a horizontal split has four 16x4 strips with four beats each. Level beat 0 of strip 0 holds columns 0 to 3 of the coefficients, four values a column, and reconstruction beat 0 holds row 0 of the strip.
 
@@ -295,14 +295,14 @@ The APB slave has no wait states. Registers change in the access phase (``apb_ps
 
 The ``clk`` bits reach STATUS through two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles. They are levels and never pulses.
 
-PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not 0, a write to STATUS or ID, a write to RATE while COMMIT_PENDING is 1, and a write of COMMIT = 1 while COMMIT_PENDING is 1. Read data is 0 on an error and on writes. Outside the access phase of a transfer, ``apb_prdata`` and ``apb_pslverr`` are 0.
+PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not 0, a write to STATUS or ID, a write to RATE while COMMIT_PENDING is 1, and a write of COMMIT = 1 while COMMIT_PENDING is 1. Read data is 0 on an error and on writes. Outside the access phase of a transfer, ``apb_prdata`` and ``apb_pslverr`` are 0, except in the cycle right after an access phase, in which they still hold that transfer's values.
 
 Commit
 ------
 
 Software writes the 64 RATE entries and then writes CTRL.COMMIT = 1. The engine copies the shadow table into its active table at the next block boundary, and COMMIT_PENDING falls when the handshake is back at rest. A typical sequence is to poll STATUS until COMMIT_PENDING is 0 and TABLE_VALID is 1.
 
-A block boundary runs from the second cycle after a block's last round is over (its last done flag is in, or every lane has exited) to the cycle before the next block's first strip start. An idle engine is always at a boundary, and it copies as soon as the request has opened its root clock gate. A block's first strip start waits while the core holds a request that it has not copied. A request that has passed the core's synchronizer by the cycle before that start is therefore copied no later than that cycle, and a copy in that very cycle moves the start one cycle later. A request that arrives after it waits for the end of the block's last round. Between two blocks the boundary lasts at least four cycles, so a commit completes under back-to-back traffic.
+A block boundary runs from the second cycle after a block's last round is over (its last done flag is in, or every lane has exited) to the cycle before the next block's first strip start. An idle engine is always at a boundary, and it copies as soon as the request has opened its root clock gate. A block's first strip start waits while the core holds a request that it has not copied. A request that has passed the core's synchronizer by the cycle before that start is therefore copied no later than that cycle, and a copy in that very cycle moves the start one cycle later. A request that arrives after it waits for the end of the block's last round. Between two blocks the boundary lasts at least four cycles, so a commit completes under back-to-back traffic. The request rises at the ``pclk`` edge that ends the CTRL write and has passed the core's synchronizer at the second or third ``clk`` edge after it.
 
 The handshake is a four-phase level handshake. The ``pclk`` side raises a request and holds it until it sees the acknowledge. The core copies the table in one cycle when it sees the request, at a block boundary, with its acknowledge low, and then raises the acknowledge. It drops the acknowledge when the request has fallen. Both signals rest low, so a reset of either side alone returns them to rest without a copy nobody asked for. The shadow table cannot change while COMMIT_PENDING is 1, because writes to it are refused.
 
@@ -351,6 +351,8 @@ When requests meet
      - As above. If the copy had already happened, it happens once more from the same shadow table.
    * - An APB reset during a commit
      - The request falls. A copy that had already happened stays, and TABLE_GEN shows it. No copy starts afterwards without a new request.
+   * - Both resets during a commit
+     - The commit either completes or is dropped, and TABLE_VALID tells which.
    * - ``res_ready`` held low across a block boundary
      - The engine goes on with the next block, and its result waits behind the current one. A lane whose best macro is still being drained is not overwritten: the next round that would write it stalls until the drain has read it.
    * - Malformed descriptor fields
