@@ -279,7 +279,7 @@ The APB slave has no wait states. Registers change in the access phase (``apb_ps
      - Meaning
    * - COMMIT_PENDING
      - ``pclk``
-     - A commit was requested and its handshake has not returned to rest
+     - A commit was requested and has not completed
    * - TABLE_VALID
      - ``clk``
      - The active table has been loaded since the last core reset
@@ -293,7 +293,7 @@ The APB slave has no wait states. Registers change in the access phase (``apb_ps
      - ``clk``
      - The core reset is active
 
-The ``clk`` bits reach STATUS through two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles. They are levels and never pulses.
+The ``clk`` bits reach STATUS through two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles. They are levels and never pulses, and the APB reset does not clear them.
 
 PSLVERR is set, and nothing changes, for an unlisted address, ``paddr[1:0]`` not 0, a write to STATUS or ID, a write to RATE while COMMIT_PENDING is 1, and a write of COMMIT = 1 while COMMIT_PENDING is 1. Read data is 0 on an error and on writes. Outside the access phase of a transfer, ``apb_prdata`` and ``apb_pslverr`` are 0, except in the cycle right after an access phase, in which they still hold that transfer's values.
 
@@ -304,12 +304,12 @@ Software writes the 64 RATE entries and then writes CTRL.COMMIT = 1. The engine 
 
 A block boundary runs from the second cycle after a block's last round is over (its last done flag is in, or every lane has exited) to the cycle before the next block's first strip start. An idle engine is always at a boundary, and it copies as soon as the request has opened its root clock gate. A block's first strip start waits while the core holds a request that it has not copied. A request that has passed the core's synchronizer by the cycle before that start is therefore copied no later than that cycle, and a copy in that very cycle moves the start one cycle later. A request that arrives after it waits for the end of the block's last round. Between two blocks the boundary lasts at least four cycles, so a commit completes under back-to-back traffic. The request rises at the ``pclk`` edge that ends the CTRL write and has passed the core's synchronizer at the second or third ``clk`` edge after it.
 
-The handshake is a four-phase level handshake. The ``pclk`` side raises a request and holds it until it sees the acknowledge. The core copies the table in one cycle when it sees the request, at a block boundary, with its acknowledge low, and then raises the acknowledge. It drops the acknowledge when the request has fallen. Both signals rest low, so a reset of either side alone returns them to rest without a copy nobody asked for. The shadow table cannot change while COMMIT_PENDING is 1, because writes to it are refused.
+The handshake is a four-phase level handshake. The ``pclk`` side raises a request and holds it until it sees the acknowledge. The core copies the table in one cycle when it sees the request, at a block boundary, with its acknowledge low, and then raises the acknowledge. It drops the acknowledge when the request has fallen. Four ``pclk`` cycles after the ``pclk`` side has seen the acknowledge fall, it reads the synchronized TABLE_VALID. If that is 1, COMMIT_PENDING falls. If it is 0, a core reset has cleared the table since the copy, and the request is raised again. An acknowledge that rises again during those four cycles, from a core that left its reset while it still saw the old request, sends the ``pclk`` side back to waiting for its fall. Both signals rest low, so a reset of either side alone returns them to rest without a copy nobody asked for. The shadow table cannot change while COMMIT_PENDING is 1, because writes to it are refused.
 
 Resets
 ------
 
-Each reset is asynchronous at its port and is synchronized into its own domain. The shortest reset pulse is 6 cycles of the domain's clock (4.45 ns for ``rst_n``, 60 ns for ``presetn``), with the clock running. It covers two synchronizer stages, two reset pipeline stages and two cycles of margin.
+Each reset is asynchronous at its port and is synchronized into its own domain. The shortest reset pulse is 6 cycles of the domain's clock (4.45 ns for ``rst_n``, 60 ns for ``presetn``), with the clock running. It covers two synchronizer stages, two reset pipeline stages and two cycles of margin. The registers of ``smp_ready``, ``job_ready``, ``res_valid`` and ``apb_pready`` take the reset from the first pipeline stage, one cycle ahead of the logic behind them, and leave it with the second. No port therefore takes a beat at an edge at which its logic is reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -348,7 +348,7 @@ When requests meet
    * - A commit during a core reset
      - The request stays up. The core copies the table after its reset ends, then TABLE_VALID rises and ``job_ready`` follows.
    * - A core reset during a commit
-     - As above. If the copy had already happened, it happens once more from the same shadow table.
+     - As above. If the copy had already happened, it happens once more from the same shadow table, and COMMIT_PENDING falls after that copy. A core reset in the last three ``pclk`` cycles before COMMIT_PENDING falls has not yet passed the status synchronizer, so it counts as a reset after the commit. STATUS then shows COMMIT_PENDING 0 and, up to three cycles later, TABLE_VALID 0.
    * - An APB reset during a commit
      - The request falls. A copy that had already happened stays, and TABLE_GEN shows it. No copy starts afterwards without a new request.
    * - Both resets during a commit

@@ -7,6 +7,7 @@
 module isp_apb_regs import isp_pkg::*; (
   input  logic pclk,
   input  logic rst,
+  input  logic port_rst,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -90,10 +91,18 @@ module isp_apb_regs import isp_pkg::*; (
     end
   end
 
+  // Ready
+  always_ff @(posedge pclk) begin
+    if (port_rst) begin
+      apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= 1'b1;
+    end
+  end
+
   // Decision, normally in the setup phase
   always_ff @(posedge pclk) begin
     if (rst) begin
-      apb_pready <= 1'b0;
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
       decided <= 1'b0;
@@ -101,7 +110,6 @@ module isp_apb_regs import isp_pkg::*; (
       rate_write_q <= 1'b0;
       rate_index_q <= '0;
     end else begin
-      apb_pready <= 1'b1;
       decided <= decide | (decided & ~transfer_end);
       commit_write_q <= decide & apb_pwrite & select_ctrl & apb_pwdata[0] & ~access_error;
       rate_write_q <= decide & apb_pwrite & select_rate & ~access_error;

@@ -9,14 +9,18 @@ module isp_clock_reset import isp_pkg::*; (
   input  logic scan_en,
   input  logic engine_busy,
   output logic core_rst,
+  output logic core_port_rst,
   output logic apb_rst,
+  output logic apb_port_rst,
   output logic clk_core,
   output logic core_clock_on
 );
 
   logic core_reset_released;
+  logic core_reset_early;
   logic core_reset_pipe;
   logic apb_reset_released;
+  logic apb_reset_early;
   logic apb_reset_pipe;
   logic busy_q;
   logic root_open_q;
@@ -29,11 +33,15 @@ module isp_clock_reset import isp_pkg::*; (
     .q(core_reset_released)
   );
 
+  // The port flops see the reset from the first stage, a cycle ahead of the logic behind them, and
+  // leave it with the second, so no port takes a beat at an edge at which that logic is reset.
   always_ff @(posedge clk) begin
-    core_reset_pipe <= ~core_reset_released;
+    core_reset_early <= ~core_reset_released;
+    core_reset_pipe <= core_reset_early;
   end
 
   assign core_rst = scan_mode ? ~rst_n : core_reset_pipe;
+  assign core_port_rst = scan_mode ? ~rst_n : (core_reset_early | core_reset_pipe);
 
   // APB reset
   isp_sync u_apb_reset_sync (
@@ -44,10 +52,12 @@ module isp_clock_reset import isp_pkg::*; (
   );
 
   always_ff @(posedge pclk) begin
-    apb_reset_pipe <= ~apb_reset_released;
+    apb_reset_early <= ~apb_reset_released;
+    apb_reset_pipe <= apb_reset_early;
   end
 
   assign apb_rst = scan_mode ? ~presetn : apb_reset_pipe;
+  assign apb_port_rst = scan_mode ? ~presetn : (apb_reset_early | apb_reset_pipe);
 
   // Root gate
   always_ff @(posedge clk) begin

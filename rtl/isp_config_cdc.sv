@@ -1,7 +1,11 @@
 // Commit handshake between the APB side and the core, and the status levels back to APB.
 // A four-phase level handshake carries the request. The core copies the shadow table once per
 // rising request, at a block boundary, and holds the acknowledge high until the request falls.
-// Either reset alone only lowers its own side, so no copy is made without a request.
+// When the acknowledge has fallen, the APB side waits a few cycles and then checks the synchronized
+// TABLE_VALID. A core reset after the copy clears it, and the request is then raised once more, so a
+// commit that was pending when the core reset came completes after it. The synchronizers of the
+// other domain's levels have no reset of their own, so either side reads the true level at once
+// after its own reset.
 
 module isp_config_cdc import isp_pkg::*; (
   input  logic pclk,
@@ -24,6 +28,16 @@ module isp_config_cdc import isp_pkg::*; (
   output logic commit_busy
 );
 
+  typedef enum logic [1:0] {
+    COMMIT_REST,
+    COMMIT_REQUEST,
+    COMMIT_ACKNOWLEDGED,
+    COMMIT_CHECK
+  } commit_state_t;
+
+  commit_state_t commit_state;
+  commit_state_t commit_state_next;
+  logic [1:0] check_count;
   logic commit_req;
   logic ack_sync;
   logic req_sync;
@@ -34,26 +48,14 @@ module isp_config_cdc import isp_pkg::*; (
   // APB side
   isp_sync u_ack_sync (
     .clk(pclk),
-    .rst(apb_rst),
+    .rst(1'b0),
     .d(commit_ack),
     .q(ack_sync)
   );
 
-  always_ff @(posedge pclk) begin
-    if (apb_rst) begin
-      commit_req <= 1'b0;
-    end else if (ack_sync) begin
-      commit_req <= 1'b0;
-    end else if (commit_request & ~commit_pending) begin
-      commit_req <= 1'b1;
-    end
-  end
-
-  assign commit_pending = commit_req | ack_sync;
-
   isp_sync #(.WIDTH(4)) u_status_sync (
     .clk(pclk),
-    .rst(apb_rst),
+    .rst(1'b0),
     .d({core_rst, busy_q, table_gen, table_valid}),
     .q(status_sync)
   );
@@ -63,10 +65,60 @@ module isp_config_cdc import isp_pkg::*; (
   assign status_engine_busy = status_sync[2];
   assign status_core_in_reset = status_sync[3];
 
+  // The check waits four cycles after the acknowledge has fallen. By then TABLE_VALID has passed
+  // its synchronizer, and so has a second acknowledge from a core that left its reset while it
+  // still saw the old request.
+  always_comb begin
+    commit_state_next = commit_state;
+    case (commit_state)
+      COMMIT_REST: begin
+        if (commit_request & ~commit_pending) begin
+          commit_state_next = COMMIT_REQUEST;
+        end
+      end
+      COMMIT_REQUEST: begin
+        if (ack_sync) begin
+          commit_state_next = COMMIT_ACKNOWLEDGED;
+        end
+      end
+      COMMIT_ACKNOWLEDGED: begin
+        if (!ack_sync) begin
+          commit_state_next = COMMIT_CHECK;
+        end
+      end
+      default: begin
+        if (ack_sync) begin
+          commit_state_next = COMMIT_ACKNOWLEDGED;
+        end else if (check_count == 2'd3) begin
+          commit_state_next = status_table_valid ? COMMIT_REST : COMMIT_REQUEST;
+        end
+      end
+    endcase
+  end
+
+  // The request crosses to the core, so it has a flop of its own.
+  always_ff @(posedge pclk) begin
+    if (apb_rst) begin
+      commit_state <= COMMIT_REST;
+      commit_req <= 1'b0;
+      check_count <= '0;
+    end else begin
+      commit_state <= commit_state_next;
+      commit_req <= commit_state_next == COMMIT_REQUEST;
+      if (commit_state == COMMIT_CHECK) begin
+        check_count <= check_count + 2'd1;
+      end else begin
+        check_count <= '0;
+      end
+    end
+  end
+
+  assign commit_pending = commit_state != COMMIT_REST || ack_sync;
+
   // Core side
   isp_sync u_req_sync (
     .clk(clk_front),
-    .rst(core_rst),
+    .rst(1'b0),
     .d(commit_req),
     .q(req_sync)
   );

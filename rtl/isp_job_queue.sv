@@ -7,6 +7,7 @@ module isp_job_queue import isp_pkg::*; (
   input  logic clk_front,
   input  logic clk_core,
   input  logic rst,
+  input  logic port_rst,
   input  logic table_valid,
   input  logic job_valid,
   output logic job_ready,
@@ -132,7 +133,7 @@ module isp_job_queue import isp_pkg::*; (
   assign held_beats = {complete_jobs, 1'b0} + {2'b00, second_beat_next} + {2'b00, job_ready};
 
   always_ff @(posedge clk_front) begin
-    if (rst) begin
+    if (port_rst) begin
       job_ready <= 1'b0;
     end else begin
       job_ready <= table_valid & (held_beats < 3'd4);

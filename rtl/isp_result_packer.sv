@@ -7,6 +7,7 @@ module isp_result_packer import isp_pkg::*; (
   input  logic clk_core,
   input  logic clk_front,
   input  logic rst,
+  input  logic port_rst,
   input  logic result_valid,
   output logic result_ready,
   input  logic result_error,
@@ -192,7 +193,7 @@ module isp_result_packer import isp_pkg::*; (
   // An offered beat stays until it is taken, so res_ready has to reach the load enables of these
   // registers and the skid valid bit. It drives nothing else.
   always_ff @(posedge clk_front) begin
-    if (rst) begin
+    if (port_rst) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= (res_valid && !taken) || load_from_skid || load_from_push;

@@ -8,6 +8,7 @@ module isp_sample_loader import isp_pkg::*; (
   input  logic clk_front,
   input  logic clk_core,
   input  logic rst,
+  input  logic port_rst,
   input  logic smp_valid,
   output logic smp_ready,
   input  logic [127:0] smp_data,
@@ -119,7 +120,7 @@ module isp_sample_loader import isp_pkg::*; (
   assign ingress_count = write_pointer_next - read_pointer + {2'b00, smp_ready};
 
   always_ff @(posedge clk_front) begin
-    if (rst) begin
+    if (port_rst) begin
       smp_ready <= 1'b0;
     end else begin
       smp_ready <= target_open & (ingress_count < 3'd4);

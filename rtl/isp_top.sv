@@ -39,7 +39,9 @@ module isp_top import isp_pkg::*; (
   // clocks and resets
   logic clk_core;
   logic core_rst;
+  logic core_port_rst;
   logic apb_rst;
+  logic apb_port_rst;
   logic core_clock_on;
   logic engine_busy;
 
@@ -52,7 +54,9 @@ module isp_top import isp_pkg::*; (
     .scan_en(scan_en),
     .engine_busy(engine_busy),
     .core_rst(core_rst),
+    .core_port_rst(core_port_rst),
     .apb_rst(apb_rst),
+    .apb_port_rst(apb_port_rst),
     .clk_core(clk_core),
     .core_clock_on(core_clock_on)
   );
@@ -74,6 +78,7 @@ module isp_top import isp_pkg::*; (
   isp_apb_regs u_apb_regs (
     .pclk(pclk),
     .rst(apb_rst),
+    .port_rst(apb_port_rst),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -134,6 +139,7 @@ module isp_top import isp_pkg::*; (
     .clk_front(clk),
     .clk_core(clk_core),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .table_valid(table_valid),
     .job_valid(job_valid),
     .job_ready(job_ready),
@@ -159,6 +165,7 @@ module isp_top import isp_pkg::*; (
     .clk_front(clk),
     .clk_core(clk_core),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .smp_valid(smp_valid),
     .smp_ready(smp_ready),
     .smp_data(smp_data),
@@ -341,6 +348,7 @@ module isp_top import isp_pkg::*; (
     .clk_core(clk_core),
     .clk_front(clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_error(result_error),

@@ -557,6 +557,46 @@ module isp_tb;
     end
   end
 
+  // Reset chains
+  // Each reset passes two synchronizer flops and two pipeline stages, and the second stage resets
+  // the logic at the next edge. The ports must be low going into every such edge, so nothing is
+  // taken, and coming out of it, so they leave their reset no earlier than the logic behind them.
+  logic [1:0] core_chain_sync = 2'b11;
+  logic [1:0] core_chain_stages = 2'b00;
+  logic core_logic_was_reset = 1'b0;
+  logic [1:0] apb_chain_sync = 2'b11;
+  logic [1:0] apb_chain_stages = 2'b00;
+  logic apb_logic_was_reset = 1'b0;
+
+  always @(posedge clk) begin
+    core_chain_sync <= {core_chain_sync[0], rst_n};
+    core_chain_stages <= {core_chain_stages[0], ~core_chain_sync[1]};
+    core_logic_was_reset <= core_chain_stages[1];
+  end
+
+  always @(negedge clk) begin
+    if (!scan_mode && (core_chain_stages[1] || core_logic_was_reset) &&
+        (smp_ready !== 1'b0 || job_ready !== 1'b0 || res_valid !== 1'b0)) begin
+      fail($sformatf("smp_ready %b job_ready %b res_valid %b %s a clk edge at which the core logic is reset", smp_ready,
+                     job_ready, res_valid, core_chain_stages[1] ? "going into" : "coming out of"));
+      $error("core port active while its logic is reset");
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_chain_sync <= {apb_chain_sync[0], presetn};
+    apb_chain_stages <= {apb_chain_stages[0], ~apb_chain_sync[1]};
+    apb_logic_was_reset <= apb_chain_stages[1];
+  end
+
+  always @(negedge pclk) begin
+    if (!scan_mode && (apb_chain_stages[1] || apb_logic_was_reset) && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b %s a pclk edge at which the APB logic is reset", apb_pready,
+                     apb_chain_stages[1] ? "going into" : "coming out of"));
+      $error("apb_pready active while its logic is reset");
+    end
+  end
+
   // watchdog
   localparam int STALL_LIMIT = 30000;
   // Cycles of the apb run's cold block at two lanes, from the plan's cold-block steps
@@ -1485,6 +1525,14 @@ module isp_tb;
     run_lane_case(LANE_CASE_DRAIN);
   endtask
 
+  // core reset sweep
+  localparam real SWEEP_SPAN_NS = 140.0;
+  localparam int SWEEP_READ_LIMIT = 400;
+  // clk bits reach STATUS up to three pclk cycles late
+  localparam real STATUS_LAG_NS = 30.0;
+  int sweep_repeated = 0;
+  int sweep_unseen = 0;
+
   // core reset
   task automatic run_core_reset();
     int image;
@@ -1595,6 +1643,154 @@ module isp_tb;
       add_any_block(image, 1'b0);
       add_any_block(image, 1'b1);
       wait_drained();
+    end
+
+    // reset swept across every phase of a commit on an idle engine
+    wait_cycles(100);
+    for (real offset = 0.0; offset < SWEEP_SPAN_NS; offset += 1.5 * clk_period) begin
+      commit_with_core_reset(offset);
+    end
+    note($sformatf("core reset swept over a commit: %0d offsets copied again, %0d too late for the APB side to see",
+                   sweep_repeated, sweep_unseen));
+    image = add_image(IMAGE_NATURAL);
+    add_any_block(image, 1'b1);
+    wait_drained();
+  endtask
+
+  // Core reset during a commit
+  task automatic commit_with_core_reset(input real offset);
+    logic [31:0] previous;
+    logic [31:0] status;
+    logic [31:0] seen[$];
+    realtime setup_end[$];
+    realtime commit_edge;
+    realtime fall;
+    realtime acted;
+    realtime copy_seen;
+    real half_period;
+    real phase;
+    bit reset_done;
+    bit pending_after;
+    bit pending_late;
+    int index;
+    string reads;
+
+    // a few shadow entries
+    for (int i = 0; i < 3; i++) begin
+      index = random_below(64);
+      shadow_table[index] = 12'(random_below(4096));
+      apb_write(ADDRESS_RATE + 12'(4 * index), {20'h0, shadow_table[index]});
+    end
+    read_status(previous);
+
+    // CTRL write
+    job_ready_forbidden = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDRESS_CTRL;
+    apb_pwdata = 32'h1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail("CTRL write before the core reset was refused");
+    end
+    @(posedge pclk);
+    commit_edge = $realtime;
+
+    // Core reset at the offset, moved at least a quarter of a half period away from clk edges
+    reset_done = 1'b0;
+    fork
+      begin
+        half_period = clk_period / 2.0;
+        fall = commit_edge + offset;
+        phase = fall / half_period - $floor(fall / half_period);
+        if (phase < 0.25) begin
+          fall += (0.25 - phase) * half_period;
+        end else if (phase > 0.75) begin
+          fall += (1.25 - phase) * half_period;
+        end
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        load_count = 0;
+
+        // first edge at which the logic is reset
+        wait (core_chain_stages[1]);
+        @(posedge clk);
+        acted = $realtime;
+        #(fall + 8 * clk_period - $realtime);
+        rst_n = 1'b1;
+        reset_done = 1'b1;
+      end
+    join_none
+
+    // STATUS reads back to back, until COMMIT_PENDING is 0 after the reset
+    for (int read = 0; read < SWEEP_READ_LIMIT; read++) begin
+      @(negedge pclk);
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDRESS_STATUS;
+      apb_pwdata = main_random.next();
+      @(posedge pclk);
+      setup_end.push_back($realtime);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+        fail("STATUS read during a commit was refused");
+      end
+      seen.push_back(apb_prdata);
+      if (reset_done && setup_end[read] > acted + STATUS_LAG_NS && !apb_prdata[STATUS_COMMIT_PENDING]) begin
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(posedge pclk);
+    read_status(status);
+
+    // what the reads saw
+    copy_seen = acted;
+    pending_after = 1'b0;
+    pending_late = 1'b0;
+    reads = "";
+    foreach (seen[i]) begin
+      reads = {reads, $sformatf(" %02h", seen[i][4:0])};
+      if (seen[i][STATUS_TABLE_VALID] && seen[i][STATUS_TABLE_GEN] != previous[STATUS_TABLE_GEN] && setup_end[i] < copy_seen) begin
+        copy_seen = setup_end[i];
+      end
+      if (seen[i][STATUS_COMMIT_PENDING] && setup_end[i] > acted) begin
+        pending_after = 1'b1;
+        pending_late |= setup_end[i] > acted + STATUS_LAG_NS;
+      end
+    end
+    for (int waited = 0; waited < 100 && job_ready !== 1'b1; waited++) begin
+      @(negedge clk);
+    end
+
+    if (seen[seen.size() - 1][STATUS_COMMIT_PENDING]) begin
+      fail($sformatf("COMMIT_PENDING never fell after a core reset %0.2f ns into a commit", offset));
+    end
+    if (status[STATUS_TABLE_VALID] !== status[STATUS_TABLE_GEN]) begin
+      fail($sformatf("STATUS %h after a core reset %0.2f ns into a commit: the table was copied twice", status, offset));
+    end
+
+    // The APB side can miss a reset acting over three pclk cycles after the copy was seen and under three before COMMIT_PENDING fell.
+    if (pending_late || (pending_after && copy_seen + STATUS_LAG_NS >= acted)) begin
+      sweep_repeated++;
+      if (status[2:1] !== 2'b11 || job_ready !== 1'b1) begin
+        fail($sformatf("STATUS %h, job_ready %b: commit pending at a core reset %0.2f ns after CTRL not copied again, reads%s",
+                       status, job_ready, offset, reads));
+      end
+    end else if (pending_after) begin
+      sweep_unseen++;
+    end
+
+    if (status[STATUS_TABLE_VALID]) begin
+      set_active(shadow_table);
+    end else begin
+      commit_and_wait();
     end
   endtask
 
@@ -1727,6 +1923,24 @@ module isp_tb;
     image = add_image(IMAGE_NATURAL);
     add_random_block(image, 1'b1, SIZE_16X16, 8);
     wait_drained();
+
+    // STATUS read in the first cycle after an APB reset, at both table generations
+    for (int generation = 1; generation >= 0; generation--) begin
+      read_status(previous);
+      if (previous[STATUS_TABLE_GEN] != generation) begin
+        commit_and_wait();
+      end
+      wait_cycles(100);
+      read_status(previous);
+      if (previous !== {29'h0, 1'(generation), 2'b10}) begin
+        fail($sformatf("STATUS %h on an idle engine before the APB reset", previous));
+      end
+      apb_reset_pulse(generation == 1 ? 9 : 6);
+      read_status(status);
+      if (status !== previous) begin
+        fail($sformatf("STATUS %h in the first access after an APB reset, expected %h", status, previous));
+      end
+    end
   endtask
 
   // Cost of a job's candidates by the model, with the table now active
