@@ -6,6 +6,21 @@
 # Hold waits for the tree.
 
 estimate_parasitics -placement
+
+# Staged setup repair
+# Where the design misses by over a tenth of the period, one repair call
+# judges the target out of reach and takes few steps (layout p21 kept
+# -316 ps). The target is therefore brought in from the worst slack in steps
+# of 4 % of the period, and the last call aims at the period itself. The
+# clock's period comes in seconds, the slack in ps.
+set period [expr {1e12 * [[lindex [get_clocks clk] 0] period]}]
+set step [expr {0.04 * $period}]
+set target [expr {$step * ceil([sta::worst_slack -max] / $step + 1)}]
+while {$target < 0} {
+    repair_timing -setup -setup_margin $target -repair_tns 100
+    puts [format "Setup repair: target %.1f ps, worst slack %.1f ps" $target [sta::worst_slack -max]]
+    set target [expr {$target + $step}]
+}
 repair_timing -setup -repair_tns 100
 
 # Port buffers

@@ -19,7 +19,8 @@ PIN_SIDES = {
     "east": ("res_",),
     "south": ("apb_", "pclk", "presetn", "scan_"),
 }
-THROUGH_CELLS = re.compile(r"^(BUF|HB|INV)")
+# Setup repair can also put a clock inverter (CKINVDC) on a data net.
+THROUGH_CELLS = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 
 
 def platform_lefs():
