@@ -176,7 +176,7 @@ picture:
 	ls -l $(PICTURE_DIR)/*.png
 
 # Routed layout pictures, at 0.3 um a pixel for reading and a small copy for
-# the README; doc/images/routed.png and routed_small.png are these from run p20
+# the README; doc/images/routed.png and routed_small.png are these from run p22
 routed-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/routed.png RESOLUTION=0.3 \
 		openroad -exit -no_init scripts/picture.tcl
