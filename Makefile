@@ -258,10 +258,12 @@ test-equiv:
 
 # The RTL after the freeze against the frozen RTL, module by module, for the
 # modules whose change keeps their function. Files that did not change are not
-# compared, and the block control's change of function has its own tests (r23).
+# compared. The changes of function, in the block control (r23) and in the
+# reset and commit logic (r31), have their own tests.
 FROZEN_RTL ?= cb6d86d
 RTL_CHANGED ?= isp_xform_short isp_transpose isp_xform_long
-RTL_FIXED ?= isp_block_ctrl
+RTL_FIXED ?= isp_block_ctrl isp_apb_regs isp_clock_reset isp_config_cdc isp_job_queue \
+	isp_result_packer isp_sample_loader isp_top
 RTL_EQUIV_DIR = $(BUILD)/rtl_equiv
 
 $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv: FORCE

@@ -561,6 +561,7 @@ module isp_tb;
   // Each reset passes two synchronizer flops and two pipeline stages, and the second stage resets
   // the logic at the next edge. The ports must be low going into every such edge, so nothing is
   // taken, and coming out of it, so they leave their reset no earlier than the logic behind them.
+  // An edge in scan mode is not counted, because the reset ports then bypass the chain.
   logic [1:0] core_chain_sync = 2'b11;
   logic [1:0] core_chain_stages = 2'b00;
   logic core_logic_was_reset = 1'b0;
@@ -571,7 +572,7 @@ module isp_tb;
   always @(posedge clk) begin
     core_chain_sync <= {core_chain_sync[0], rst_n};
     core_chain_stages <= {core_chain_stages[0], ~core_chain_sync[1]};
-    core_logic_was_reset <= core_chain_stages[1];
+    core_logic_was_reset <= core_chain_stages[1] && !scan_mode;
   end
 
   always @(negedge clk) begin
@@ -586,7 +587,7 @@ module isp_tb;
   always @(posedge pclk) begin
     apb_chain_sync <= {apb_chain_sync[0], presetn};
     apb_chain_stages <= {apb_chain_stages[0], ~apb_chain_sync[1]};
-    apb_logic_was_reset <= apb_chain_stages[1];
+    apb_logic_was_reset <= apb_chain_stages[1] && !scan_mode;
   end
 
   always @(negedge pclk) begin
