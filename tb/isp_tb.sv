@@ -561,18 +561,21 @@ module isp_tb;
   // Each reset passes two synchronizer flops and two pipeline stages, and the second stage resets
   // the logic at the next edge. The ports must be low going into every such edge, so nothing is
   // taken, and coming out of it, so they leave their reset no earlier than the logic behind them.
-  // An edge in scan mode is not counted, because the reset ports then bypass the chain.
+  // An edge in scan mode is not counted, because the reset ports then bypass the chain. scan_mode
+  // is taken at the falling edge before, since the runs may change it at a rising one.
   logic [1:0] core_chain_sync = 2'b11;
   logic [1:0] core_chain_stages = 2'b00;
   logic core_logic_was_reset = 1'b0;
+  logic core_scan_mode_q = 1'b0;
   logic [1:0] apb_chain_sync = 2'b11;
   logic [1:0] apb_chain_stages = 2'b00;
   logic apb_logic_was_reset = 1'b0;
+  logic apb_scan_mode_q = 1'b0;
 
   always @(posedge clk) begin
     core_chain_sync <= {core_chain_sync[0], rst_n};
     core_chain_stages <= {core_chain_stages[0], ~core_chain_sync[1]};
-    core_logic_was_reset <= core_chain_stages[1] && !scan_mode;
+    core_logic_was_reset <= core_chain_stages[1] && !core_scan_mode_q;
   end
 
   always @(negedge clk) begin
@@ -582,12 +585,13 @@ module isp_tb;
                      job_ready, res_valid, core_chain_stages[1] ? "going into" : "coming out of"));
       $error("core port active while its logic is reset");
     end
+    core_scan_mode_q <= scan_mode;
   end
 
   always @(posedge pclk) begin
     apb_chain_sync <= {apb_chain_sync[0], presetn};
     apb_chain_stages <= {apb_chain_stages[0], ~apb_chain_sync[1]};
-    apb_logic_was_reset <= apb_chain_stages[1] && !scan_mode;
+    apb_logic_was_reset <= apb_chain_stages[1] && !apb_scan_mode_q;
   end
 
   always @(negedge pclk) begin
@@ -596,6 +600,7 @@ module isp_tb;
                      apb_chain_stages[1] ? "going into" : "coming out of"));
       $error("apb_pready active while its logic is reset");
     end
+    apb_scan_mode_q <= scan_mode;
   end
 
   // watchdog
