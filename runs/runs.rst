@@ -325,3 +325,25 @@ Runs
      - 0
      - 53,245
      - r28, r29, r30
+   * - p21
+     - b82cbbd (RTL of the reset mend, flow of p20)
+     - detailed routing, GDS, views, the project's own checks
+     - 289,792
+     - +6.0 (placed -316.0)
+     - 0
+     - 0 violations
+     - not read
+     - 0
+     - 53,544
+     - r31
+   * - p22
+     - 8e79288 (staged setup repair at placement)
+     - detailed routing, GDS, views, the project's own checks; 18 of the sign-off command's checks in groups with ``--only``, all passed but crossings (r31)
+     - 289,792
+     - +0.35 (placed -23.3, global route +5.5)
+     - 0
+     - +9.14 ps
+     - 108 edges over adjusted capacity, none short of tracks
+     - 0
+     - 53,544
+     - r31

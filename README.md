@@ -2,9 +2,9 @@
 
 Cacoxenite-ISP is the intra sub-partition (ISP) search engine of our VVC encoder core. For each luma block it receives up to eight candidates (a prediction mode with a split direction), runs each one through prediction, forward transform, quantization, inverse transform and reconstruction strip by strip, and returns the candidate with the lowest rate-distortion cost together with its levels and reconstruction. It is implemented as one flat ASAP7 block at 1.35 GHz with its SRAM macros. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the prediction process in `doc/prediction.rst`, and the notes for chip integration in `doc/integration.rst`.
 
-![Routed layout of isp_top (p20)](doc/images/routed_small.png)
+![Routed layout of isp_top (p22)](doc/images/routed_small.png)
 
-**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for two reasons only: the inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules), and the block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). The figures below come from layout p20, which `make final` builds from the files of commit 3c12768 (the RTL of 21a0476 in the frozen outline, run record r28), unless a run is named. No whole run of the sign-off command at two lanes has reached its end. The command runs its layout sessions one after another, and on this machine the chain of them takes about 6.5 hours and the whole run 6.5 to 7.5 hours, longer than a working session can give it before it lands (run records r27 and r29). The whole run r29 on p20 was stopped after 4.1 hours with 15 checks reported: 13 passed, among them rtl, and two had nothing to judge. Run alone after it, the goals check passed on p20 (712 and 747 cycles against 752, a die of 95,058 um2 against 95,060), and levels and faults had nothing to judge. Every check that has reported in a whole run passed on p18 (r21, r22) or p20 (r29), and the routing check passed on p18 alone. The project's own checks pass on p20. The pending list (`signoff/pending`) is empty, and what stays open is the whole run itself; the run records are in `runs/`.
+**Status: not signed off.** Two lanes are implemented (`LANES = 2`), the accepted lane count nearest the 80,000-cell estimate (see the plan, *Lane count and size*). The RTL was frozen at two lanes at commit cb6d86d and changed after the freeze for three reasons only. The inner dimensions of three transform arrays are packed, so that the sign-off rtl check pairs their registers by name (run record r26, proved equal to the frozen modules). The block controller sends a late job's references first, which keeps every block within the bound of 752 cycles (run record r23, where a directed case took 754 before). Three reset faults were mended at commit b82cbbd: a core reset late in a commit lost the commit, the first STATUS read after an APB reset showed the core's levels as 0, and the ports took a beat at the edge at which their logic was reset (run record r31). The mend went through a new layout run from synthesis, and no ECO script or patch was written for it. The figures below come from layout p22, which `make final` builds from the files of commit 8e79288, unless a run is named. No whole run of the sign-off command at two lanes has reached its end. The command runs its layout sessions one after another, and on this machine the chain of them takes about 6.5 hours and the whole run 6.5 to 7.5 hours, longer than a working session can give it before it lands (run records r27 and r29). On p22 the command's checks were run in groups with `--only`, each group with its own out folder (run record r31). Lock, design, bench, coverage, mutants, gatesim, rtl, equiv, size, rebuilt, structure, placement, electrical, parasitics, slack, corners and goals passed (746 and 747 cycles against 752, a die of 95,058 um2 against 95,060), and so did the early run on the placed design. Frozen, levels and faults had nothing to judge. The crossings check failed on the finding listed below. The clocks, sdc, constrained and exceptions checks had not reported when their run was stopped before the landing. The early run had passed sdc, constrained and exceptions on the placed design, and the own clock-arrival check stands in for clocks. Macros, grid, routing, antenna, power, ir, drc, lvs and record were not run on p22. The pending list (`signoff/pending`) holds two rows: the placed setup slack of -23.3 ps, within the -37 ps aimed for before the clock tree, and the crossings check's finding that `rst_n` reaches 1,488 `clk` registers through a redundant term that synthesis built into the scan bypass of the core reset (run record r31). The run records are in `runs/`.
 
 ## Targets and results
 
@@ -12,26 +12,26 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the RTL freez
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed setup +0.45 ps at SS with the committed constraints and the extracted SPEF (own routed check); +5.1 ps at SS and +109.5 ps at TT in the sign-off command's timing reports on p20, whose slack check had not reported at the stop; +5.9 ps at SS, +105.6 ps at TT and +153.5 ps at FF in the command's slack check on p18 | p20, r29, r21, r22 |
-| Scan shift at 100 MHz | closes | setup +381.6 ps at SS and hold +9.4 ps at FF in the sign-off command, both reset ports held inactive | r21, r22 (p18) |
-| APB clock | 100 MHz, asynchronous | met in the same runs | r21, r22 (p18) |
-| Hold at FF | closes | +5.75 ps by the own routed check; +9.4 ps in the sign-off command on p18 | p20, r21, r22 |
-| Placed setup at SS, before the clock tree | no worse than -37 ps | +8.3 ps | p20 |
+| Core clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | routed setup +0.35 ps at SS with the committed constraints and the extracted SPEF (own routed check); +6.2 ps at SS, +123.6 ps at TT and +174.2 ps at FF in the sign-off command's slack check run with `--only` on p22 | p22, r31 |
+| Scan shift at 100 MHz | closes | setup +437.1 ps at SS and hold +5.0 ps at FF in the sign-off command's slack check, both reset ports held inactive | r31 (p22) |
+| APB clock | 100 MHz, asynchronous | met in the same check | r31 (p22) |
+| Hold at FF | closes | +9.14 ps by the own routed check; +5.0 ps at FF in the same check | p22, r31 |
+| Placed setup at SS, before the clock tree | no worse than -37 ps | -23.3 ps, listed in `signoff/pending` | p22 |
 | Lanes | planned 4, accepted 2 to 5 | 2, the count in range nearest the 80,000-cell estimate | r19 |
-| Size | about 80,000 cells (estimate); planned about 300,000 at two lanes | 287,257 synthesized cells, 44,253 flip-flops (290,921 at the freeze) | p20 |
-| Block of eight 16x16 candidates | ceil(8 / 2) x 176 + 48 = 752 cycles between results | 712 cycles at the default seed; 751 over workload seeds 1 to 100; every block of every testbench run is held to the bound, and the late-job pattern that took 754 now takes at most 743 | testbench run workload, r23 |
-| The same block on an idle engine | 752, from the job to its result | 747 cycles | testbench run apb, r23 |
-| Outline | fixed at the RTL freeze | die 376.542 x 252.450 um (95,058 um2, goal at most 95,060), core 372.222 x 248.130 um, 61.44% at the floorplan, 65.93% of the core in cells and macros after routing | p20 |
-| SLVT share | at most 35% of cells | 18.8% of logic cells | p20 |
-| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p20 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; 0 router violations; the sign-off routing check passed on p18 alone (0 violations, opens or shorts); DRC deck clean on 198 of 988 windows and LVS clean on p18 | p20, r22, r27 |
-| Clock tree | port registers within 30 ps of the mean arrival | worst -10.5 ps at SS and -18.2 ps at FF by the own check | p20 |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 825 on `pclk`); shift passes through all of them on the routed netlist | p20 |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal to the RTL by the own check (scan held off); changed RTL modules proved equal to the frozen ones; the sign-off rtl check alone passes on p20 (43,138 of 44,870 registers proved, the rest without a difference in 64 random runs of 20,000 cycles) | p20, r26, r28 |
-| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.61%, VSS 1.46% (static, in the sign-off command), on the grid that p20 shares | r21 (p18) |
+| Size | about 80,000 cells (estimate); planned about 300,000 at two lanes | 289,792 synthesized cells, 44,259 flip-flops (290,921 at the freeze) | p22 |
+| Block of eight 16x16 candidates | ceil(8 / 2) x 176 + 48 = 752 cycles between results | 746 cycles at the default seed (712 before the reset mend); 751 over workload seeds 1 to 100; every block of every testbench run is held to the bound, and the late-job pattern that took 754 now takes at most 743 | testbench run workload, r31, r23 |
+| The same block on an idle engine | 752, from the job to its result | 747 cycles | testbench run apb, r31, r23 |
+| Outline | fixed at the RTL freeze | die 376.542 x 252.450 um (95,058 um2, goal at most 95,060), core 372.222 x 248.130 um, 61.73% at the floorplan, 67.02% of the core in cells and macros after routing | p22 |
+| SLVT share | at most 35% of cells | 22.3% of logic cells | p22 |
+| Pin sides | inputs west, results east, APB and scan south | met (floorplan check) | p22 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, grid straps on M5 to M9, supply pins on M9; 0 router violations; the sign-off routing check passed on p18 alone (0 violations, opens or shorts); DRC deck clean on 198 of 988 windows and LVS clean on p18 | p22, r22, r27 |
+| Clock tree | port registers within 30 ps of the mean arrival | worst -10.4 ps at SS and -16.4 ps at FF on `clk`, +4.9 and -4.5 ps on `pclk`, by the own check | p22 |
+| Scan | full scan, 16 chains | 16 chains stitched by location (15 on `clk` of 2,895 or 2,896 flops, one of 830 on `pclk`); shift passes through all of them on the routed netlist | p22 |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal to the RTL by the own check (scan held off); the three transform modules changed after the freeze proved equal to the frozen ones, the other changed modules changing function by design; the sign-off equiv check passes on p22, and its rtl check passes (43,163 of 44,876 registers proved, the rest without a difference in 64 random runs of 20,000 cycles) | p22, r31, r26, r28 |
+| IR drop | 3% per rail at 3 mW per SRAM | VDD 1.61%, VSS 1.46% (static, in the sign-off command), on the grid that p22 shares | r21 (p18) |
 | Idle power | at most 15% of full load | 10.60% at SS (11.12 of 104.88 mW of standard-cell power) and 3.66% at TT (4.32 of 118.05 mW), by the power report on the routed netlist with its SPEF, workload and idle runs; full load 128.9 mW at SS and 142.0 mW at TT with the eight SRAM macros at 3 mW each | r30 (p20) |
-| Testbench | self-checking, sustained workload | 12 of 12 runs pass on the RTL of p20, with the bound check in every run; mutants pass with the three survivors of r13; coverage passes; the gate-level runs passed on p18 | r23, r21, r22 |
-| Hand-off views | rebuilt and held to the layout | abstract, Liberty models at SS, TT and FF (within 3.55 ps of the flat block), SDC, netlists, SPEF and GDS; manifest in `views/` | p20, r25 |
+| Testbench | self-checking, sustained workload | 12 of 12 runs pass on the RTL of p22, with the bound check and the reset-chain check in every run; the sign-off command's bench (16 of 16 items), coverage (99.3% of lines, 99.3% of branches) and mutant checks (30 of 30 caught, control 17 of 20 with the three survivors of r13) pass on p22's RTL; the sign-off gate-level check passes on p22's synthesized and routed netlists | r31, r23 |
+| Hand-off views | rebuilt and held to the layout | abstract, Liberty models at SS, TT and FF (within 3.97 ps of the flat block), SDC, netlists, SPEF and GDS; manifest in `views/` | p22, r25 |
 
 ## Building and testing
 
@@ -39,7 +39,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL. CI's last recorded run, on the landing of commit a8d79e5, took 3,475 s against its limit of 180 minutes, and `.ci/run` on a clean clone of commit 85718d8 passed in 3,576 s on this machine.
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks, a four-state simulation after reset, the checks' own failing cases, and then the flow at full size: synthesis, floorplan and placement with the floorplan check, the placed-slack check and the early sign-off run on the placed design, and on to the clock tree, routing and the final GDS. On the routed design it checks router violations and slack against `signoff/pending`, the SLVT share and utilization, the clock arrivals by branch, a shift through every scan chain, and the equivalence of the routed netlist to the RTL. CI's last recorded run, on the landing of commit a8d79e5, took 3,475 s against its limit of 180 minutes, and `.ci/run` on a clean clone of commit f886321 with an empty home folder passed in 2,365 s on this machine.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and its views, runs the whole sign-off command with the machine to itself at five jobs, and then the project's own checks (cell figures, clock arrivals, scan shift, equivalence, the views against the flat block and their manifest, and idle power). Its exit codes are kept in `build/signoff/status`, and it fails unless the command passed and every own check with it. A whole run of the command at two lanes has not yet fitted in one working session: it runs its layout sessions (timing by mode and corner, power, the routing check's strips, the clocks audits) one after another, each up to an hour, and its own process of 21 to 24 GB leaves no room under its memory rule for two of them side by side. The chain takes about 6.5 hours and the whole run 6.5 to 7.5 hours here (run records r27 and r29). `scripts/signoff_times.py` takes a run's out folder apart by tool session and by check. The shift mode is timed at SS and FF only, which saves one of these sessions. Where the command has not reported, the project's own clock-arrival check (`make clock-skew`), the routed checks (`make routed-checks`) and the command's early run on the placed design (`make early`) stand in for the clocks, slack, sdc, constrained and exceptions checks. `make views` writes the hand-off views of the routed block to `build/views/` (GDS, netlists with and without supply pins, SPEF by corner, the SDC of both modes, an abstract LEF, and Liberty timing models at SS, TT and FF, each corner from a session of its own), and `make views-commit` copies the small ones into `views/` with their manifest; the sign-off configuration holds the committed ones to those just built. The SRAM macros have only a typical Liberty view, so the models' arcs through them are estimates. `make power-report` gives full-load power by unit and kind and the idle ratio at TT and SS, and `make picture` the placement by unit, clock tree, supply grid, congestion map and signal layers. `make rtl-equiv` proves the modules changed since the freeze equal to the frozen ones, `make seed-sweep` runs the workload over 100 seeds, and `make rtl-names-case CASE=...` reruns the register-naming cases of run record r26. Other targets are `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`, `make equiv`, `make scan-sim`, `make clock-skew` and `make function`. Everything is written under `build/`, which is never committed. Each stage keeps a checksum of its input files there and runs again only when their content changes, so a new checkout beside an old `build/` starts at the first changed stage.
 
