@@ -49,15 +49,7 @@ The sweep made the ``core_reset`` run about 0.8 s longer in Verilator. All twelv
 Layout p21: the placement repair stops early
 --------------------------------------------
 
-The changed RTL synthesized to 289,792 cells and 44,259 registers (p20: 287,257 and 44,253). The six new registers are the two first reset stages, the two state bits and the two counter bits of the commit check. The new draw of the netlist missed the clock by far more before placement repair, with -364.8 ps and 10,847 failing ends. The single repair call at placement judged the target out of reach and stopped after a few steps:
-
-.. code-block:: text
-
-   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period would stay missed.
-   [INFO LPN-0116] The worst path runs from u_lane\[0\].u_lane_unit.u_recon.error_magnitude\[3\]$_DFFE_PP_/CLK to
-                   u_lane\[0\].u_lane_unit.u_recon.quarter\[0\]\[21\]$_DFFE_PP_/D, with slack -317.750.
-
-Its first step, sizing, resized no cell. The placed design kept -316.0 ps. The clock-tree repair sized 158,116 cells in its first step and the routing repairs closed the rest, to +6.0 ps routed.
+The changed RTL synthesized to 289,792 cells and 44,259 registers (p20: 287,257 and 44,253). The six new registers are the two first reset stages, the two state bits and the two counter bits of the commit check. The new draw of the netlist missed the clock by far more before placement repair, with -364.8 ps and 10,847 failing ends. The single repair call at placement judged the target out of reach and stopped after a few steps, with the worst path from ``u_recon.error_magnitude[3]`` to ``u_recon.quarter[0][21]`` in lane 0 at -317.8 ps (the repair's log lines are in ``tools/README.rst``). Its first step, sizing, resized no cell. The placed design kept -316.0 ps. The clock-tree repair sized 158,116 cells in its first step and the routing repairs closed the rest, to +6.0 ps routed.
 
 Layout p22: staged repair at placement
 --------------------------------------
