@@ -174,7 +174,7 @@ The timing sessions' own reports, read in the out folder, give these worst slack
    shift SS    +437.1 ps       +20.7 ps     0
    shift FF    +596.1 ps        +5.0 ps     0
 
-The crossings check found the reset port ``rst_n`` reaching 1,488 ``clk`` registers and bit 3 of the status synchronizer without passing the reset synchronizer. In the synthesized netlist the core reset comes from one cell, ``OA222x2`` with Y = (~scan_mode | rst_n) & (scan_mode | ~core_reset_pipe) & (rst_n | ~core_reset_pipe). That is the scan bypass ``scan_mode ? ~rst_n : core_reset_pipe``, inverted, with the consensus term (rst_n | ~core_reset_pipe) added. With ``scan_mode`` at 0 the output is ~core_reset_pipe whatever ``rst_n`` is, because the second term is 0 whenever the third one could be. The check holds ``scan_mode`` at 0 by the SDC's case analysis, but it follows the structure, and the third term still joins ``rst_n`` to the reset net. p20 had passed the same check, so this is the new draw of the netlist, not a new path in the RTL. The routed netlist is proved equal to the RTL with ``scan_mode`` held at 0 (``make equiv``), and so ``rst_n`` reaches these registers only through the synchronizer. The finding is listed in ``signoff/pending``. The mend is a reset select built from instantiated cells that synthesis and the repairs keep, and it was not made in this run.
+The crossings check found the reset port ``rst_n`` reaching 1,488 ``clk`` registers and bit 3 of the status synchronizer without passing the reset synchronizer. In the synthesized netlist the core reset comes from one cell, ``OA222x2`` with Y = (~scan_mode | rst_n) & (scan_mode | ~core_reset_pipe) & (rst_n | ~core_reset_pipe). That is the scan bypass ``scan_mode ? ~rst_n : core_reset_pipe``, inverted, with the consensus term (rst_n | ~core_reset_pipe) added. With ``scan_mode`` at 0 the output is ~core_reset_pipe whatever ``rst_n`` is, because the second term is 0 whenever the third one could be. The check holds ``scan_mode`` at 0 by the SDC's case analysis, but it follows the structure, and the third term still joins ``rst_n`` to the reset net. p20 had passed the same check, so this is the new draw of the netlist, not a new path in the RTL. The routed netlist is proved equal to the RTL with ``scan_mode`` held at 0 (``make equiv``), and so ``rst_n`` reaches these registers only through the synchronizer. The finding is listed in ``signoff/pending``, and a second ``--only crossings`` run with the row in place reported ``OPEN  crossings    6 of 7 items passed, 492 s``. The mend is a reset select built from instantiated cells that synthesis and the repairs keep, and it was not made in this run.
 
 What was not run
 ----------------
