@@ -180,7 +180,7 @@ What was not run
 ----------------
 
 - The whole sign-off run. Its chain of layout sessions takes longer than a working session (run records r27 and r29).
-- The checks clocks, sdc, constrained and exceptions of the timing group, which had not reported after more than three hours when that run was stopped before the landing. The timing group's clocks audit of the functional mode at SS had run alone on one thread for over 100 minutes. sdc, constrained and exceptions passed in the early run on the placed design, and the own clock-arrival check passed on the routed one.
+- The checks clocks, sdc, constrained and exceptions of the timing group, which had not reported after more than three hours when that run was stopped before the landing. After its timing sessions the group ran the clocks audit of each mode on one thread: the functional mode's took 92 minutes (22:50 to 00:22 UTC), and the shift mode's was still running at the stop. sdc, constrained and exceptions passed in the early run on the placed design, and the own clock-arrival check passed on the routed one.
 - The checks macros, grid, routing, antenna, power, ir, drc, lvs and record on p22.
 - The idle power report and the layout pictures other than ``routed.png`` on p22. The committed power figures and the pictures named p20 are p20's.
 - ``make seed-sweep`` with the final testbench. The last change to the testbench, to the reset-chain model's handling of scan mode, came after the sweep and leaves the design's stimulus as it was.
