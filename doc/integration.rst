@@ -228,10 +228,10 @@ At two lanes a block of N candidates with S strips takes ``ceil(N / 2) * S * 44`
      - Cycles
      - Time
      - Run
-   * - Between results, next job queued (run ``workload``, its own seed)
+   * - Between results, next job queued behind a block whose last round ends early (largest interval of run ``workload``, its own seed)
      - 746
      - 552.6 ns
-     - r31, on the RTL of p22 (712 before the reset mend, r23)
+     - r31, on the RTL of p22, and r32
    * - Largest interval between results, workload seeds 1 to 100
      - 751
      - 556.3 ns

@@ -233,7 +233,7 @@ How long the block waits for its first strip start depends on what came before i
      - 36 cycles after the second descriptor beat
      - 747
 
-The first and last rows are the testbench's ``block_cycles`` (run ``workload``) and ``cold_block_cycles`` (run ``apb``). The workload run's own seed has no early last round at two lanes. Over seeds 1 to 100 of the same run the largest interval is 751 cycles, which 33 seeds reach (run record r23). The third row comes from the late jobs of run ``apb`` (run record r23).
+In run ``workload`` at its own seed, every block of full length that is queued behind a block of full length takes 712 cycles. A block whose last round ends early takes less, down to 666 cycles, and the block after it more. The largest interval of the run, its ``block_cycles``, is such a block of 746 cycles (second row; run record r32). Over seeds 1 to 100 of the same run the largest interval is 751 cycles, which 33 seeds reach (run record r23). The last row is the testbench's ``cold_block_cycles`` (run ``apb``). The third row comes from the late jobs of run ``apb`` (run record r23).
 
 When the next job is queued and its region is loaded, its references and strip 0 are gathered during the last strip of the block before. The job is loaded in the cycle after the packer takes the result, and its first strip starts two cycles after that, or a period after the last strip start of the block before if that is later.
 

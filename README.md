@@ -19,7 +19,7 @@ Figures name their run (see `runs/runs.rst`). p18 is the layout of the RTL freez
 | Placed setup at SS, before the clock tree | no worse than -37 ps | -23.3 ps, listed in `signoff/pending` | p22 |
 | Lanes | planned 4, accepted 2 to 5 | 2, the count in range nearest the 80,000-cell estimate | r19 |
 | Size | about 80,000 cells (estimate); planned about 300,000 at two lanes | 289,792 synthesized cells, 44,259 flip-flops (290,921 at the freeze) | p22 |
-| Block of eight 16x16 candidates | ceil(8 / 2) x 176 + 48 = 752 cycles between results | 746 cycles at the default seed (712 before the reset mend); 751 over workload seeds 1 to 100; every block of every testbench run is held to the bound, and the late-job pattern that took 754 now takes at most 743 | testbench run workload, r31, r23 |
+| Block of eight 16x16 candidates | ceil(8 / 2) x 176 + 48 = 752 cycles between results | 746 cycles at the default seed; 751 over workload seeds 1 to 100; every block of every testbench run is held to the bound, and the late-job pattern that took 754 now takes at most 743 | testbench run workload, r31, r23 |
 | The same block on an idle engine | 752, from the job to its result | 747 cycles | testbench run apb, r31, r23 |
 | Outline | fixed at the RTL freeze | die 376.542 x 252.450 um (95,058 um2, goal at most 95,060), core 372.222 x 248.130 um, 61.73% at the floorplan, 67.02% of the core in cells and macros after routing | p22 |
 | SLVT share | at most 35% of cells | 22.3% of logic cells | p22 |
