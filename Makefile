@@ -259,16 +259,21 @@ test-equiv:
 # The RTL after the freeze against the frozen RTL, module by module, for the
 # modules whose change keeps their function. Files that did not change are not
 # compared. The changes of function, in the block control (r23) and in the
-# reset and commit logic (r31), have their own tests.
+# reset and commit logic (r31), have their own tests. The reset selects of
+# kept cells (r32) are new files, which the frozen commit does not hold.
 FROZEN_RTL ?= cb6d86d
 RTL_CHANGED ?= isp_xform_short isp_transpose isp_xform_long
 RTL_FIXED ?= isp_block_ctrl isp_apb_regs isp_clock_reset isp_config_cdc isp_job_queue \
-	isp_result_packer isp_sample_loader isp_top
+	isp_reset_select isp_result_packer isp_sample_loader isp_top
 RTL_EQUIV_DIR = $(BUILD)/rtl_equiv
 
 $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv: FORCE
 	mkdir -p $(RTL_EQUIV_DIR)/frozen
-	for file in $(notdir $(RTL_FILES)); do git show $(FROZEN_RTL):rtl/$$file > $(RTL_EQUIV_DIR)/frozen/$$file; done
+	for file in $(notdir $(RTL_FILES)); do \
+		if git cat-file -e $(FROZEN_RTL):rtl/$$file 2>/dev/null; then \
+			git show $(FROZEN_RTL):rtl/$$file > $(RTL_EQUIV_DIR)/frozen/$$file || exit 1; \
+		fi; \
+	done
 
 rtl-equiv: $(RTL_EQUIV_DIR)/frozen/isp_pkg.sv
 	git diff --stat $(FROZEN_RTL) -- rtl
@@ -374,11 +379,16 @@ signoff: final views
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
+# The kit's cell models for the cells that the RTL instantiates: the clock
+# gates and the reset selects' inverters and AO22 cells
+KIT_CELL_MODELS = $(foreach file,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(file).v)
+
 # Four-state check after reset: no control output unknown
 xcheck:
 	mkdir -p $(BUILD)/xcheck
 	$(SIMULATE) $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
-		-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(KIT_CELL_MODELS) \
 		tb/isp_xcheck_tb.sv --top isp_xcheck_tb > $(BUILD)/xcheck/xcheck.log 2>&1 \
 		|| (tail -20 $(BUILD)/xcheck/xcheck.log; false)
 	tail -1 $(BUILD)/xcheck/xcheck.log | grep -qx "BENCH PASS"
@@ -391,7 +401,7 @@ band-check:
 	mkdir -p $(BUILD)/band_check
 	for run in $(BAND_CHECK_RUNS); do \
 		$(SIMULATE) $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
-			-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+			$(KIT_CELL_MODELS) \
 			model/isp_model_pkg.sv tb/isp_tb_pkg.sv tb/isp_tb.sv tb/isp_band_check.sv --top isp_tb \
 			$$(echo +$$run | sed 's/,/ +/g') > $(BUILD)/band_check/$$run.log 2>&1 \
 			|| { tail -5 $(BUILD)/band_check/$$run.log; exit 1; }; \
@@ -406,7 +416,7 @@ SEEDS ?= 100
 JOBS ?= 4
 SWEEP_DIR = $(BUILD)/seed_sweep
 BENCH_SOURCES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES)) macros/*.sv \
-	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(KIT_CELL_MODELS) \
 	model/isp_model_pkg.sv tb/isp_tb_pkg.sv tb/isp_tb.sv
 
 seed-sweep:

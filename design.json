@@ -20,6 +20,7 @@
     "rtl/isp_rate_table.sv",
     "rtl/isp_recon.sv",
     "rtl/isp_ref_buffer.sv",
+    "rtl/isp_reset_select.sv",
     "rtl/isp_result_packer.sv",
     "rtl/isp_sample_loader.sv",
     "rtl/isp_sample_store.sv",

@@ -389,7 +389,7 @@ Clocks, resets and crossings
 
 ``clk`` (740.7 ps) and ``pclk`` (10 ns) are asynchronous. The APB side holds the control registers and the shadow rate table. A commit copies the shadow table into the core's active table through a four-phase level handshake, described in the interface document. The copy is made at a block boundary, as the interface document describes. A block's first strip start waits while the core holds a request that it has not copied, so the block uses the table that is active when it starts. The shadow table crosses as held data, qualified by the synchronized request, and status returns through two-flop synchronizers as levels.
 
-Each reset is asynchronous at its port and goes through a two-flop synchronizer into its own domain, then through two pipeline stages. Every flip-flop uses it synchronously. The port registers take it from the first stage, so they close a cycle before the logic behind them is reset. In test, ``scan_mode`` bypasses the synchronizers.
+Each reset is asynchronous at its port and goes through a two-flop synchronizer into its own domain, then through two pipeline stages. Every flip-flop uses it synchronously. The port registers take it from the first stage, so they close a cycle before the logic behind them is reset. In test, ``scan_mode`` bypasses the synchronizers. Each of the four reset selects (logic and port reset of each domain) is the wrapper ``isp_reset_select``, built from instantiated cells that synthesis and the layout repairs keep: an inverter on the port, an inverter on ``scan_mode`` and an AO22 whose port term ``scan_mode`` gates. With ``scan_mode`` at 0 a reset port therefore reaches its domain's registers only through its synchronizer.
 
 Clock gating is hierarchical, because gating only at the leaf banks cannot meet the 15% idle limit.
 

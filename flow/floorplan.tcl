@@ -67,3 +67,19 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
     [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+
+# Kept cells
+# The reset selects are built from instantiated cells (isp_reset_select), so
+# that no cover of them joins a reset port to its domain's registers outside
+# the synchronizer. No repair may resize, swap or remove them.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_reset\.u_\w+_select\.u_\w+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Floorplan: $kept reset select cells kept"
+if {$kept != 12} {
+    error "Floorplan: expected 12 reset select cells (four selects of three cells), found $kept"
+}

@@ -19,9 +19,11 @@ module isp_clock_reset import isp_pkg::*; (
   logic core_reset_released;
   logic core_reset_early;
   logic core_reset_pipe;
+  logic core_port_reset_sync;
   logic apb_reset_released;
   logic apb_reset_early;
   logic apb_reset_pipe;
+  logic apb_port_reset_sync;
   logic busy_q;
   logic root_open_q;
 
@@ -40,8 +42,22 @@ module isp_clock_reset import isp_pkg::*; (
     core_reset_pipe <= core_reset_early;
   end
 
-  assign core_rst = scan_mode ? ~rst_n : core_reset_pipe;
-  assign core_port_rst = scan_mode ? ~rst_n : (core_reset_early | core_reset_pipe);
+  assign core_port_reset_sync = core_reset_early | core_reset_pipe;
+
+  // In test, scan_mode selects the port in place of the synchronized reset.
+  isp_reset_select u_core_select (
+    .scan_mode(scan_mode),
+    .reset_port_n(rst_n),
+    .reset_sync(core_reset_pipe),
+    .rst(core_rst)
+  );
+
+  isp_reset_select u_core_port_select (
+    .scan_mode(scan_mode),
+    .reset_port_n(rst_n),
+    .reset_sync(core_port_reset_sync),
+    .rst(core_port_rst)
+  );
 
   // APB reset
   isp_sync u_apb_reset_sync (
@@ -56,8 +72,21 @@ module isp_clock_reset import isp_pkg::*; (
     apb_reset_pipe <= apb_reset_early;
   end
 
-  assign apb_rst = scan_mode ? ~presetn : apb_reset_pipe;
-  assign apb_port_rst = scan_mode ? ~presetn : (apb_reset_early | apb_reset_pipe);
+  assign apb_port_reset_sync = apb_reset_early | apb_reset_pipe;
+
+  isp_reset_select u_apb_select (
+    .scan_mode(scan_mode),
+    .reset_port_n(presetn),
+    .reset_sync(apb_reset_pipe),
+    .rst(apb_rst)
+  );
+
+  isp_reset_select u_apb_port_select (
+    .scan_mode(scan_mode),
+    .reset_port_n(presetn),
+    .reset_sync(apb_port_reset_sync),
+    .rst(apb_port_rst)
+  );
 
   // Root gate
   always_ff @(posedge clk) begin
