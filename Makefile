@@ -132,6 +132,7 @@ test-check-floorplan:
 	grep -q "on the west side, planned east" $(BUILD)/check_bad.txt
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_bad.txt
 	grep -q "is not the frozen outline" $(BUILD)/check_bad.txt
+	grep -q "utilization 4803.71% is above 63%" $(BUILD)/check_bad.txt
 	@echo "floorplan check rejects the bad case"
 
 # Pictures coloured by unit, with the cells, flip-flops and area by unit;

@@ -112,12 +112,20 @@ def utilization(design, masters):
     return 100.0 * area / core
 
 
+# The outline was sized at 62% for the netlist of the RTL freeze and stays
+# fixed for later netlists. One that fills it beyond the tolerance has
+# outgrown the room planned for it; one that fills it less leaves room over.
 def check_utilization(design, masters, failures):
     value = utilization(design, masters)
-    print("utilization at the floorplan: %.2f%% (target %.0f%%)" % (value, TARGET_UTILIZATION))
-    if abs(value - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append("utilization %.2f%% is not within %.1f of %.0f%%"
-                        % (value, UTILIZATION_TOLERANCE, TARGET_UTILIZATION))
+    print("utilization at the floorplan: %.2f%% (planned %.0f%%, at most %.0f%%)"
+          % (value, TARGET_UTILIZATION, TARGET_UTILIZATION + UTILIZATION_TOLERANCE))
+    if value > TARGET_UTILIZATION + UTILIZATION_TOLERANCE:
+        failures.append("utilization %.2f%% is above %.0f%%, the planned %.0f%% and %.1f over"
+                        % (value, TARGET_UTILIZATION + UTILIZATION_TOLERANCE, TARGET_UTILIZATION,
+                           UTILIZATION_TOLERANCE))
+    elif value < TARGET_UTILIZATION - UTILIZATION_TOLERANCE:
+        print("note: utilization %.2f%% is below the planned %.0f%%; the frozen outline has room over"
+              % (value, TARGET_UTILIZATION))
 
 
 def check_outline(design, failures):
