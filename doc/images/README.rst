@@ -23,4 +23,4 @@ The hand-off pictures are drawn from the routed layout, 1,600 pixels across the 
    * - ``p20_signal_layers.png``
      - The signal and clock wires of M2 to M7, one layer a tile, with the macro outlines. Signal routing starts at M2, and M8 and M9 carry only the grid. At this scale every wire takes at least a pixel, so a sparse layer looks fuller than it is (the global route uses 5.4% of the M7 tracks on p20).
 
-``placed.png`` and ``placed_lane1.png`` are the units of p20 after detailed placement, before the clock tree and the repairs. ``routed.png`` shows every layer of p22 at once, which hides the cells and most of the wiring, and ``routed_small.png`` is its copy for the README.
+``placed.png`` and ``placed_lane1.png`` are the units of p20 after detailed placement, before the clock tree and the repairs. ``routed.png`` shows every layer of p23 at once, which hides the cells and most of the wiring, and ``routed_small.png`` is its copy for the README.
