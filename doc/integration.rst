@@ -3,9 +3,9 @@ Cacoxenite-ISP integration notes
 
 ``isp_top`` is the intra sub-partition search engine of the encoder core, hardened as one flat ASAP7 block with two lanes and eight SRAM macros (four ``fakeram_256x128`` for the original samples and two ``fakeram7_64x256`` in each lane). It runs its core on ``clk`` at 1.35 GHz and its APB slave on ``pclk`` at 100 MHz, the two being asynchronous, and it has one supply pair (``VDD`` and ``VSS``). Samples and job descriptors enter on the west edge, results leave on the east edge, and APB and scan sit on the south edge. The north edge has no pins.
 
-These notes describe the routed layout p22. It is built from the RTL of commit b82cbbd with the flow of commit 8e79288, whose placement repairs setup in stages (run record r31). That RTL differs from the frozen RTL of p18 in three ways. The transform arrays have their inner dimensions packed, which changes register names only and was proved equal (run record r26). The block controller carries the fix of the block bound (run record r23, section *The fix*). The reset logic was mended so that a core reset during a commit no longer loses the commit, the first STATUS read after an APB reset shows the core's levels, and the port handshakes close a cycle before the logic behind them is reset (run record r31). Each figure names the layout or run that made it. Where p22 has not been measured, the figure of p20 or p18 is given and named as such. Run record r28 describes p19, an earlier layout of p20's netlist in a smaller outline, and run record r31 describes p21, p22's netlist placed with a single setup repair.
+These notes describe the routed layout p23. It is built from the files of commit 9dc4fee, whose reset selects are built from cells that synthesis and the layout repairs keep, so that a reset port reaches its domain's registers only through its synchronizer in the functional mode (run record r32). Its RTL differs from the frozen RTL of p18 in three ways. The transform arrays have their inner dimensions packed, which changes register names only and was proved equal (run record r26). The block controller carries the fix of the block bound (run record r23, section *The fix*). The reset logic was mended so that a core reset during a commit no longer loses the commit, the first STATUS read after an APB reset shows the core's levels, and the port handshakes close a cycle before the logic behind them is reset (run record r31). Each figure names the layout or run that made it. Where p23 has not been measured, the figure of an earlier layout is given and named as such. Run record r28 describes p19, an earlier layout of p20's netlist in a smaller outline, and run record r31 describes p21 and p22, the layouts of the reset mend before the reset selects were built from kept cells.
 
-On p22 the die is 376.542 x 252.450 um and the core 372.222 x 248.130 um, 2.16 um inside the die on every side. This is the outline that the RTL freeze fixed from the figures of p18 (*Cacoxenite-ISP specification*, section *RTL freeze*). The floorplan keeps it for every netlist, and the project's floorplan check fails any other die. Pin positions are chosen by the pin placer within the sides that the flow sets. They therefore belong to p22, and the core reset, ``smp_valid``, job, result, scan and test-control pins are not where they were on p20. The block is not signed off (see *Open items*).
+On p23 the die is 376.542 x 252.450 um and the core 372.222 x 248.130 um, 2.16 um inside the die on every side. This is the outline that the RTL freeze fixed from the figures of p18 (*Cacoxenite-ISP specification*, section *RTL freeze*). The floorplan keeps it for every netlist, and the project's floorplan check fails any other die. Pin positions are chosen by the pin placer within the sides that the flow sets. They therefore belong to p23, and the core reset, ``smp_valid``, sample, job, result, scan and test-control pins are not where they were on p22. The block is not signed off (see *Open items*).
 
 What happens at the ports, beat by beat, is specified in the *Cacoxenite-ISP interface* document.
 
@@ -82,16 +82,16 @@ Every port net other than the clocks and the unread inputs has exactly one buffe
      - south
      - M5
 
-Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and 10 fF of load. The setup uncertainty is 22 ps and the hold uncertainty 10 ps on both clocks, with 5% derates on cells and wires and 10% on the SRAM macros, whose views are typical only. The budgets are written in ``constraints/func.sdc`` and ``constraints/shift.sdc``. On p22 the routed checks (``scripts/routed_timing.tcl``) read these constraints afresh on the routed clock tree with the extracted parasitics at both corners, as the sign-off command reads them. They give a worst setup slack of +0.35 ps at SS and a worst hold slack of +9.14 ps at FF in the functional mode, and the router left no violation. The sign-off command's slack check passed every item in both modes on p22, with a worst functional setup slack of +6.2 ps at SS and a worst hold slack of +5.0 ps at FF (run record r31).
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and 10 fF of load. The setup uncertainty is 22 ps and the hold uncertainty 10 ps on both clocks, with 5% derates on cells and wires and 10% on the SRAM macros, whose views are typical only. The budgets are written in ``constraints/func.sdc`` and ``constraints/shift.sdc``. On p23 the routed checks (``scripts/routed_timing.tcl``) read these constraints afresh on the routed clock tree with the extracted parasitics at both corners, as the sign-off command reads them. They give a worst setup slack of +12.5 ps at SS and a worst hold slack of +5.68 ps at FF in the functional mode, and the router left no violation. The sign-off command's slack check passed every item in both modes on p23, with a worst functional setup slack of +17.2 ps at SS and a worst hold slack of +5.5 ps at FF (run record r32).
 
 Unread input bits have no flip-flop behind them. They are ``apb_pwdata[31:12]`` (reserved) and the upper six bits of every 16-bit sample container in ``smp_data``.
 
 Pins
 ----
 
-Pins on the west and east edges are on M4 and pins on the south edge on M5 (``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``). Each pin is 84 x 24 nm at the die edge, and neighbouring pins are at least 0.096 um apart, two routing tracks. Only ``clk`` is fixed by the flow (``flow/pins.tcl``). The pin placer sets the others inside their side's stretch, and bits of one bus are not in index order along the edge. The spans below are pin centres read from the DEF of p22.
+Pins on the west and east edges are on M4 and pins on the south edge on M5 (``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``). Each pin is 84 x 24 nm at the die edge, and neighbouring pins are at least 0.096 um apart, two routing tracks. Only ``clk`` is fixed by the flow (``flow/pins.tcl``). The pin placer sets the others inside their side's stretch, and bits of one bus are not in index order along the edge. The spans below are pin centres read from the DEF of p23.
 
-.. list-table:: Pin positions on p22 (um, die origin at the south-west corner)
+.. list-table:: Pin positions on p23 (um, die origin at the south-west corner)
    :header-rows: 1
    :widths: 40 12 48
 
@@ -103,22 +103,22 @@ Pins on the west and east edges are on M4 and pins on the south edge on M5 (``IO
      - y 126.20, at mid-height
    * - ``rst_n``
      - west
-     - y 82.57, among the job pins
+     - y 96.11, among the job pins
    * - ``smp_ready`` and the 80 read bits of ``smp_data``
      - west
-     - y 157.55 to 165.23, just under the sample store
+     - y 123.76 to 165.23, from just below ``clk`` up to the sample store
    * - ``smp_valid``
      - west
-     - y 102.64, between the job pins and ``clk``
+     - y 124.04, among the sample pins
    * - The 48 unread bits of ``smp_data``
      - west
      - y 2.22 to 6.73
    * - ``job_``
      - west
-     - y 68.56 to 91.02
+     - y 93.13 to 112.14
    * - ``res_``
      - east
-     - y 88.62 to 113.29, between the lane stores and below mid-height
+     - y 94.57 to 119.24, between the lane stores and below mid-height
    * - ``pclk``, ``presetn`` and the read APB bits
      - south
      - x 286.48 to 292.72
@@ -127,21 +127,21 @@ Pins on the west and east edges are on M4 and pins on the south edge on M5 (``IO
      - x 0.78 to 2.60
    * - ``scan_in``, ``scan_out``
      - south
-     - x 18.35 to 287.82, each chain's pair near its own strip of the die, those of chains 13 to 15, whose strips lie east of x 292.72, together at the east end (x 286.09 to 287.82)
+     - x 16.24 to 288.30, each chain's pair near its own strip of the die, those of chains 13 to 15, whose strips lie east of x 292.72, together at the east end (x 286.09 to 288.30)
    * - ``scan_en``, ``scan_mode``
      - south
-     - x 183.85 and 288.59
+     - x 180.68 and 288.88
 
-The flow keeps every side's pins 1 um clear of a stretch of die edge that a macro covers, because the macros reach the edge on M4 and below. On p22, as on p20, that leaves the west edge below y 165.27 (the sample store), the east edge between the two lane stores (y 49.96 to 202.47) and the south edge west of x 292.72 (lane 0's store). The ``res_`` pins were asked for in the free stretch nearest the middle of the east edge, and the placer put them south of mid-height.
+The flow keeps every side's pins 1 um clear of a stretch of die edge that a macro covers, because the macros reach the edge on M4 and below. On p23, as on p20 and p22, that leaves the west edge below y 165.27 (the sample store), the east edge between the two lane stores (y 49.96 to 202.47) and the south edge west of x 292.72 (lane 0's store). The ``res_`` pins were asked for in the free stretch nearest the middle of the east edge, and the placer put them south of mid-height.
 
 Clocks
 ------
 
 ``clk`` has a period of 740.7 ps and ``pclk`` of 10 ns, and they are asynchronous. Every crossing between them is a synchronized level or data held under a synchronized qualifier, and it is bounded to one core period with no hold check. The parent therefore needs no phase relation between the two clocks. Inside the block, ``clk`` feeds a root clock gate and, behind it, gates for each lane's receive, compute and store logic. Only the interface front ends stay on the free-running ``clk`` (*Cacoxenite-ISP specification*, section *Clocks, resets and crossings*).
 
-The port budgets count from the mean arrival of the clock at the block's registers, and the tree's insertion delay is not part of them. The parent must see the same edge at its own port registers, which in practice means driving the block's clock pins earlier by the insertion delay below, or reading it from the block's timing model. The figures come from the project's clock-arrival check (``make clock-skew``) on p22.
+The port budgets count from the mean arrival of the clock at the block's registers, and the tree's insertion delay is not part of them. The parent must see the same edge at its own port registers, which in practice means driving the block's clock pins earlier by the insertion delay below, or reading it from the block's timing model. The figures come from the project's clock-arrival check (``make clock-skew``) on p23.
 
-.. list-table:: Clock arrival on p22 (ps)
+.. list-table:: Clock arrival on p23 (ps)
    :header-rows: 1
 
    * - Clock
@@ -153,18 +153,18 @@ The port budgets count from the mean arrival of the clock at the block's registe
      - Port registers against the mean
    * - ``clk``
      - 43,429
-     - 481.4
-     - 469.1 to 503.0
-     - 270.8
-     - 251.4 to 282.2
-     - -10.4 at SS, -16.4 at FF (limit 30)
+     - 373.6
+     - 357.6 to 391.9
+     - 235.2
+     - 213.7 to 249.7
+     - -14.6 at SS, -21.6 at FF (limit 30)
    * - ``pclk``
      - 830
-     - 277.0
-     - 269.3 to 281.9
-     - 149.7
-     - 145.1 to 154.2
-     - +4.9 at SS, -4.5 at FF (limit 30)
+     - 165.3
+     - 162.4 to 169.0
+     - 102.5
+     - 96.5 to 105.7
+     - +3.7 at SS, -5.8 at FF (limit 30)
 
 In the shift mode both clocks run at 10 ns (see *Scan*).
 
@@ -231,15 +231,15 @@ At two lanes a block of N candidates with S strips takes ``ceil(N / 2) * S * 44`
    * - Between results, next job queued behind a block whose last round ends early (largest interval of run ``workload``, its own seed)
      - 746
      - 552.6 ns
-     - r31, on the RTL of p22, and r32
+     - r31 on the RTL of p22, r32 on that of p23
    * - Largest interval between results, workload seeds 1 to 100
      - 751
      - 556.3 ns
-     - r23, on the frozen and the fixed RTL, and r31, on the RTL of p22
+     - r23, on the frozen and the fixed RTL, r31 on the RTL of p22 and r32 on that of p23
    * - Idle engine, from the job to its result (run ``apb``)
      - 747
      - 553.3 ns
-     - r23, and r31 on the RTL of p22
+     - r23, r31 on the RTL of p22 and r32 on that of p23
    * - Job staged in the three cycles after the last round of the block before is over (late jobs of run ``apb``)
      - at most 743
      - 550.4 ns
@@ -253,16 +253,16 @@ At two lanes a block of N candidates with S strips takes ``ceil(N / 2) * S * 44`
      - 557.0 ns
      - specification
 
-The largest interval between results comes when the next job is staged just before the last round of the block ahead of it is over. Its first strip then waits up to 45 cycles for its band, and the interval is 751 cycles. On the frozen RTL of p18 a job staged in the three cycles after that had its band fetched ahead of its references and took up to 754 cycles, 755 with a commit. The block controller of p20 and p22 sends the references first from the end of that round, which brings such a job to at most 743 cycles (*Cacoxenite-ISP specification*, section *Worst case*). A commit that reaches the core in the cycle of a first strip start adds one cycle, so the worst case is 752 cycles, exactly the bound. The testbench holds every block of every run to the bound, and run ``apb`` sends a second block at each of the 15 cycles before a header. On the RTL of p22 the seed sweep again gave at most 751 cycles, and 747 from an idle start (run record r31). These are simulation figures of the RTL. The gate-level testbench passed on the routed netlists of p18 (r21, r22) and p22 (r31) and has no result on that of p20.
+The largest interval between results comes when the next job is staged just before the last round of the block ahead of it is over. Its first strip then waits up to 45 cycles for its band, and the interval is 751 cycles. On the frozen RTL of p18 a job staged in the three cycles after that had its band fetched ahead of its references and took up to 754 cycles, 755 with a commit. The block controller of p20 and p22 sends the references first from the end of that round, which brings such a job to at most 743 cycles (*Cacoxenite-ISP specification*, section *Worst case*). A commit that reaches the core in the cycle of a first strip start adds one cycle, so the worst case is 752 cycles, exactly the bound. The testbench holds every block of every run to the bound, and run ``apb`` sends a second block at each of the 15 cycles before a header. On the RTL of p22 and of p23 the seed sweep again gave at most 751 cycles, and 747 from an idle start (run records r31 and r32). These are simulation figures of the RTL. The gate-level testbench passed on the routed netlists of p18 (r21, r22), p22 (r31) and p23 (r32) and has no result on that of p20.
 
 Other rates at the ports follow from the interface. A 64 x 64 region is 512 sample beats at one beat a cycle at most, a job is two descriptor beats with a queue of two jobs, and a 16x16 result is 33 beats.
 
 Supply
 ------
 
-The block has one supply pair and no power domains. Its supply pins are the M9 straps of its grid. The grid is given from M5 up, because the parent meets the top two layers. The straps are placed by pitch and offset from the core's edges (``flow/pdn.tcl``), and the positions below are read from the DEF of p22. On M8 and M9 each VSS strap lies 2.6 um beyond its VDD strap, which leaves 1.0 um between them. The grid is the same as that of p18 and p20, because all three layouts have the frozen outline.
+The block has one supply pair and no power domains. Its supply pins are the M9 straps of its grid. The grid is given from M5 up, because the parent meets the top two layers. The straps are placed by pitch and offset from the core's edges (``flow/pdn.tcl``), and the positions below are read from the DEF of p23. On M8 and M9 each VSS strap lies 2.6 um beyond its VDD strap, which leaves 1.0 um between them. The grid is the same as that of p18, p20 and p22, because these layouts have the frozen outline.
 
-.. list-table:: Power straps on p22 (um, die coordinates)
+.. list-table:: Power straps on p23 (um, die coordinates)
    :header-rows: 1
    :widths: 8 12 10 10 40 20
 
@@ -305,16 +305,16 @@ The block has one supply pair and no power domains. Its supply pins are the M9 s
 
 The M8 mesh belongs to the block and lies under the abstract's obstruction, so a parent's M8 straps end at the block's edge and the parent connects to the M9 straps only. How the parent reaches them has not been tried, since no run has placed the block in a parent.
 
-The static drop of the block on p18 is 1.61% on VDD (11.3 mV) and 1.46% on VSS (10.2 mV) of 0.7 V, against the specification's limit of 3% on each rail (run record r21). The drop analysis has not been run on p20 or p22. Their grid is that of p18, but their cells are placed differently, and the figure has not been measured on them. The analysis takes 3 mW in each of the eight SRAM macros, as the specification assumes, and the standard cells at the activity of the sign-off power check. The figure covers the block alone. In a hierarchy the drops of the levels add, and the 3% must be shared out between them. If the 3% is taken for both levels together, for example, the parent's grid keeps 1.39% on VDD and 1.54% on VSS.
+The static drop of the block on p23 is 1.49% on VDD (10.4 mV) and 1.39% on VSS (9.7 mV) of 0.7 V, against the specification's limit of 3% on each rail (the sign-off command's ir check, run record r32). The analysis takes 3 mW in each of the eight SRAM macros, as the specification assumes, and the standard cells at the activity of the sign-off power check. The figure covers the block alone. In a hierarchy the drops of the levels add, and the 3% must be shared out between them. If the 3% is taken for both levels together, for example, the parent's grid keeps 1.51% on VDD and 1.61% on VSS.
 
-On p20, at full load on the sustained workload, the block's standard cells take 118.05 mW at TT and 104.88 mW at SS, and 142.0 mW and 128.9 mW with the eight SRAM macros at the 3 mW each that the specification assumes. The clock tree is 38.5 mW of it at TT. Idle, after reset with no job, the standard cells take 4.32 mW at TT (3.66% of full load) and 11.12 mW at SS (10.60%), mostly leakage at SS. Run record r30 gives the figures by unit and by kind, measured by ``make power-report`` on p20. Power has not been measured on p22.
+On p23, at full load on the sustained workload, the block's standard cells take 109.23 mW at TT and 100.05 mW at SS, and 133.2 mW and 124.0 mW with the eight SRAM macros at the 3 mW each that the specification assumes. The clock tree is 31.2 mW of it at TT. Idle, after reset with no job, the standard cells take 4.24 mW at TT (3.88% of full load) and 11.77 mW at SS (11.76%), mostly leakage at SS. ``make power-report`` measured these on p23 (run record r32); run record r30 gives the same breakdown by unit and by kind for p20.
 
 Macros, halos and keep-outs
 ---------------------------
 
-No macro is rotated by 90 degrees, and every macro keeps its pins on M4 along a vertical edge. The macros are firm at these places on p22, which are those of p18 and p20, since all three layouts have the frozen outline.
+No macro is rotated by 90 degrees, and every macro keeps its pins on M4 along a vertical edge. The macros are firm at these places on p23, which are those of p18, p20 and p22, since these layouts have the frozen outline.
 
-.. list-table:: Macro places on p22 (um)
+.. list-table:: Macro places on p23 (um)
    :header-rows: 1
    :widths: 44 22 12 22
 
@@ -362,9 +362,9 @@ The parent sees none of this inside the block, because the abstract LEF covers t
 Scan
 ----
 
-The block has full scan in 16 chains, stitched by location after placement (``flow/scan_stitch.tcl``). Chains 0 to 14 hold the ``clk`` registers, gated or not, in vertical strips of equal count from west to east, and chain 15 holds the ``pclk`` registers. Each chain starts and ends near the south edge. The flip-flops shift through their inverting output, so a chain of odd length shows its input inverted at ``scan_out``. The lengths below come from the stitching report of p22 and the shift simulation on its routed netlist (``make scan-sim``, all 16 chains pass). The netlist of p22 has one more ``clk`` register and five more ``pclk`` registers than that of p20, so four chains hold 2,896 flip-flops instead of three (0, 5 and 10 on p20) and chain 15 no longer inverts.
+The block has full scan in 16 chains, stitched by location after placement (``flow/scan_stitch.tcl``). Chains 0 to 14 hold the ``clk`` registers, gated or not, in vertical strips of equal count from west to east, and chain 15 holds the ``pclk`` registers. Each chain starts and ends near the south edge. The flip-flops shift through their inverting output, so a chain of odd length shows its input inverted at ``scan_out``. The lengths below come from the stitching report of p23 and the shift simulation on its routed netlist (``make scan-sim``, all 16 chains pass). They are those of p22, whose netlist has the same registers.
 
-.. list-table:: Chains on p22
+.. list-table:: Chains on p23
    :header-rows: 1
 
    * - Chains
@@ -384,16 +384,16 @@ The block has full scan in 16 chains, stitched by location after placement (``fl
      - 830
      - as shifted in
 
-For shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. The project's shift simulation runs both clocks in phase and changes inputs and samples outputs on the falling edge. No chain crosses between the clocks. With ``scan_en`` high every clock gate is open, and with ``scan_mode`` high each reset port skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the pin. The shift constraints hold both resets inactive and do not time that path, which is why the tester must keep them high through the whole shift. Loading the longest chain takes 2,896 shift cycles, 28.96 us at 100 MHz. On p22 the sign-off command's slack check gave the shift mode a worst setup slack of +437.1 ps at SS and a worst hold slack of +5.0 ps at FF (run record r31).
+For shift the tester holds ``scan_en`` and ``scan_mode`` high and both reset ports high (inactive), and runs ``clk`` and ``pclk`` at 100 MHz. The project's shift simulation runs both clocks in phase and changes inputs and samples outputs on the falling edge. No chain crosses between the clocks. With ``scan_en`` high every clock gate is open, and with ``scan_mode`` high each reset port skips its synchronizer and drives the synchronous reset of every flip-flop of its domain straight from the pin. The shift constraints hold both resets inactive and do not time that path, which is why the tester must keep them high through the whole shift. Loading the longest chain takes 2,896 shift cycles, 28.96 us at 100 MHz. On p23 the sign-off command's slack check gave the shift mode a worst setup slack of +486.0 ps at SS and a worst hold slack of +5.5 ps at FF (run record r32).
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be held low.
 
 What the views leave out
 ------------------------
 
-``make views`` writes the routed block's GDS, its netlist with and without supply pins, its SPEF, the constraints of both modes, an abstract LEF and Liberty timing models at SS, TT and FF. The views were written from p22 and checked on it. ``make check-views-manifest`` found every view equal to the committed manifest, and ``make check-views`` found the Liberty models within 3.97 ps of the flat block at SS and at FF, against a tolerance of 5 ps. Run record r25 describes that check, which was first made on the views of p18.
+``make views`` writes the routed block's GDS, its netlist with and without supply pins, its SPEF, the constraints of both modes, an abstract LEF and Liberty timing models at SS, TT and FF. The views were written from p23 and checked on it. ``make check-views-manifest`` found every view equal to the committed manifest, and ``make check-views`` found the Liberty models within 3.25 ps of the flat block at SS and at FF, against a tolerance of 5 ps. Run record r25 describes that check, which was first made on the views of p18.
 
-- The SRAM macros have only a typical Liberty view. It is used at both corners with 10% derates, and every timing figure through the macros, in the flow, in sign-off and in the timing models, is an estimate. No port arc of the models starts or ends at an SRAM pin on p22.
+- The SRAM macros have only a typical Liberty view. It is used at both corners with 10% derates, and every timing figure through the macros, in the flow, in sign-off and in the timing models, is an estimate. No port arc of the models starts or ends at an SRAM pin on p23.
 - The abstract LEF is written with every occupied layer bloated into an obstruction over the block. The parent can route nothing across it and sees the pins and the M9 supply straps only. The abstract has not been checked against the layout.
 - The timing models are written from the functional constraints, without the driving cell. Only the SS and FF models are compared with the flat block, at input transitions of 0 and 40 ps and the constraints' output load of 10 fF. There is no model of the shift mode.
 - The models' setup and hold arcs include the constraints' 5% derates, and their clock-to-output arcs carry none. The parent's timer must therefore derate the clock-to-output arcs by 1.05 late and 0.95 early, as the manifest of the views says.
@@ -413,11 +413,8 @@ Open items
      - State
      - Run
    * - Sign-off
-     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p20 (r29, stopped after 4.1 hours with 13 checks passed and two with nothing to judge), and none has been run on p22. On this machine a whole run takes about 6.5 to 7.5 hours (r29). On p22 the command's checks were run in groups with ``--only`` (r31). Lock, design, bench, coverage, mutants, gatesim, rtl, equiv, size, rebuilt, structure, placement, electrical, parasitics, slack, corners and goals passed, and so did the early run on the placed design. The rtl check rests 1,713 of its 134,587 compare points on 20,000 random cycles rather than on a proof. The crossings check failed, because ``rst_n`` reaches 1,488 ``clk`` registers and the status synchronizer through a redundant term that synthesis built into the scan bypass of the core reset. The finding is listed in ``signoff/pending`` until the reset select is built from kept cells. The pending list also holds the placed setup slack of p22 (-23.3 ps at SS before the clock tree), which the later repairs close. The clocks, sdc, constrained and exceptions checks had not reported on the routed p22 when their run was stopped. The early run passed sdc, constrained and exceptions on the placed design, and the project's own clock-arrival check, which passes on p22, stands in for clocks. Macros, grid, routing, antenna, power, ir, drc, lvs and record have no result on p22. Of the command's checks, sdc, constrained, exceptions, clocks, goals, levels, faults and record have not reported in any whole run. The routing check, run alone on p18, passed with 0 violations. Run record r27 takes the time of a whole run apart and estimates it from the parts at 5 to 6 hours at three jobs, most of it in the command's own chain of layout sessions.
-     - r20, r21, r22, r27, r29, r31
-   * - Static drop on p22
-     - The drop analysis has not been run on p20 or p22. The figures above are those of r21 on p18, whose grid p22 shares because all three layouts have the frozen outline.
-     - r21
+     - Not signed off. No whole sign-off run at two lanes has reached its end, on p18 (r20, r21, r22) or on p20 (r29, stopped after 4.1 hours); on this machine a whole run takes about 6.5 to 7.5 hours (r29). On p23 every check of the command was run in groups with ``--only``, side by side, each with its own out folder (r32). Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals and record (on the bench, size and area figures) passed, antenna, frozen, levels and faults had nothing to judge, and the early run on the placed design passed. Only a whole run signs the block off, and none has been made on p23. The rtl check rests 1,739 of its 134,587 compare points on 20,000 random cycles rather than on a proof. The DRC deck ran on 198 of the die's 988 windows. The pending list holds the placed setup slack of p23 (-75.4 ps at SS before the clock tree), which the later repairs close.
+     - r20, r21, r22, r27, r29, r32
    * - Drop share between levels
      - The block's drop is held to the whole 3%. The share of each level has not been set.
      - r21
@@ -425,5 +422,5 @@ Open items
      - The connection of a parent grid to the M9 straps has not been tried.
      - none
    * - DRC coverage
-     - On p18 the sign-off DRC deck passed on 198 of the die's 988 windows, not on the whole die, and LVS was clean. Neither has been run on p19, p20, p21 or p22. The kit has no antenna rules.
-     - r21, r22
+     - On p23 the sign-off DRC deck passed on 198 of the die's 988 windows, not on the whole die, and LVS was clean; the kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices. The kit has no antenna rules, and the antenna check had nothing to judge.
+     - r32

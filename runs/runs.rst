@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``); the committed one is from the whole run on p16 (r12), since no whole run at two lanes has reached its end (r20, r21 and r22 on p18, r29 on p20). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
+``signoff.csv`` beside this table is written by the sign-off command (``signoff run --record``). Its bench, size, area, slack and power figures are p23's, renewed by a group run with ``--only`` and ``--record`` (r32). Its exception, endpoint and wire-length figures are still those of the whole run on p16 (r12), since no whole run at two lanes has reached its end (r20, r21 and r22 on p18, r29 on p20). One row per run that decided something. Timing is at the slow corner, with ideal clocks up to placement and the built tree after it; hold is at the fast corner. Cells are the synthesized standard cells; area is the synthesized area with the macros included, by their Liberty areas (8,538 um2 at one lane, 11,573 um2 at two).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +347,14 @@ Runs
      - 0
      - 53,544
      - r31
+   * - p23
+     - 9dc4fee (reset selects of kept cells)
+     - detailed routing, GDS, views, the project's own checks; every check of the sign-off command in groups with ``--only`` (r32)
+     - 279,795
+     - +12.5 (placed -75.4, global route -68.4)
+     - 0
+     - +5.68 ps
+     - 116 edges over adjusted capacity, none short of tracks
+     - 0
+     - 52,587
+     - r32
