@@ -3,7 +3,7 @@ Cacoxenite-ISP integration notes
 
 ``isp_top`` is the intra sub-partition search engine of the encoder core, hardened as one flat ASAP7 block with two lanes and eight SRAM macros (four ``fakeram_256x128`` for the original samples and two ``fakeram7_64x256`` in each lane). It runs its core on ``clk`` at 1.35 GHz and its APB slave on ``pclk`` at 100 MHz, the two being asynchronous, and it has one supply pair (``VDD`` and ``VSS``). Samples and job descriptors enter on the west edge, results leave on the east edge, and APB and scan sit on the south edge. The north edge has no pins.
 
-These notes describe the routed layout p23. It is built from the files of commit 9dc4fee, whose reset selects are built from cells that synthesis and the layout repairs keep, so that a reset port reaches its domain's registers only through its synchronizer in the functional mode (run record r32). Its RTL differs from the frozen RTL of p18 in three ways. The transform arrays have their inner dimensions packed, which changes register names only and was proved equal (run record r26). The block controller carries the fix of the block bound (run record r23, section *The fix*). The reset logic was mended so that a core reset during a commit no longer loses the commit, the first STATUS read after an APB reset shows the core's levels, and the port handshakes close a cycle before the logic behind them is reset (run record r31). Each figure names the layout or run that made it. Where p23 has not been measured, the figure of an earlier layout is given and named as such. Run record r28 describes p19, an earlier layout of p20's netlist in a smaller outline, and run record r31 describes p21 and p22, the layouts of the reset mend before the reset selects were built from kept cells.
+These notes describe the routed layout p23. It is built from the files of commit 9dc4fee. Its RTL differs from the frozen RTL of p18 in four ways. The transform arrays have their inner dimensions packed, which changes register names only and was proved equal (run record r26). The block controller carries the fix of the block bound (run record r23, section *The fix*). The reset logic was mended so that a core reset during a commit no longer loses the commit, the first STATUS read after an APB reset shows the core's levels, and the port handshakes close a cycle before the logic behind them is reset (run record r31). The reset selects are built from cells that synthesis and the layout repairs keep, so that a reset port reaches its domain's registers only through its synchronizer in the functional mode (run record r32). Each figure names the layout or run that made it. Where p23 has not been measured, the figure of an earlier layout is given and named as such. Run record r28 describes p19, an earlier layout of p20's netlist in a smaller outline, and run record r31 describes p21 and p22, the layouts of the reset mend before the reset selects were built from kept cells.
 
 On p23 the die is 376.542 x 252.450 um and the core 372.222 x 248.130 um, 2.16 um inside the die on every side. This is the outline that the RTL freeze fixed from the figures of p18 (*Cacoxenite-ISP specification*, section *RTL freeze*). The floorplan keeps it for every netlist, and the project's floorplan check fails any other die. Pin positions are chosen by the pin placer within the sides that the flow sets. They therefore belong to p23, and the core reset, ``smp_valid``, sample, job, result, scan and test-control pins are not where they were on p22. The block is not signed off (see *Open items*).
 

@@ -359,7 +359,7 @@ The RTL is frozen at two lanes at commit cb6d86d. The one-lane freeze at eea1c03
    * - Die, with a margin of 2.16 um
      - 376.542 x 252.450 um (95,058 um2)
 
-Two changes followed the freeze, each with its reason. The inner dimensions of ``sum_q``, ``entry`` and ``source`` in the transform path are packed, so that the sign-off rtl check names their registers as synthesis does (run record r26). The changed modules are proved equal to the frozen ones (``make rtl-equiv``). The block controller sends a staged job's references ahead of its band from the end of the last round of the block before, which keeps the block within its bound (run record r23, *Worst case* above). The outline stays as fixed here for every later netlist, and the floorplan check holds the die to it (run record r28). A later netlist may fill it less than the frozen one, but not more than 63% at the floorplan; the netlist of p23 fills 60.73% (run record r32).
+Four changes followed the freeze, each with its reason. The inner dimensions of ``sum_q``, ``entry`` and ``source`` in the transform path are packed, so that the sign-off rtl check names their registers as synthesis does (run record r26). The packed modules are proved equal to the frozen ones (``make rtl-equiv``). The block controller sends a staged job's references ahead of its band from the end of the last round of the block before, which keeps the block within its bound (run record r23, *Worst case* above). Three reset faults were mended at commit b82cbbd: a core reset late in a commit lost the commit, the first STATUS read after an APB reset showed the core's levels as 0, and the ports took a beat at the edge at which their logic was reset (run record r31). The four reset selects are built from instantiated cells that synthesis and the layout repairs keep, so that in the functional mode a reset port reaches its domain's registers only through its synchronizer (run record r32). The outline stays as fixed here for every later netlist, and the floorplan check holds the die to it (run record r28). A later netlist may fill it less than the frozen one, but not more than 63% at the floorplan; the netlist of p23 fills 60.73% (run record r32).
 
 Memories
 --------
